@@ -1,0 +1,350 @@
+Bullace-ACQ units
+=================
+
+This document fixes the signals between the units of ``bullace_acq`` and the
+cycle in which each is valid. Unit names and their work follow the
+specification. Every unit on ``clk_sample`` takes ``clk`` (the free-running
+sample clock), ``rst_n`` (the synchronized sample reset, active low) and
+``test_enable`` (``scan_en | scan_mode``, for its clock gates), and gates its
+own clock with ``acq_clock_gate``. Data-path registers have no reset; control
+registers have one.
+
+Sample pipeline timing
+----------------------
+
+Let T be the cycle in which ``nb_start`` is 1 at the pins and is accepted,
+and w = 0, 1, ... the words of the preamble, word w being at the pins in
+cycle T + w. NW = ceil(508 x SYMBOLS / 5) words make up the preamble. Word w
+has fold index w div 508 and word-in-fold t = w mod 508, and sample k of it
+is the first write of its array entry in the fold when 5t + k < 508.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle of word w
+   * - ``fe_sample`` at the pins
+     - T + w
+   * - ``acq_input`` first register (``nb_start``, ``nb_offset`` captured
+       at the east pins by ``acq_control`` in the same edge)
+     - T + w + 1
+   * - ``acq_input`` second register, at the pre-summer input, with
+       ``ps_valid``, ``ps_mask`` and ``ps_load`` from ``acq_control``
+     - T + w + 2
+
+``fe_agc_hold`` is registered in ``acq_input`` from ``ps_valid``, so it is 1
+in cycles T + 3 to T + NW + 2.
+
+acq_input
+---------
+
+Parameters: ``COPIES`` (4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``fe_sample[29:0]``
+     - in
+     - pins
+   * - ``sample_word[COPIES-1:0][29:0]``
+     - out
+     - second-stage copies, copy c drives array entries 127c to 127c + 126
+   * - ``agc_hold``, ``acquired``
+     - in
+     - from ``acq_control``, registered here into ``fe_agc_hold`` and
+       ``fe_acquired``
+   * - ``fe_agc_hold``, ``fe_acquired``
+     - out
+     - pins, reset to 0
+
+acq_presum
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``sample_word[3:0][29:0]``
+     - in
+     - from ``acq_input``
+   * - ``ps_valid``
+     - in
+     - the word at the input is a preamble word
+   * - ``ps_mask[4:0]``
+     - in
+     - sample k of the word is a preamble chip (all ones except in the last
+       word)
+   * - ``ps_load[4:0]``
+     - in
+     - sample k is the first write of its entry in this fold
+   * - ``entry_i[507:0][5:0]``, ``entry_q[507:0][5:0]``
+     - out
+     - the array, entry j holding chip phase j
+
+The one-hot chip-phase pointer has 508 bits and marks the phase of sample 0
+of the word at the input. It advances by five (mod 508) after every cycle
+with ``ps_valid`` and returns to phase 0 in every cycle without it. Entry j
+is written by sample k when pointer bit (j - k) mod 508 is set and
+``ps_mask[k]`` is 1, with the sample's value if ``ps_load[k]``, else with its
+sum. The entries are clock-gated in groups of four.
+
+acq_ring
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``entry_i``, ``entry_q``
+     - in
+     - from ``acq_presum``
+   * - ``ring_load``
+     - in
+     - copy the array into the ring at the end of this cycle
+   * - ``ring_shift``
+     - in
+     - rotate at the end of this cycle: position j takes position j + 1
+   * - ``tap_i[126:0][5:0]``, ``tap_q[126:0][5:0]``
+     - out
+     - ring positions 4i
+
+After ``ring_load`` in cycle C the ring presents lag l in cycle C + 1 + l,
+so that tap i holds F[(l + 4i) mod 508]. ``acq_control`` raises
+``ring_shift`` in cycles C + 1 to C + 507 and the next ``ring_load`` no
+earlier than C + 508. For a fold whose words end in cycle E at the
+pre-summer input, ``ring_load`` comes in cycle E + 1 or later, and for a full
+fold that is followed by another it is exactly E + 1, when the array still
+holds the whole fold and the next fold's first loads are captured at the same
+edge.
+
+acq_code_tree
+-------------
+
+Parameter: ``LATENCY``, the number of pipeline stages (the unit's own
+choice, at least 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``tap_i``, ``tap_q``
+     - in
+     - from ``acq_ring``
+   * - ``tap_valid``, ``tap_lag[8:0]``, ``tap_first``, ``tap_last``,
+       ``tap_symbols[2:0]``
+     - in
+     - from ``acq_control``, in the cycle in which the ring presents the lag:
+       a lag is presented, its lag, it belongs to the first or the last
+       fold, and the fold's symbol count s_f (1 to 5)
+   * - ``code[253:0]``, ``code_sum[7:0]``, ``code_negatives[6:0]``
+     - in
+     - from ``acq_config``: the code, C signed, and the number of -1
+       elements
+   * - ``corr_valid``, ``corr_lag[8:0]``, ``corr_first``, ``corr_last``,
+       ``corr_i[13:0]``, ``corr_q[13:0]``
+     - out
+     - LATENCY cycles after the taps: the sideband and R[l] (arithmetic,
+       *Correlation*)
+
+The top adds one register stage after the tree (``bc_*``), one copy for
+each row of four lanes, and each lane registers its inputs again.
+
+acq_lane
+--------
+
+Parameters: ``INDEX`` (k), ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``start``
+     - in
+     - pulse in the cycle after an accepted strobe: clear o, a, the peak,
+       the blocks, SATURATED and ``done``
+   * - ``abort``
+     - in
+     - pulse: stop all activity, ``done`` stays 0
+   * - ``corr_shift[3:0]``, ``rate_base[27:0]``, ``rate_step[18:0]``,
+       ``noise_min[15:0]``
+     - in
+     - from ``acq_config``, valid 8 cycles after ``start``; ``rate_base`` is
+       2,540 x nb_offset (signed), ``rate_step`` is 1,270 x SPACING
+   * - ``bc_valid``, ``bc_lag[8:0]``, ``bc_first``, ``bc_last``,
+       ``bc_corr_i[13:0]``, ``bc_corr_q[13:0]``
+     - in
+     - the broadcast correlation stream
+   * - ``fp_start``, ``fp_lane[3:0]``, ``fp_first_lag[8:0]``,
+       ``fp_count[8:0]``, ``fp_threshold[39:0]``
+     - in
+     - first-path command from ``acq_detect``; only lane ``fp_lane`` acts
+   * - ``rd_req``, ``rd_lane[3:0]``, ``rd_lag[8:0]``
+     - in
+     - window read from ``acq_cdc``, only while idle; only lane ``rd_lane``
+       acts
+   * - ``done``
+     - out
+     - level: the last fold has passed the magnitude pipeline and the
+       results below are final, until the next ``start`` or ``abort``
+   * - ``peak_mag[31:0]``, ``peak_lag[8:0]``, ``noise_floor[31:0]``,
+       ``saturated``, ``offset[8:0]``
+     - out
+     - the lane's results (floor after the clamp), held until ``start``
+   * - ``fp_done``, ``fp_lag[8:0]``
+     - out
+     - pulse when the first-path pass ends, with the first lag that passed
+       (or the last lag tested if none did); 0 from other lanes
+   * - ``rd_valid``, ``rd_data[31:0]``
+     - out
+     - pulse 4 cycles after ``rd_req`` with {BI, BQ} at (rd_lag + o) mod 508;
+       0 from other lanes, so the top ORs the lanes
+
+``acq_lane`` instantiates ``acq_sram`` and two clock gates, one for its
+registers and one for the macro's clocks and read latches.
+
+acq_detect
+----------
+
+Parameter: ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``start``
+     - in
+     - pulse: every lane is ``done``
+   * - ``abort``
+     - in
+     - pulse: drop the search and any held result
+   * - ``detect_min[31:0]``, ``threshold_scale[7:0]``, ``fp_window[7:0]``
+     - in
+     - from ``acq_config``
+   * - per-lane ``peak_mag``, ``peak_lag``, ``noise_floor``, ``saturated``
+     - in
+     - from the lanes, packed ``[LANES-1:0]``
+   * - ``fp_*`` command
+     - out
+     - to the lanes, ``fp_count`` = FP_WINDOW + 1, ``fp_first_lag`` =
+       (Lp - FP_WINDOW) mod 508
+   * - ``fp_done[LANES-1:0]``, ``fp_lag[LANES-1:0][8:0]``
+     - in
+     - from the lanes
+   * - ``result_valid``, ``result_ready``, ``result_data[63:0]``,
+       ``result_noise[31:0]``
+     - out, in, out, out
+     - the result word without SEQUENCE (bits [31:24] are 0) and the best
+       lane's floor, held while ``result_valid`` and not ``result_ready``
+   * - ``holding``
+     - out
+     - a search is running or a result is held
+
+acq_result
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``in_valid``, ``in_ready``, ``in_data[63:0]``
+     - in, out, in
+     - from ``acq_detect``; ``in_ready`` is 1 while the slot is empty
+   * - ``res_valid``, ``res_data[63:0]``, ``res_ready``
+     - pins
+     - the slot, reset empty
+   * - ``loaded``
+     - out
+     - pulse in the cycle after a word was loaded, with ``res_data`` then
+       holding it (SEQUENCE filled in)
+
+acq_control
+-----------
+
+Holds the ``nb_start`` and ``nb_offset`` pin registers, the word, symbol and
+fold counters, the state (idle, folding, final pass, detecting, holding) and
+the ``acquired`` flag. It drives ``ps_*``, ``ring_*`` and ``tap_*`` as
+above, ``start`` (with ``take`` to ``acq_config``), ``abort`` (the
+synchronized enable fell while busy), the detector's ``start`` once every
+lane is done, ``agc_hold`` and ``acquired`` to ``acq_input``, and ``busy``
+to ``acq_cdc`` (state not idle, or ``holding``).
+
+acq_config
+----------
+
+Takes the fabric register outputs (quasi-static, see *Crossings*) and
+``nb_offset_q`` from ``acq_control``, copies them on ``take``, and derives
+``code_sum``, ``code_negatives``, ``rate_base`` and ``rate_step`` within 8
+cycles.
+
+Fabric register outputs: ``cfg_symbols[12:0]``, ``cfg_spacing[7:0]``,
+``cfg_corr_shift[3:0]``, ``cfg_threshold_scale[7:0]``,
+``cfg_detect_min[31:0]``, ``cfg_fp_window[7:0]``, ``cfg_noise_min[15:0]``,
+``cfg_code[253:0]`` and ``ctrl_enable``.
+
+acq_cdc
+-------
+
+Parameter: ``LANES``. It holds every synchronizer except the reset
+synchronizers, which are in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Side
+     - Meaning
+   * - ``ctrl_enable`` in, ``enable_sync`` out
+     - fabric to sample
+     - the engine enable
+   * - ``busy`` in, ``status_running``, ``status_busy`` out
+     - sample to fabric
+     - ``status_running`` is ``enable_sync`` synchronized back
+   * - ``result_loaded``, ``result_word[63:0]``, ``result_noise[31:0]``,
+       ``lane_offset[LANES-1:0][8:0]`` in
+     - sample
+     - captured into held registers when ``result_loaded``, then a toggle
+       crosses
+   * - ``status_update`` pulse, ``status_word``, ``status_noise``,
+       ``status_offset`` out
+     - fabric
+     - the held registers, taken after the toggle arrives
+   * - ``win_start``, ``win_lane[3:0]``, ``win_lag[8:0]`` in,
+       ``win_done``, ``win_error``, ``win_data[31:0]`` out
+     - fabric
+     - a window read and its end (interface, *Accumulator window*)
+   * - ``rd_req``, ``rd_lane``, ``rd_lag`` out, ``rd_valid``,
+       ``rd_data[31:0]`` in
+     - sample
+     - the read issued to the lanes
+   * - ``sample_in_reset``
+     - fabric
+     - from the top's synchronizer of ``rst_sample_n``
+   * - ``rst_fabric_sync_n``
+     - sample
+     - from the top's synchronizer of ``rst_fabric_n``: resets the sample
+       side of every crossing
+
+acq_regs and acq_ahb
+--------------------
+
+``acq_ahb`` holds the bus protocol, the registered outputs and the wait
+states. In the first data-phase cycle it passes one access to ``acq_regs``
+(``access``, ``address[15:0]``, ``write``, ``write_data``, ``size_ok``),
+which answers in the same cycle with ``error`` and ``read_data``, or asks
+for a window read (``window``), which ``acq_ahb`` runs through ``acq_cdc``.
+``acq_regs`` holds the registers, their reset values and the refusal rules.
