@@ -73,58 +73,42 @@ module acq_config (
     .gated_clk   (derive_clk)
   );
 
-  // code elements: 01 is +1, 11 is -1
-  logic [127:0] positive;
-  logic [127:0] negative;
+  // Code elements, counted apart as +1 (01) and -1 (11). Index 0 of each
+  // count below is the +1 elements and index 1 the -1 elements.
+  logic [1:0][127:0] element_found;
 
   always_comb begin
-    positive = '0;
-    negative = '0;
+    element_found = '0;
     for (int element = 0; element < 127; element++) begin
-      positive[element] = code[2*element] & ~code[2*element+1];
-      negative[element] = code[2*element] & code[2*element+1];
+      element_found[0][element] = code[2*element] & ~code[2*element+1];
+      element_found[1][element] = code[2*element] & code[2*element+1];
     end
   end
 
-  // counts of eight elements
-  logic [15:0][3:0] group_positives;
-  logic [15:0][3:0] group_negatives;
+  // counts of 8, then 32, then all elements
+  logic [1:0][15:0][3:0] group_count;
+  logic [1:0][3:0][5:0]  quarter_count;
+  logic [1:0][6:0]       total_count;
 
   always_ff @(posedge derive_clk) begin
-    for (int group = 0; group < 16; group++) begin
-      group_positives[group] <= count_ones(positive[8*group +: 8]);
-      group_negatives[group] <= count_ones(negative[8*group +: 8]);
+    for (int sign = 0; sign < 2; sign++) begin
+      for (int group = 0; group < 16; group++) begin
+        group_count[sign][group] <= count_ones(element_found[sign][8*group +: 8]);
+      end
+
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        quarter_count[sign][quarter] <= 6'(group_count[sign][4*quarter])
+                                      + 6'(group_count[sign][4*quarter+1])
+                                      + 6'(group_count[sign][4*quarter+2])
+                                      + 6'(group_count[sign][4*quarter+3]);
+      end
+
+      total_count[sign] <= 7'(quarter_count[sign][0]) + 7'(quarter_count[sign][1])
+                         + 7'(quarter_count[sign][2]) + 7'(quarter_count[sign][3]);
     end
-  end
 
-  // counts of 32 elements
-  logic [3:0][5:0] quarter_positives;
-  logic [3:0][5:0] quarter_negatives;
-
-  always_ff @(posedge derive_clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      quarter_positives[quarter] <= 6'(group_positives[4*quarter])
-                                  + 6'(group_positives[4*quarter+1])
-                                  + 6'(group_positives[4*quarter+2])
-                                  + 6'(group_positives[4*quarter+3]);
-      quarter_negatives[quarter] <= 6'(group_negatives[4*quarter])
-                                  + 6'(group_negatives[4*quarter+1])
-                                  + 6'(group_negatives[4*quarter+2])
-                                  + 6'(group_negatives[4*quarter+3]);
-    end
-  end
-
-  // totals and C
-  logic [6:0] positives;
-  logic [6:0] negatives;
-
-  always_ff @(posedge derive_clk) begin
-    positives      <= 7'(quarter_positives[0]) + 7'(quarter_positives[1])
-                    + 7'(quarter_positives[2]) + 7'(quarter_positives[3]);
-    negatives      <= 7'(quarter_negatives[0]) + 7'(quarter_negatives[1])
-                    + 7'(quarter_negatives[2]) + 7'(quarter_negatives[3]);
-    code_sum       <= {1'b0, positives} - {1'b0, negatives};
-    code_negatives <= negatives;
+    code_sum       <= {1'b0, total_count[0]} - {1'b0, total_count[1]};
+    code_negatives <= total_count[1];
   end
 
   // Rates, as shift-and-add: 2,540 = 2,048 + 512 - 16 - 4 and

@@ -152,6 +152,8 @@ module acq_control #(
   // Word counting. The registers describe the word at the pre-summer input.
   // symbols_left counts the symbols after the current fold and is valid
   // from fold 1 on, because fold 0 reads the fresh configuration copy.
+  // remaining is registered to keep the subtractions apart; it settles two
+  // cycles after a fold starts and is used at the fold's end.
   logic [8:0]  word;
   logic [8:0]  word_plus_one;
   logic [8:0]  word_next;
@@ -175,7 +177,6 @@ module acq_control #(
   assign preamble_end  = fold_end & fold_last;
   assign word_next     = fold_end ? 9'd0 : word_plus_one;
 
-  assign remaining    = fold_first ? symbols - 13'd5 : symbols_left;
   assign next_last    = remaining <= 13'd5;
   assign next_symbols = next_last ? remaining[2:0] : 3'd5;
 
@@ -227,6 +228,7 @@ module acq_control #(
       fold_last    <= 1'b0;
       fold_symbols <= 3'd5;
       symbols_left <= '0;
+      remaining    <= '0;
     end else if (start) begin
       ps_valid     <= 1'b1;
       ps_mask      <= 5'b11111;
@@ -241,9 +243,10 @@ module acq_control #(
       ps_mask  <= '0;
       ps_load  <= '0;
     end else begin
-      ps_mask <= mask_next;
-      ps_load <= load_next;
-      word    <= word_next;
+      remaining <= fold_first ? symbols - 13'd5 : symbols_left;
+      ps_mask   <= mask_next;
+      ps_load   <= load_next;
+      word      <= word_next;
 
       if (fold_end) begin
         last_word    <= next_last ? next_last_word : LAST_LAG;
