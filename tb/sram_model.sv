@@ -26,38 +26,36 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic        csb1_reg;
   logic [8:0]  addr1_reg;
 
-  always_ff @(posedge clk0) begin
-    csb0_reg   <= csb0;
-    web0_reg   <= web0;
-    wmask0_reg <= wmask0;
-    addr0_reg  <= addr0;
-    din0_reg   <= din0;
-    dout0      <= 'x;
-  end
-
-  always_ff @(posedge clk1) begin
-    csb1_reg  <= csb1;
-    addr1_reg <= addr1;
-    dout1     <= 'x;
-  end
-
-  // write and port 0 read
-  always_ff @(negedge clk0) begin
-    if (!csb0_reg && !web0_reg) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (wmask0_reg[lane]) begin
-          mem[addr0_reg][8*lane +: 8] <= din0_reg[8*lane +: 8];
+  // port 0: capture on the rising edge, access on the falling edge
+  always @(posedge clk0 or negedge clk0) begin
+    if (clk0) begin
+      csb0_reg   <= csb0;
+      web0_reg   <= web0;
+      wmask0_reg <= wmask0;
+      addr0_reg  <= addr0;
+      din0_reg   <= din0;
+      dout0      <= 'x;
+    end else begin
+      if (!csb0_reg && !web0_reg) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (wmask0_reg[lane]) begin
+            mem[addr0_reg][8*lane +: 8] <= din0_reg[8*lane +: 8];
+          end
         end
       end
-    end
-    if (!csb0_reg && web0_reg) begin
-      dout0 <= mem[addr0_reg];
+      if (!csb0_reg && web0_reg) begin
+        dout0 <= mem[addr0_reg];
+      end
     end
   end
 
-  // port 1 read; a read of the address being written is undefined
-  always_ff @(negedge clk1) begin
-    if (!csb1_reg) begin
+  // port 1; a read of the address being written is undefined
+  always @(posedge clk1 or negedge clk1) begin
+    if (clk1) begin
+      csb1_reg  <= csb1;
+      addr1_reg <= addr1;
+      dout1     <= 'x;
+    end else if (!csb1_reg) begin
       if (!csb0_reg && !web0_reg && addr0_reg == addr1_reg) begin
         dout1 <= 'x;
       end else begin
