@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Write the testbench cases in tests/cases from the stimulus and the reference model."""
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+from acq_model import (BLOCK, BLOCKS, FOLD_SYMBOLS, LAGS, Registers, acquire, encode_code,
+                       fold_sizes, lane_offsets, lane_rates)
+from stimulus import Channel, chips
+
+WINDOW_CHECKS = 8
+LANE_SLOTS = 14
+
+
+# Codes
+
+def m_sequence():
+    bits = [1] * 7
+    while len(bits) < 127:
+        bits.append(bits[-7] ^ bits[-6])
+    return 1 - 2 * np.array(bits)
+
+
+MSEQ = m_sequence()
+
+# One element in every CODE word is zero, coded 10 in the odd words and 00 in the even ones.
+TERNARY_ZERO = np.arange(127) % 16 == 5
+TERNARY = np.where(TERNARY_ZERO, 0, MSEQ)
+TERNARY_TEN = TERNARY_ZERO & (np.arange(127) // 16 % 2 == 1)
+
+# A third of the -1 elements are zero, so the code sum is +21 and a lost half step shows.
+BIASED = MSEQ.copy()
+BIASED[np.flatnonzero(MSEQ == -1)[::3]] = 0
+
+CODES = {
+    "mseq": encode_code(MSEQ),
+    "ternary": encode_code(TERNARY, TERNARY_TEN),
+    "biased": encode_code(BIASED),
+}
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    registers: Registers
+    channel: Channel
+    nb_offset: int = 0
+    detected: bool = True
+    saturated: bool = False
+    early_path: int = None
+    first_spread: int = 0
+    checks: list = field(default_factory=list)
+
+
+def case(name, purpose, symbols, seed, code, paths, drift=0, noise=0, dc=(0, 0),
+         nb_offset=0, registers=None, **expect):
+    registers = replace(registers or Registers(), symbols=symbols, code=CODES[code])
+    channel = Channel(seed, drift, noise, dc[0], dc[1], paths, CODES[code])
+    return Case(name, purpose, registers, channel, nb_offset, **expect)
+
+
+def floor_unclamped(result):
+    lane = result.lanes[result.lane]
+    return int(lane.magnitude[:BLOCK * BLOCKS].reshape(BLOCKS, BLOCK).sum(axis=1).min()) >> 5
+
+
+def undetected_without_half_step(case, result, codes):
+    lanes = len(result.lanes)
+    other = acquire(case.registers, case.nb_offset, lanes, *codes, half_step=False)
+    return not other.detected or other.peak_lag != result.peak_lag
+
+
+# Twelve times the floor keeps noise lags from passing the first-path test.
+SENSIBLE = Registers(threshold_scale=192)
+WIDE = replace(SENSIBLE, spacing=255)
+
+
+def slips_at_ends(step):
+    def check(case, result, codes):
+        folds = len(fold_sizes(case.registers.symbols))
+        rates = lane_rates(case.nb_offset, case.registers.spacing, len(result.lanes))
+        offsets = lane_offsets(rates[result.lane], folds)
+        return ((offsets[1] - offsets[0]) % LAGS == step
+                and (offsets[-1] - offsets[-2]) % LAGS == step)
+    return check
+
+
+CASES = [
+    case("workload", "default registers, one path, small drift",
+         64, 0x2F6E2B1, "ternary", [(137, 14, -10)], drift=60, noise=24, first_spread=None),
+    case("long", "4,096 symbols, weak path, drift served by an outer lane",
+         4096, 0x5EED0A1, "mseq", [(301, 1, 0)], drift=130, noise=48,
+         registers=replace(SENSIBLE, corr_shift=3)),
+    case("short16", "shortest preamble, one symbol in the last fold",
+         16, 0x1600D, "ternary", [(45, 18, 12)], drift=-40, noise=24, registers=SENSIBLE),
+    case("drift_up", "slips to lower offsets at the first and the last boundary",
+         128, 0xD21F7, "mseq", [(250, 20, 8)], drift=20700, noise=40, nb_offset=20000,
+         registers=WIDE, first_spread=1,
+         checks=[("best lane slips down at both ends", slips_at_ends(LAGS - 1))]),
+    case("drift_down", "slips to higher offsets at the first and the last boundary",
+         128, 0xD0A1F, "mseq", [(20, -8, 11)], drift=-20700, noise=48, nb_offset=-20000,
+         registers=WIDE, first_spread=1,
+         checks=[("best lane slips up at both ends", slips_at_ends(1))]),
+    case("multipath", "weak first path 8 chips before the peak, strong tail after it",
+         128, 0x3A1F, "mseq", [(392, 4, 3), (400, 22, -8), (403, 12, 14), (406, -9, 11)],
+         noise=16, early_path=392, registers=SENSIBLE),
+    case("saturate", "partial sums clamp with CORR_SHIFT 0",
+         128, 0x5A7, "mseq", [(77, 56, -40)], noise=8,
+         registers=Registers(corr_shift=0), saturated=True),
+    case("clean", "no noise, every other lag exactly zero, floor raised to 1",
+         4096, 0xC1EA, "mseq", [(211, 24, -24)],
+         registers=Registers(corr_shift=5, fp_window=255, noise_min=0),
+         checks=[("floor below the clamp is 0",
+                  lambda case, result, codes: floor_unclamped(result) == 0)]),
+    case("dc_offset", "weak path, code sum 21, found only with the half step added back",
+         128, 0xDC0, "biased", [(333, 5, 3)], noise=42, registers=SENSIBLE,
+         checks=[("lost without the half step", undetected_without_half_step)]),
+    case("nodetect", "noise only",
+         64, 0x0DE7, "mseq", [(100, 0, 0)], noise=32, registers=SENSIBLE, detected=False),
+]
+
+
+# Plausibility
+
+def main_path(case):
+    return max(case.channel.paths, key=lambda path: path[1] ** 2 + path[2] ** 2)
+
+
+def matched_lane(case, lanes):
+    # Book every chip of the main path to the bank address it lands on in each
+    # lane. The lane that puts most chips on one address should win.
+    symbols = case.registers.symbols
+    n = np.arange(LAGS * symbols, dtype=np.int64)
+    delay = n * case.channel.drift // 100_000_000
+    folds = len(fold_sizes(symbols))
+    best = None
+    for k, two_rate in enumerate(lane_rates(case.nb_offset, case.registers.spacing, lanes)):
+        offsets = np.array(lane_offsets(two_rate, folds))
+        counts = np.bincount((delay + offsets[n // (FOLD_SYMBOLS * LAGS)]) % LAGS, minlength=LAGS)
+        if best is None or counts.max() > best[1]:
+            best = (k, counts.max(), int(counts.argmax()) - offsets[-1])
+    lane, _, shift = best
+    return lane, (main_path(case)[0] + shift) % LAGS
+
+
+def end_lag(case):
+    last_chip = LAGS * case.registers.symbols - 1
+    return (main_path(case)[0] + last_chip * case.channel.drift // 100_000_000) % LAGS
+
+
+def problems(case, result, lanes, codes):
+    found = []
+    if result.detected != case.detected:
+        found.append(f"DETECTED {int(result.detected)}")
+    if result.saturated != case.saturated:
+        found.append(f"SATURATED {int(result.saturated)}")
+    if result.detected:
+        lane, lag = matched_lane(case, lanes)
+        if result.lanes[lane].peak_mag != result.peak_mag:
+            found.append(f"lane {lane} should win")
+        if result.peak_lag != lag:
+            found.append(f"peak expected at lag {lag}")
+        if (result.peak_lag - end_lag(case) + 1) % LAGS > 2:
+            found.append(f"peak far from lag {end_lag(case)} at the end of the preamble")
+        if case.early_path is not None:
+            early = (lag + case.early_path - main_path(case)[0]) % LAGS
+            if result.first_path != early:
+                found.append(f"first path expected at lag {early}")
+        elif case.first_spread is not None:
+            if (result.peak_lag - result.first_path) % LAGS > case.first_spread:
+                found.append("first path before the path")
+    elif result.first_path != result.peak_lag:
+        found.append("FIRST_PATH differs from PEAK_LAG")
+    for label, check in case.checks:
+        if not check(case, result, codes):
+            found.append(f"not shown: {label}")
+    return found
+
+
+# Case file
+
+def window_checks(result, lanes):
+    best = result.lane
+    other = (best + lanes // 2) % lanes
+    wanted = [(best, result.peak_lag), (best, result.first_path),
+              (best, (result.peak_lag + 1) % LAGS), (best, 0), (best, LAGS - 1),
+              (other, result.peak_lag), (0, 255), (lanes - 1, 31)]
+    picked = []
+    for pair in wanted:
+        if pair not in picked:
+            picked.append(pair)
+    return [(k << 16 | lag, result.lanes[k].word(lag)) for k, lag in picked[:WINDOW_CHECKS]]
+
+
+def case_lines(case, result, lanes):
+    regs = case.registers
+    channel = case.channel
+    lines = [(lanes, "LANES"), (channel.seed, "seed"), (regs.symbols, "SYMBOLS"),
+             (regs.spacing, "SPACING"), (regs.corr_shift, "CORR_SHIFT"),
+             (regs.threshold_scale, "THRESHOLD_SCALE"), (regs.detect_min, "DETECT_MIN"),
+             (regs.fp_window, "FP_WINDOW"), (regs.noise_min, "NOISE_MIN"),
+             (case.nb_offset, "nb_offset"), (channel.drift, "drift"), (channel.noise, "NA"),
+             (channel.dc_i, "dcI"), (channel.dc_q, "dcQ"), (len(channel.paths), "paths")]
+    for p in range(4):
+        delay, amplitude_i, amplitude_q = channel.paths[p] if p < len(channel.paths) else (0, 0, 0)
+        lines += [(delay, f"path {p} delay"), (amplitude_i, f"path {p} aI"),
+                  (amplitude_q, f"path {p} aQ")]
+    lines += [(word, f"CODE {w}") for w, word in enumerate(regs.code)]
+    lines += [(word, f"transmitted code {w}") for w, word in enumerate(channel.code)]
+    lines += [(result.result_lo, "RESULT_LO"), (result.result_hi, "RESULT_HI"),
+              (result.noise_floor, "NOISE_FLOOR")]
+    offsets = result.offsets + [0] * (LANE_SLOTS - lanes)
+    lines += [(offset, f"LANE_OFFSET {k}") for k, offset in enumerate(offsets)]
+    checks = window_checks(result, lanes)
+    lines.append((len(checks), "window checks"))
+    for address, word in checks + [(0, 0)] * (WINDOW_CHECKS - len(checks)):
+        lines += [(address, f"window lane {address >> 16} lag {address & 0xFFFF}"),
+                  (word, "window word")]
+    lines.append((1, "result words"))
+    return lines
+
+
+def write_case(path, case, result, lanes):
+    with open(path, "w") as out:
+        out.write("// Generated by model/make_cases.py, do not edit by hand.\n")
+        out.write(f"// {case.name}: {case.purpose}\n")
+        for value, label in case_lines(case, result, lanes):
+            out.write(f"{value & 0xFFFFFFFF:08x} // {label}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    args = parser.parse_args()
+
+    unknown = set(args.names) - {c.name for c in CASES}
+    if unknown or not 1 <= args.lanes <= LANE_SLOTS:
+        parser.error(f"unknown case {sorted(unknown)}" if unknown else "LANES must be 1 to 14")
+    os.makedirs(args.out, exist_ok=True)
+
+    failed = 0
+    for case in CASES:
+        if args.names and case.name not in args.names:
+            continue
+        codes = chips(case.channel, LAGS * case.registers.symbols)
+        result = acquire(case.registers, case.nb_offset, args.lanes, *codes)
+        write_case(os.path.join(args.out, case.name + ".txt"), case, result, args.lanes)
+
+        found = problems(case, result, args.lanes, codes)
+        failed += bool(found)
+        print(f"{case.name:10s} detected {int(result.detected)} lane {result.lane:2d}"
+              f" peak_lag {result.peak_lag:3d} first_path {result.first_path:3d}"
+              f" saturated {int(result.saturated)} floor {result.noise_floor}"
+              f" peak_mag {result.peak_mag}"
+              + ("  FAIL: " + ", ".join(found) if found else ""))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
