@@ -303,8 +303,8 @@ Registers
    * - 0x0014
      - THRESHOLD_SCALE
      - cfg
-     - 64
-     - [7:0] threshold over noise floor, in 1/16 (64 is 4.0)
+     - 192
+     - [7:0] threshold over noise floor, in 1/16 (192 is 12.0)
    * - 0x0018
      - DETECT_MIN
      - cfg

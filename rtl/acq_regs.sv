@@ -172,7 +172,7 @@ module acq_regs #(
       cfg_symbols         <= 13'd64;
       cfg_spacing         <= 8'd40;
       cfg_corr_shift      <= 4'd2;
-      cfg_threshold_scale <= 8'd64;
+      cfg_threshold_scale <= 8'd192;
       cfg_detect_min      <= 32'd256;
       cfg_fp_window       <= 8'd64;
       cfg_noise_min       <= 16'd1;
