@@ -12,8 +12,8 @@ Folding
 Let P be SYMBOLS and x_n = (xi_n, xq_n) the code pair of preamble chip n,
 n = 0 to 508P - 1, each from -4 to 3 (chip 0 is sample 0 of the strobe
 word). The preamble is split into folds of five symbols (2,540 chips), and
-the last fold holds the remaining m_f = P - 5f symbols if P is not a
-multiple of five. Fold f has s_f symbols (5, or the remainder for the last).
+the last fold holds the remaining P - 5f symbols if P is not a multiple of
+five. Fold f has s_f symbols (5, or the remainder for the last).
 The folded value of chip phase j (0 to 507) in fold f is
 
     F_f[j] = sum over u = 0 .. s_f - 1 of x at chip 2540f + 508u + j
@@ -30,8 +30,9 @@ half steps is
     R_f[l] = 2 x (sum over i of c_i x F_f[(l + 4i) mod 508]) + s_f x C
 
 for I and Q alike. The term s_f x C adds back the half step that each of the
-s_f samples folded into a tap lacks, because code n stands for n + 1/2. R
-lies within -5,715 to 5,715 and is held in 14 bits.
+s_f samples folded into a tap lacks, because code n stands for n + 1/2. In
+half steps a sample lies within -7 to +7, so R lies within -4,445 to 4,445
+and is held in 14 bits.
 
 Scaling
 -------

@@ -89,8 +89,8 @@ acq_presum
 The one-hot chip-phase pointer has 508 bits and marks the phase of sample 0
 of the word at the input. It advances by five (mod 508) after every cycle
 with ``ps_valid`` and returns to phase 0 in every cycle without it. Entry j
-is written by sample k when pointer bit (j - k) mod 508 is set and
-``ps_mask[k]`` is 1, with the sample's value if ``ps_load[k]``, else with its
+is written by sample k when ``ps_valid`` is 1, pointer bit (j - k) mod 508
+is set and ``ps_mask[k]`` is 1, with the sample's value if ``ps_load[k]``, else with its
 sum. The entries are clock-gated in groups of four.
 
 acq_ring
@@ -171,8 +171,10 @@ Parameters: ``INDEX`` (k), ``LANES``.
      - Meaning
    * - ``start``
      - in
-     - pulse in the cycle after an accepted strobe: clear o, a, the peak,
-       the blocks, SATURATED and ``done``
+     - pulse in the cycle after an accepted strobe: clear the peak, the
+       blocks, SATURATED and ``done``. The offset o and the accumulator a
+       are cleared by fold 0's first lag instead, so that a window read
+       issued with the strobe still sees the old offset.
    * - ``abort``
      - in
      - pulse: stop all activity, ``done`` stays 0
@@ -208,7 +210,8 @@ Parameters: ``INDEX`` (k), ``LANES``.
    * - ``rd_valid``, ``rd_data[31:0]``
      - out
      - pulse 4 cycles after ``rd_req`` with {BI, BQ} at (rd_lag + o) mod 508;
-       0 from other lanes, so the top ORs the lanes
+       0 from other lanes, so the top ORs the lanes. Two ``rd_req`` pulses
+       are at least two cycles apart.
 
 ``acq_lane`` instantiates ``acq_sram`` and two clock gates, one for its
 registers and one for the macro's clocks and read latches.
@@ -242,7 +245,7 @@ Parameter: ``LANES``.
        (Lp - FP_WINDOW) mod 508
    * - ``fp_done[LANES-1:0]``, ``fp_lag[LANES-1:0][8:0]``
      - in
-     - from the lanes
+     - from the lanes, one per lane; the detector ORs them
    * - ``result_valid``, ``result_ready``, ``result_data[63:0]``,
        ``result_noise[31:0]``
      - out, in, out, out
@@ -261,9 +264,11 @@ acq_result
    * - Signal
      - Dir
      - Meaning
-   * - ``in_valid``, ``in_ready``, ``in_data[63:0]``
-     - in, out, in
-     - from ``acq_detect``; ``in_ready`` is 1 while the slot is empty
+   * - ``in_valid``, ``in_ready``, ``in_data[63:0]``, ``in_noise[31:0]``
+     - in, out, in, in
+     - from ``acq_detect``; ``in_ready`` is 1 while the slot is empty. The
+       best lane's floor is kept with the word as ``res_noise`` for the
+       status copy.
    * - ``res_valid``, ``res_data[63:0]``, ``res_ready``
      - pins
      - the slot, reset empty
@@ -286,10 +291,11 @@ to ``acq_cdc`` (state not idle, or ``holding``).
 acq_config
 ----------
 
-Takes the fabric register outputs (quasi-static, see *Crossings*) and
-``nb_offset_q`` from ``acq_control``, copies them on ``take``, and derives
-``code_sum``, ``code_negatives``, ``rate_base`` and ``rate_step`` within 8
-cycles.
+Takes the fabric register outputs (quasi-static, because writes are refused
+while the engine is enabled) and ``nb_offset_q`` from ``acq_control``,
+copies them on ``take``, gives the copied SYMBOLS back to ``acq_control``,
+and derives ``code_sum``, ``code_negatives``, ``rate_base`` and
+``rate_step`` within 8 cycles.
 
 Fabric register outputs: ``cfg_symbols[12:0]``, ``cfg_spacing[7:0]``,
 ``cfg_corr_shift[3:0]``, ``cfg_threshold_scale[7:0]``,
@@ -334,10 +340,10 @@ synchronizers, which are in the top.
    * - ``sample_in_reset``
      - fabric
      - from the top's synchronizer of ``rst_sample_n``
-   * - ``rst_fabric_sync_n``
+   * - ``rst_sample_side_n``
      - sample
-     - from the top's synchronizer of ``rst_fabric_n``: resets the sample
-       side of every crossing
+     - the sample reset combined with the top's synchronizer of
+       ``rst_fabric_n``: resets the sample side of every crossing
 
 acq_regs and acq_ahb
 --------------------
