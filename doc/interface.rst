@@ -372,8 +372,9 @@ Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
 A write to a register marked cfg is refused with ERROR while CTRL.ENABLE is 1
-or STATUS.RUNNING is 1. A write of SYMBOLS outside 16 to 4,096 is refused
-with ERROR. A CTRL write that sets ENABLE to 1 is refused with ERROR while
+or STATUS.RUNNING is 1. A write of SYMBOLS whose bits [12:0] lie outside
+16 to 4,096 is refused with ERROR (higher bits are ignored, as in every
+register). A CTRL write that sets ENABLE to 1 is refused with ERROR while
 STATUS.SAMPLE_RESET is 1, and every other CTRL write is accepted. Because the
 response comes after the write data, the decision for a write always sees the
 effect of every earlier write, so the order of a configuration write and an
@@ -386,7 +387,8 @@ A read of the window asks the sample domain for one word through a
 four-phase request and acknowledge handshake that holds the lane and lag.
 The sample domain answers every request within eight ``clk_sample`` cycles
 of seeing it: with the word when the engine is idle, and with a busy flag
-while an acquisition runs. The slave then ends the transfer:
+while an acquisition runs. The slave ends the transfer once the acknowledge has risen and fallen
+again, so every read sees a complete handshake:
 
 .. list-table::
    :header-rows: 1
