@@ -1,0 +1,58 @@
+# Clock-domain crossings and asynchronous resets
+
+# Every bound is one period of the capturing clock. Held data are launched no
+# later than the toggle or acknowledge that qualifies them, and that passes two
+# synchronizer flops before the data are taken, so one period leaves at least
+# another period of margin. Hold is cut on these paths only.
+set sample_period [get_property [get_clocks clk_sample] period]
+set fabric_period [get_property [get_clocks clk_fabric] period]
+
+# fabric to sample
+set sample_side [get_cells {
+  *u_enable_sync.stage1*
+  *u_request_sync.stage1*
+  *u_cdc.rd_lane*
+  *u_cdc.rd_lag*
+  *u_config.symbols*
+  *u_config.spacing*
+  *u_config.corr_shift*
+  *u_config.threshold_scale*
+  *u_config.detect_min*
+  *u_config.fp_window*
+  *u_config.noise_min*
+  *u_config.code*
+}]
+
+# Synchronizer first stages, the window lane and lag held under the request,
+# and the configuration copy, which is taken only after the synchronized enable
+# rose and while writes to the registers are refused.
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $sample_side
+set_false_path -hold -from [get_clocks clk_fabric] -to $sample_side
+
+# sample to fabric
+set fabric_side [get_cells {
+  *u_status_sync.stage1*
+  *u_toggle_sync.stage1*
+  *u_acknowledge_sync.stage1*
+  *u_cdc.answer_busy_taken*
+  *u_cdc.win_data*
+  *u_regs.result_word*
+  *u_regs.noise_floor*
+  *u_regs.lane_offset*
+}]
+
+# Synchronizer first stages, the result held under its toggle and the window
+# answer held under its acknowledge.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk_sample] -to $fabric_side
+set_false_path -hold -from [get_clocks clk_sample] -to $fabric_side
+
+# rst_sample_n is asynchronous. It reaches the reset synchronizers of both
+# domains, and in scan mode every sample register through the bypass. The
+# bound is the sample period, the shorter of the two.
+set_max_delay $sample_period -ignore_clock_latency -from [get_ports rst_sample_n]
+set_false_path -hold -from [get_ports rst_sample_n]
+
+# rst_fabric_n reaches the sample domain only through its reset synchronizer
+# there, which releases the sample side of every crossing.
+set_max_delay $sample_period -ignore_clock_latency -from [get_ports rst_fabric_n] -to [get_clocks clk_sample]
+set_false_path -hold -from [get_ports rst_fabric_n] -to [get_clocks clk_sample]
