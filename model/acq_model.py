@@ -21,7 +21,7 @@ class Registers:
     symbols: int = 64
     spacing: int = 40
     corr_shift: int = 2
-    threshold_scale: int = 64
+    threshold_scale: int = 192
     detect_min: int = 256
     fp_window: int = 64
     noise_min: int = 1

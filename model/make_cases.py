@@ -75,8 +75,7 @@ def undetected_without_half_step(case, result, codes):
     return not other.detected or other.peak_lag != result.peak_lag
 
 
-# Twelve times the floor keeps noise lags from passing the first-path test.
-SENSIBLE = Registers(threshold_scale=192)
+SENSIBLE = Registers()
 WIDE = replace(SENSIBLE, spacing=255)
 
 
@@ -235,7 +234,7 @@ def write_case(path, case, result, lanes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--lanes", type=int, default=5)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     args = parser.parse_args()

@@ -1,6 +1,6 @@
 // Bullace-ACQ long-preamble acquisition engine
 module bullace_acq #(
-  parameter int LANES = 12
+  parameter int LANES = 5
 ) (
   input  logic        clk_sample,
   input  logic        rst_sample_n,
@@ -30,7 +30,9 @@ module bullace_acq #(
   output logic [15:0] scan_out
 );
 
-  localparam int ROWS = (LANES + 3) / 4;
+  // one broadcast copy for each row of SRAMs in the floorplan
+  localparam int LANES_PER_ROW = 3;
+  localparam int ROWS = (LANES + LANES_PER_ROW - 1) / LANES_PER_ROW;
 
   // test
   logic test_enable;
@@ -336,12 +338,12 @@ module bullace_acq #(
       .rate_base    (rate_base),
       .rate_step    (rate_step),
       .noise_min    (noise_min),
-      .bc_valid     (bc_valid[k / 4]),
-      .bc_lag       (bc_lag[k / 4]),
-      .bc_first     (bc_first[k / 4]),
-      .bc_last      (bc_last[k / 4]),
-      .bc_corr_i    (bc_corr_i[k / 4]),
-      .bc_corr_q    (bc_corr_q[k / 4]),
+      .bc_valid     (bc_valid[k / LANES_PER_ROW]),
+      .bc_lag       (bc_lag[k / LANES_PER_ROW]),
+      .bc_first     (bc_first[k / LANES_PER_ROW]),
+      .bc_last      (bc_last[k / LANES_PER_ROW]),
+      .bc_corr_i    (bc_corr_i[k / LANES_PER_ROW]),
+      .bc_corr_q    (bc_corr_q[k / LANES_PER_ROW]),
       .fp_start     (fp_start),
       .fp_lane      (fp_lane),
       .fp_first_lag (fp_first_lag),
