@@ -1,0 +1,76 @@
+# Make rules for synthesis, simulation and equivalence, included by the top Makefile
+
+LANES ?= 5
+THREADS ?= 4
+
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB := $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/bullace_acq.v
+SYNTH_SDC := constraints/flow.sdc
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+	mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	gatesyn tools/synth.tcl $(SYNTH_DIR) bullace_acq $(LANES) $(THREADS) $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cell_counts.txt
+
+# Simulation, RTL and synthesized netlist, with the kit's cell models
+SIM_TOP ?= bullace_acq_tb
+SIM_SEED ?= 1
+SIM_BENCH ?= tb/sram_model.sv tb/bullace_acq_tb.sv
+KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= \
+  $(KIT_LIBS)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(KIT_LIBS)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+.PHONY: sim sim-gate
+sim:
+	poppy sim $(KIT_MODELS) -GLANES=$(LANES) $(RTL_FILES) $(SIM_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+
+sim-gate: $(SYNTH_NETLIST)
+	poppy sim -nospecify $(KIT_MODELS) $(SYNTH_NETLIST) $(SIM_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+
+# Equivalence of the synthesized netlist and the RTL
+# The checker refuses inputs behind a symbolic link or in its own folder, so it
+# runs in the real folder with copies of its inputs one level down.
+EQ_DIR := build/eqcheck
+EQ_CONSTANTS ?=
+
+define EQ_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/bullace_acq.v', 'in/ref.v.boxes']
+verilog_design1_top: 'bullace_acq'
+verilog_design2_top: 'bullace_acq'
+liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_sample', 'clk_fabric']
+control_rule: off
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: 3600
+$(if $(EQ_CONSTANTS),constants: $(EQ_CONSTANTS))
+endef
+export EQ_JOB
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top bullace_acq -G LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
