@@ -34,7 +34,7 @@ KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= \
 
 .PHONY: sim sim-gate
 sim:
-	poppy sim $(KIT_MODELS) -GLANES=$(LANES) $(RTL_FILES) $(SIM_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+	poppy sim $(KIT_MODELS) $(RTL_FILES) $(SIM_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
 sim-gate: $(SYNTH_NETLIST)
 	poppy sim -nospecify $(KIT_MODELS) $(SYNTH_NETLIST) $(SIM_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
