@@ -24,3 +24,29 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+[[timing.macro_pin]]
+name = ["g_lane*.u_bank.u_macro/addr0", "g_lane*.u_bank.u_macro/addr1", "g_lane*.u_bank.u_macro/wmask0"]
+reason = "the macro's Liberty limits these pins to a 0.04 ns slew that no cell drives; the SDC holds them to its own limit, and the macro's setup and hold tables do not change with slew"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_cdc.request", "u_cdc.running_sample", "u_cdc.busy_sample", "u_cdc.result_toggle", "u_cdc.acknowledge"]
+reason = "single-bit levels and toggles through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_*", "u_cdc.request_lane", "u_cdc.request_lag", "u_cdc.held_*", "u_cdc.answer_data", "u_cdc.answer_busy"]
+reason = "held words taken on an enable that follows from the synchronized enable, request, result toggle or acknowledge of their own domain; configuration writes are refused while the engine is enabled"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asserted asynchronously into the other domain and released there through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in test"
