@@ -1,0 +1,2 @@
+# Place and route tool for the layout flow
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
