@@ -1,0 +1,142 @@
+# SRAM rows, keep-outs and placement regions
+source $::env(FLOW_SOURCE)/floorplan/plan.tcl
+
+set block [ord::get_db_block]
+set plan [load_plan]
+lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
+set halo_x $::plan_halo_x
+set halo_y $::plan_halo_y
+set macro_width $::plan_macro_width
+set macro_height $::plan_macro_height
+
+proc to_dbu { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc add_region { name box members } {
+  set block [ord::get_db_block]
+  lassign $box x0 y0 x1 y1
+  if { $members == {} } {
+    puts "Region $name has no cells and is left out"
+    return
+  }
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Region %-10s %8.2f %8.2f %8.2f %8.2f  %6d cells" $name $x0 $y0 $x1 $y1 \
+    [llength $members]]
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == $::plan_macro_master } {
+    set sram([unit_of [plain_name $inst]]) $inst
+  }
+}
+for { set lane 0 } { $lane < 12 } { incr lane } {
+  if { ![info exists sram(lane$lane)] } {
+    utl::error FLW 703 "No SRAM instance for lane $lane."
+  }
+}
+
+# Macros, each with a hard placement blockage over itself and its halo.
+# Neighbours are 60 um apart, so the gaps carry routing only.
+foreach macro [dict get $plan macros] {
+  lassign $macro lane x y orient
+  set inst $sram(lane$lane)
+  $inst setOrient $orient
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus FIRM
+  set macro_box($lane) [list $x $y [expr { $x + $macro_width }] [expr { $y + $macro_height }]]
+
+  set x0 [expr { max($x - $halo_x, $core_x0) }]
+  set y0 [expr { max($y - $halo_y, $core_y0) }]
+  set x1 [expr { min($x + $macro_width + $halo_x, $core_x1) }]
+  set y1 [expr { min($y + $macro_height + $halo_y, $core_y1) }]
+  odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+}
+
+# Soft blockages where the gaps between SRAMs open into a channel, so
+# that the placer leaves room for the wires that leave them
+set mouth $::env(FLOORPLAN_GAP_MOUTH)
+if { $mouth > 0 } {
+  foreach lane {0 1 2 4 5 6 8 9 10} {
+    lassign $macro_box($lane) - y0 x1 y1
+    foreach y [list [expr { $y0 - $halo_y - $mouth }] [expr { $y1 + $halo_y }]] {
+      set blockage [odb::dbBlockage_create $block [to_dbu [expr { $x1 - $halo_x }]] \
+        [to_dbu [expr { max($y, $core_y0) }]] [to_dbu [expr { $x1 + 3 * $halo_x }]] \
+        [to_dbu [expr { min($y + $mouth, $core_y1) }]]]
+      $blockage setSoft
+    }
+  }
+}
+
+set kinds $::env(FLOORPLAN_REGIONS)
+set members [dict create]
+if { "lanes" in $kinds || "tiles" in $kinds } {
+  set members [cells_by_unit]
+}
+proc members_of { units } {
+  upvar members members
+  set list {}
+  foreach unit $units {
+    if { [dict exists $members $unit] } {
+      lappend list {*}[dict get $members $unit]
+    }
+  }
+  return $list
+}
+
+# Each lane against the read edge of its SRAM: row S reads downwards into
+# the south channel, rows M and N read into channel C2 from either side.
+lassign [dict get $plan channels south] - south_top
+lassign [dict get $plan channels c2] c2_bottom c2_top
+set c2_middle [expr { ($c2_bottom + $c2_top) / 2 }]
+for { set lane 0 } { $lane < 12 && "lanes" in $kinds } { incr lane } {
+  lassign $macro_box($lane) x0 - x1
+  if { $lane % 4 == 0 } {
+    set x0 $core_x0
+  }
+  if { $lane % 4 == 3 } {
+    set x1 $core_x1
+  }
+  switch [expr { $lane / 4 }] {
+    0 { set span [list $core_y0 $south_top] }
+    1 { set span [list $c2_bottom $c2_middle] }
+    2 { set span [list $c2_middle $c2_top] }
+  }
+  add_region lane$lane [list $x0 [lindex $span 0] $x1 [lindex $span 1]] [members_of lane$lane]
+}
+
+# Channel C1 holds the array and the ring in eight tiles, each with the
+# tree group that takes its taps. Tiles 0 to 3 run east along the bottom and
+# 4 to 7 back west along the top, so the ring closes at the west end, by the
+# input stage and the front-end pins. Widths follow the contents, and the
+# rest of C1 east of the tiles is left to the placer. The control unit
+# drives every entry and ring position in the same cycle, so it is held to
+# no region and settles beside the tiles.
+lassign [dict get $plan channels c1] c1_bottom c1_top
+set c1_height [expr { $c1_top - $c1_bottom }]
+set areas [dict get $plan areas]
+proc area_of { unit } {
+  upvar areas areas
+  if { [dict exists $areas $unit] } {
+    return [dict get $areas $unit]
+  }
+  return 0.0
+}
+set scale [expr { ($core_x1 - $core_x0) / [dict get $plan channel_area c1] }]
+
+set x [expr { $core_x0 + $scale * [area_of u_input] }]
+for { set column 0 } { $column < 4 && "tiles" in $kinds } { incr column } {
+  set lower [area_of tile$column]
+  set upper [area_of tile[expr { 7 - $column }]]
+  set x_next [expr { $x + $scale * ($lower + $upper) }]
+  set y_split [expr { $c1_bottom + $c1_height * $lower / max($lower + $upper, 1.0) }]
+  add_region tile$column [list $x $c1_bottom $x_next $y_split] [members_of tile$column]
+  add_region tile[expr { 7 - $column }] [list $x $y_split $x_next $c1_top] \
+    [members_of tile[expr { 7 - $column }]]
+  set x $x_next
+}

@@ -1,0 +1,4 @@
+# Taps, with rows cut back to the macro halos
+lassign $::env(FLOORPLAN_HALO) halo_x halo_y
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,27 @@
+# Floorplan
+
+# The outline is sized from the netlist (floorplan/outline.tcl)
+export FLOORPLAN_UTILIZATION = 0.55
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_NORTH_CHANNEL = 50
+export FLOORPLAN_HALO = 30 10
+export MACRO_PLACE_HALO = $(FLOORPLAN_HALO)
+
+export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/floorplan/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SOURCE)/floorplan/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SOURCE)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/floorplan/macros.tcl
+export TAPCELL_TCL = $(FLOW_SOURCE)/floorplan/tapcell.tcl
+export PDN_TCL = $(FLOW_SOURCE)/floorplan/pdn.tcl
+
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
+
+# Depth of the soft blockages at the mouths of the gaps between SRAMs, in um
+export FLOORPLAN_GAP_MOUTH = 0
+
+# Placement regions: lanes (each against its SRAM), tiles (array, ring and
+# tree groups in C1), both or none. As sized now they stretch the array over
+# C1 and leave no room for repair, which cost far more timing than they
+# saved, so they are off.
+export FLOORPLAN_REGIONS = none
