@@ -27,3 +27,4 @@ export FAST_LIB_FILES = $(STANDARD_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.l
 export NUM_CORES = 8
 
 include $(FLOW_SOURCE)/settings/floorplan.mk
+include $(FLOW_SOURCE)/settings/place.mk
