@@ -283,4 +283,214 @@ the model against small examples worked by hand.
 Runs
 ----
 
-The testbench runs, with their seeds and results, are listed in this section.
+The testbench (``tb/bullace_acq_tb.sv``) stands in for the narrowband modem,
+the front end, the result sink and an AHB-Lite master around one
+``bullace_acq``. For a case it reads the file with ``$readmemh``, writes and
+reads back the registers, sets ENABLE, strobes, generates the preamble words
+from the stimulus above and compares what the engine reports with the file.
+It runs from the project root, once for each run, with ``+test=NAME`` and
+``+period_ns=`` set to the sample clock period (10.016 when it is absent).
+The fabric clock has a period of 20 ns and starts 3.3 ns after the sample
+clock, so the edges of the two clocks slide past each other by 32 ps a
+period. Inputs change 1 ns after a rising edge and outputs are read at the
+falling edge, which keeps the bench free of races in every simulator.
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints
+a line that starts with ``BENCH FAIL`` and the time, and the run goes on to
+its end, or to the 25th failure, and then stops with an error. A watchdog
+ends a run that stalls. The random values that the bench uses (idle bus
+fields, ``nb_offset`` outside the strobe cycle, ``res_ready`` in one step of
+``backpressure``) come from the simulator's seed, and no check depends on
+them.
+
+Checks in every cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+These checks run throughout every run:
+
+- Every word loaded into the result slot must equal the next expected
+  result, with SEQUENCE counted by the bench since the last sample reset. A
+  word that no acquisition should give fails.
+- ``res_data`` must hold while ``res_valid`` is 1 and ``res_ready`` is 0,
+  and ``res_valid`` may fall only after a transfer or in a sample reset.
+- The latency, counted from the cycle that carries the last preamble word to
+  the first cycle with ``res_valid`` high, must be at most 1,600 cycles. It
+  is not measured for a result that waited behind a full slot.
+- ``fe_agc_hold`` must be 1 in cycles T + 3 to T + NW + 2 after a strobe
+  accepted in cycle T, and 0 in every other cycle. After an abort by ENABLE
+  or by the fabric reset it has 40 cycles to fall.
+- ``fe_acquired`` must equal DETECTED of the last loaded word from the
+  cycle after the load at the latest, and must be 0 from the fourth cycle
+  after an accepted strobe.
+- On the bus, every accepted transfer must have a wait state, an ERROR must
+  take exactly two cycles, and outside a data phase ``hreadyout`` must be 1
+  and ``hresp`` 0.
+- After the resets have acted, ``res_valid``, ``fe_agc_hold``,
+  ``fe_acquired``, ``hreadyout`` and ``hresp`` must never be unknown, and
+  neither may ``res_data`` while valid or a register read. This matters in
+  the four-state simulator, where the SRAMs and the data-path registers
+  start unknown.
+
+The runs
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - What it does beyond the checks above
+   * - ``workload``
+     - ``workload``
+     - One acquisition, then STATUS, RESULT_LO, RESULT_HI, NOISE_FLOOR,
+       LANE_OFFSET of every lane and the window checks. Prints both figures.
+   * - ``long``
+     - ``long``
+     - The same for 4,096 symbols. Prints the latency.
+   * - ``cases_a``
+     - ``short16``, ``drift_up``, ``drift_down``, ``nodetect``
+     - The same for each case in turn, and SEQUENCE must count 1 to 4.
+   * - ``cases_b``
+     - ``multipath``, ``saturate``, ``clean``, ``dc_offset``
+     - As ``cases_a``.
+   * - ``resets``
+     - ``short16``
+     - Each reset alone in mid-acquisition and while a word is offered.
+   * - ``bus``
+     - ``short16``
+     - Reset values, field masks, refusal rules, bus order and the window
+       timeout.
+   * - ``backpressure``
+     - ``short16``, ``nodetect``
+     - A result held in the engine behind a full slot, then ``res_ready``
+       at random.
+
+Any other ``+test=NAME`` runs the case NAME alone, as in ``workload``.
+
+In ``resets`` the bench checks the following, in this order:
+
+- A sample reset while a word is offered clears ``res_valid`` and
+  ``fe_acquired`` within 0.5 ns, and the word is never transferred. During
+  the reset STATUS shows SAMPLE_RESET with RUNNING and BUSY at 0, the result
+  registers keep the last result, and a window read gets ERROR at once. A
+  strobe in the first cycle after ``rst_sample_n`` rises is ignored.
+- A sample reset in mid-acquisition, with the previous word still offered,
+  clears ``res_valid`` and ``fe_agc_hold`` at once, and the acquisition
+  gives no result. The next acquisition gives its result with SEQUENCE 1.
+- Clearing ENABLE in mid-acquisition aborts it without a result.
+- A fabric reset in mid-acquisition aborts it without a result. A write of
+  SYMBOLS in the first cycle after ``rst_fabric_n`` rises must land, and
+  every other register must read its reset value.
+- A fabric reset, and in a second acquisition a write of 0 to CTRL, while a
+  word waits for ``res_ready`` must leave the word valid and unchanged until
+  it is taken.
+
+``bus`` first reads every register at its reset value and tries every
+refusal: unmapped addresses, each ``hsize`` other than 2, misaligned
+addresses, writes to read-only registers and the window, lanes from LANES to
+15, lags 508 to 511, and SYMBOLS of 0, 15, 4,097 and 8,191. Every register
+must still read its reset value afterwards. Writes of all ones then show the
+field masks, and IDLE and BUSY transfers and a write with ``hsel`` low must
+change nothing. The bus order is checked with back-to-back transfers:
+
+- During a sample reset, CTRL = 1 must get ERROR, and a SPACING write and a
+  CTRL = 0 write right behind it must both be accepted.
+- With ENABLE at 0, a SPACING write, CTRL = 1, another SPACING write and a
+  CODE write in a row must give OKAY, OKAY, ERROR, ERROR, and SPACING keeps
+  the first value.
+- A SYMBOLS write right behind CTRL = 0 may be refused because RUNNING lags,
+  but if it is accepted it must land.
+
+A strobe while disabled, a strobe in mid-preamble and a strobe after the last
+preamble word are ignored, and a window read in mid-preamble gets ERROR. After
+the result the window checks must read back correctly. For the timeout, the
+bench stops ``clk_sample`` three fabric cycles after a window read is
+accepted, so the sample side may have seen the request but cannot have
+answered it. The read must end in ERROR after 62 to 72 wait states. Two more
+window reads must get ERROR within three wait states while the old
+acknowledge is outstanding. Once ``clk_sample`` runs again, window reads are
+repeated until one is answered, and no answer may carry the old word. Both
+words must then read correctly.
+
+In ``backpressure`` the first result stays in the slot with ``res_ready``
+low, and a second acquisition of ``nodetect`` is started. When its result is
+due, no word may have been loaded, STATUS must show RUNNING and BUSY with
+SEQUENCE still 1, a strobe is ignored and a window read gets ERROR. When
+``res_ready`` rises, both words must be transferred in order, the second
+loaded at most two cycles after the first was taken. A third acquisition runs
+with ``res_ready`` at random.
+
+Figures
+~~~~~~~
+
+``workload`` and ``long`` print ``FIGURE latency_cycles N`` with the latency
+defined above. ``workload`` also prints ``FIGURE sample_rate_msps X``, which
+is the number of samples in the whole folds (2,540 for each fold, 30,480 for
+64 symbols) over the cycles from the strobe word to the word that holds the
+last of them, times 99.84 MHz. The engine never stalls the front end, so the
+figure is 499.2 whenever the result is right.
+
+Results
+~~~~~~~
+
+The current RTL (LANES = 5) passes every run in Verilator and in the
+four-state simulator, with the cases in ``tests/cases``. The wall times are
+for Verilator on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated
+     - Wall time
+     - Latency (cycles)
+   * - ``workload``
+     - pass
+     - 79 us
+     - 0.5 s
+     - 708
+   * - ``long``
+     - pass
+     - 4.2 ms
+     - 21.4 s
+     - 1,013
+   * - ``cases_a``
+     - pass
+     - 398 us
+     - 2.7 s
+     - 1,013, 810, 810, 635
+   * - ``cases_b``
+     - pass
+     - 4.6 ms
+     - 23.8 s
+     - 810, 810, 1,204, 810
+   * - ``resets``
+     - pass
+     - 268 us
+     - 1.1 s
+     -
+   * - ``bus``
+     - pass
+     - 51 us
+     - 0.2 s
+     -
+   * - ``backpressure``
+     - pass
+     - 191 us
+     - 0.7 s
+     -
+
+``workload`` prints a sample rate of 499.2 Msps, and the window read in
+``bus`` timed out after 67 wait states. To show that the bench fails on a
+wrong answer, ``workload`` was run with PEAK_MAG in its case raised by one.
+It failed on the result word and on RESULT_HI.
+
+The seven runs take 50 s together, and sign-off allows 40 s. Almost all of it
+is the engine itself in ``long`` and in the 4,096 symbols of ``clean``, so a
+shorter ``clean`` would bring the total to about 30 s.
+
+The runs do not cover a SEQUENCE wrap past 255, strobes in the second and
+third cycles after a sample reset, a window read cut by a sample reset while
+it waits, or a master that drops its next transfer after the first ERROR
+cycle.
