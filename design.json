@@ -21,25 +21,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sample", "period_ns": 10.016, "target_ns": 10.016},
-    {"port": "clk_fabric", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_sample",
+      "period_ns": 10.016,
+      "target_ns": 10.016
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_sample_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_sample_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "bullace_acq_tb",
-    "files": ["tb/bullace_acq_tb.sv"],
+    "files": [
+      "tb/bullace_acq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=long",
+      "+test=cases_a",
+      "+test=cases_b",
+      "+test=resets",
+      "+test=bus",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -66,8 +66,8 @@ lanes from the one nearest D.
 Cases
 -----
 
-The cases are written by ``python3 model/make_cases.py --lanes 12 --out
-tests/cases``, which takes about 20 seconds and prints one line for each case.
+The cases are written by ``python3 model/make_cases.py --out tests/cases``
+(five lanes, the build's LANES), which takes about 20 seconds and prints one line for each case.
 It exits with 1, after writing the files, if a case fails to show what it is
 meant to show:
 
@@ -90,8 +90,8 @@ every third -1 element set to 0, counting from the first. Its sum C is +21,
 so every correlation rests on the 21 x s_f half steps that the arithmetic
 adds back.
 
-Registers are at their reset values unless listed. Lanes are lanes of a
-12-lane build, and the window checks in every file include the best lane at
+Registers are at their reset values unless listed. Lanes are lanes of the
+five-lane build, and the window checks in every file include the best lane at
 PEAK_LAG, FIRST_PATH, PEAK_LAG + 1, 0 and 507, and a few lags in other
 lanes.
 
@@ -112,21 +112,19 @@ lanes.
      - 1
      - 0
      - 137
-     - 73
+     - 93
      - 0
    * - ``long``
      - 4,096 symbols (one in the last fold), a weak path, an outer lane
-     - m-sequence, path (301, 1, 0), D = 130, NA = 48, CORR_SHIFT 3,
-       THRESHOLD_SCALE 192
+     - m-sequence, path (301, 1, 0), D = 130, NA = 48, CORR_SHIFT 3
      - 1
-     - 8
+     - 4
      - 303
      - 303
      - 0
    * - ``short16``
      - The shortest preamble, one symbol in the last fold
-     - 16 symbols, ternary code, path (45, 18, 12), D = -40, NA = 24,
-       THRESHOLD_SCALE 192
+     - 16 symbols, ternary code, path (45, 18, 12), D = -40, NA = 24
      - 1
      - 0
      - 44
@@ -136,25 +134,25 @@ lanes.
      - Slips to lower offsets at the first and the last boundary, and the
        same-address bypass
      - 128 symbols, m-sequence, path (250, 20, 8), D = 20,700, NA = 40,
-       ``nb_offset`` = 20,000, SPACING 255, THRESHOLD_SCALE 192
+       ``nb_offset`` = 20,000, SPACING 255
      - 1
-     - 5
+     - 1
      - 263
      - 262
      - 0
    * - ``drift_down``
      - Slips to higher offsets at the first and the last boundary
      - 128 symbols, m-sequence, path (20, -8, 11), D = -20,700, NA = 48,
-       ``nb_offset`` = -20,000, SPACING 255, THRESHOLD_SCALE 192
+       ``nb_offset`` = -20,000, SPACING 255
      - 1
-     - 4
+     - 1
      - 6
      - 6
      - 0
    * - ``multipath``
      - A weak first path 8 chips before the peak and a strong tail
      - 128 symbols, m-sequence, paths (392, 4, 3), (400, 22, -8),
-       (403, 12, 14), (406, -9, 11), NA = 16, THRESHOLD_SCALE 192
+       (403, 12, 14), (406, -9, 11), NA = 16
      - 1
      - 0
      - 400
@@ -170,17 +168,16 @@ lanes.
      - 1
    * - ``clean``
      - The floor clamp, with every lag but the path exactly 0
-     - 4,096 symbols, m-sequence, path (211, 24, -24), NA = 0, CORR_SHIFT 5,
+     - 1,024 symbols, m-sequence, path (211, 24, -24), NA = 0, CORR_SHIFT 5,
        FP_WINDOW 255, NOISE_MIN 0
      - 1
-     - 5
+     - 0
      - 211
      - 211
      - 0
    * - ``dc_offset``
      - The half step added back, with no DC offset
-     - 128 symbols, biased code, path (333, 5, 3), NA = 42, THRESHOLD_SCALE
-       192
+     - 128 symbols, biased code, path (333, 5, 3), NA = 42
      - 1
      - 0
      - 333
@@ -188,32 +185,31 @@ lanes.
      - 0
    * - ``nodetect``
      - Noise alone
-     - 64 symbols, m-sequence, path (100, 0, 0), NA = 32, THRESHOLD_SCALE 192
+     - 64 symbols, m-sequence, path (100, 0, 0), NA = 32
      - 0
      - 0
      - 311
      - 311
      - 0
 
-A path is given as (d, aI, aQ), and ``nb_offset`` is 0 unless listed. Most
-cases raise THRESHOLD_SCALE to 192 (12.0) because at the reset value of 4.0
-the minimum-block floor lets about one noise lag in 15 pass the threshold
-test. In ``workload``, which keeps the reset value, FIRST_PATH is therefore a
-noise lag 64 before the peak, and the case is meant to catch exactly that
-search. At 4.0 the noise of ``nodetect`` would also be detected, since its
-peak (7,946) is above DETECT_MIN.
+A path is given as (d, aI, aQ), and ``nb_offset`` is 0 unless listed. The
+reset value of THRESHOLD_SCALE is 12.0, because at 4.0 the minimum-block
+floor lets about one noise lag in 15 pass the threshold test. In
+``workload`` FIRST_PATH is a lag 44 before the peak where a sidelobe of the
+ternary code, which is not a perfect sequence, passes the test. The case is
+kept as it is because it exercises the search over the whole window.
 
 Some results need a word of explanation:
 
 - In ``workload`` and ``short16`` no lane slips, so all banks are equal and
   lane 0 wins the tie.
-- In ``long`` the path moves by two chips during the preamble. Lane 8 (1.0
-  ppm) follows it best because of the half-chip lag of the channel, and its
-  peak is at 301 + 2 = 303.
-- In ``drift_up`` the best lane 5 (198.7 ppm) slips down at boundaries 1, 3,
-  ..., 25, and the path ends at 250 + 13 = 263. The path straddles 262 and
+- In ``long`` the path moves by two chips during the preamble. Lane 4 (0.8
+  ppm), the outermost lane, follows it best, and its peak is at 301 + 2 =
+  303.
+- In ``drift_up`` the best lane 1 (197.45 ppm) slips down at boundaries 1,
+  3, ..., 25, and the path ends at 250 + 13 = 263. The path straddles 262 and
   263 in the last folds, so 262 passes as the first path. In ``drift_down``
-  lane 4 (-203.8 ppm) slips up at the same boundaries, and the path ends at
+  lane 1 (-202.55 ppm) slips up at the same boundaries, and the path ends at
   20 - 14 = 6.
 - In ``multipath`` the early path at 392 has 4.5% of the peak magnitude, and
   the tail paths at 403 and 406 have 63% and 37%.

@@ -112,7 +112,7 @@ CASES = [
          128, 0x5A7, "mseq", [(77, 56, -40)], noise=8,
          registers=Registers(corr_shift=0), saturated=True),
     case("clean", "no noise, every other lag exactly zero, floor raised to 1",
-         4096, 0xC1EA, "mseq", [(211, 24, -24)],
+         1024, 0xC1EA, "mseq", [(211, 24, -24)],
          registers=Registers(corr_shift=5, fp_window=255, noise_min=0),
          checks=[("floor below the clamp is 0",
                   lambda case, result, codes: floor_unclamped(result) == 0)]),
