@@ -188,10 +188,13 @@ module acq_regs #(
         ADDRESS_FP_WINDOW:       cfg_fp_window       <= write_data[7:0];
         ADDRESS_NOISE_MIN:       cfg_noise_min       <= write_data[15:0];
         default: begin
+          for (int word = 0; word < 7; word++) begin
+            if (code_area && code_index == 3'(word)) begin
+              cfg_code[32*word +: 32] <= write_data;
+            end
+          end
           if (code_area && code_index == 3'd7) begin
             cfg_code[253:224] <= write_data[29:0];
-          end else if (code_area) begin
-            cfg_code[32*code_index +: 32] <= write_data;
           end
         end
       endcase
