@@ -75,7 +75,7 @@ if { $mouth > 0 } {
 
 set kinds $::env(FLOORPLAN_REGIONS)
 set members [dict create]
-if { "lanes" in $kinds || "tiles" in $kinds } {
+if { $kinds != "none" } {
   set members [cells_by_unit]
 }
 proc members_of { units } {
@@ -87,6 +87,20 @@ proc members_of { units } {
     }
   }
   return $list
+}
+
+# Each channel holds the units that it was sized for
+if { "channels" in $kinds } {
+  set channel_members [dict create south {} c1 {} c2 {}]
+  dict for {unit insts} $members {
+    dict lappend channel_members [channel_of $unit] {*}$insts
+  }
+  dict for {channel span} [dict get $plan channels] {
+    if { $channel != "north" } {
+      add_region $channel [list $core_x0 [lindex $span 0] $core_x1 [lindex $span 1]] \
+        [dict get $channel_members $channel]
+    }
+  }
 }
 
 # Each lane against the read edge of its SRAM: row S reads downwards into

@@ -20,8 +20,8 @@ export GND_NETS_VOLTAGES = VGND 0.0
 # Depth of the soft blockages at the mouths of the gaps between SRAMs, in um
 export FLOORPLAN_GAP_MOUTH = 0
 
-# Placement regions: lanes (each against its SRAM), tiles (array, ring and
-# tree groups in C1), both or none. As sized now they stretch the array over
-# C1 and leave no room for repair, which cost far more timing than they
-# saved, so they are off.
+# Placement regions: channels (each holds the units it was sized for), lanes
+# (each against its SRAM), tiles (array, ring and tree groups in C1), any of
+# these, or none. Each of them made placed timing and congestion far worse,
+# because the fenced cells leave repair no room, so they are off.
 export FLOORPLAN_REGIONS = none
