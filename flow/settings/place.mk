@@ -1,6 +1,9 @@
 # Placement
 
-export PLACE_DENSITY = 0.70
+# A dense placement keeps each unit's logic inside its own channel. Spread
+# evenly, logic of C1 crossed into C2 and back, through the few tracks that
+# the gaps between SRAMs offer.
+export PLACE_DENSITY = 0.85
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 
