@@ -28,3 +28,5 @@ export NUM_CORES = 8
 
 include $(FLOW_SOURCE)/settings/floorplan.mk
 include $(FLOW_SOURCE)/settings/place.mk
+include $(FLOW_SOURCE)/settings/cts.mk
+include $(FLOW_SOURCE)/settings/route.mk

@@ -1,0 +1,8 @@
+# Clock tree
+
+# Timing is repaired in POST_CTS_TCL, once the SRAM clocks lead their lanes
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SOURCE)/place/tie_padding.tcl
+export POST_CTS_TCL = $(FLOW_SOURCE)/cts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export SRAM_CLOCK_LEAD = 1.0
