@@ -82,6 +82,16 @@ module acq_code_tree #(
     logic signed [9:0] sum_i;
     logic signed [9:0] sum_q;
 
+    // The group keeps its own copy of its code elements, so that the
+    // weighting never waits on wires from the configuration copy. The copy
+    // runs on the free clock because the tree's own clock starts with the
+    // first lag, and the code is static from the start strobe on.
+    logic [2*USED_TAPS-1:0] group_code;
+
+    always_ff @(posedge clk) begin
+      group_code <= code[2*FIRST_TAP +: 2*USED_TAPS];
+    end
+
     // weighting
     for (genvar t = 0; t < GROUP_TAPS; t++) begin : g_tap
       if (t < USED_TAPS) begin : g_weight
@@ -90,8 +100,8 @@ module acq_code_tree #(
         logic [5:0] invert;
         logic [5:0] nonzero;
 
-        assign invert = {6{code[2*TAP+1]}};
-        assign nonzero = {6{code[2*TAP]}};
+        assign invert = {6{group_code[2*t+1]}};
+        assign nonzero = {6{group_code[2*t]}};
         assign term_i[t] = (tap_i[TAP] ^ invert) & nonzero;
         assign term_q[t] = (tap_q[TAP] ^ invert) & nonzero;
       end else begin : g_unused

@@ -131,9 +131,16 @@ module acq_lane #(
   logic signed [28:0] accumulator_next;
   logic [8:0]         offset_next;
 
+  // The rates come from the configuration copy across the die, so they are
+  // registered here before any arithmetic.
+  logic [27:0] rate_base_local;
+  logic [18:0] rate_step_local;
+
   always_ff @(posedge lane_clk) begin
-    step_product <= 25'(signed'({1'b0, rate_step}) * LANE_FACTOR);
-    drift        <= signed'(rate_base) + 28'(step_product);
+    rate_base_local <= rate_base;
+    rate_step_local <= rate_step;
+    step_product    <= 25'(signed'({1'b0, rate_step_local}) * LANE_FACTOR);
+    drift           <= signed'(rate_base_local) + 28'(step_product);
     drift_sum    <= accumulator + 29'(drift);
     if (drift_sum >= HALF_CHIP) begin
       accumulator_next <= drift_sum - ONE_CHIP;
