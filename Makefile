@@ -69,3 +69,12 @@ check: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 
 check-cases: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	tests/cases/check_floorplan/run.sh $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+
+# Reference model cases, written by the model's generator
+.PHONY: cases ci
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+# Continuous integration: every step runs, and the last line counts them
+ci:
+	bash scripts/ci.sh
