@@ -38,7 +38,7 @@ Software writes the code, the preamble length and the detection settings
 over AHB-Lite while the engine is disabled, then sets CTRL.ENABLE. When the
 narrowband modem has found the packet it pulses ``nb_start`` with its clock
 offset estimate on ``nb_offset``, and the engine copies the configuration,
-raises ``fe_agc_hold`` and takes the preamble. About 1,200 cycles after the
+raises ``fe_agc_hold`` and takes the preamble. At most 1,204 cycles after the
 last preamble sample the result appears on the result link, and
 ``fe_acquired`` rises if a preamble was detected. Software can then read
 each lane's partial sums through the accumulator window, indexed by lag.
@@ -142,27 +142,30 @@ fold and waits for it.
 
    * - Step
      - Cycles
-   * - Last sample at the pins to the array
+   * - Last preamble word at the pins to the pre-summer
      - 3
-   * - Wait for the ring's previous pass (5n + 1 symbols)
-     - 407
-   * - Copy and final correlation pass
-     - 509
-   * - Tree, broadcast, lane, squarer and peak pipeline
-     - 16
-   * - Detector and threshold product
-     - 10
-   * - First-path pass (FP_WINDOW of 255, plus its pipeline)
-     - 264
-   * - Result register to ``res_valid``
+   * - Wait for the ring's pass of the previous fold (5n + 1 symbols)
+     - 406
+   * - Copy and the final pass, to the last lag at the taps
+     - 508
+   * - Code tree, broadcast register, lane input and magnitude pipeline,
+       and the registered AND of the lanes' done flags
+     - 14
+   * - Detector: best lane, threshold product, first-path command
+     - 9
+   * - First-path pass (FP_WINDOW + 1 lags plus 6 cycles of pipeline)
+     - 262 at FP_WINDOW 255
+   * - Result to the slot and ``res_valid``
      - 2
    * - Total
-     - about 1,211, against 1,600
+     - 1,204, against 1,600
 
 A separate scan pass after the last write would add another 510 cycles and
 break the target, which is why the scan rides on the final fold. The
-testbench measures the figure on its 4,096-symbol run (*Bullace-ACQ
-verification*, *Runs*).
+testbench measures 1,013 cycles on its 4,096-symbol run, which keeps
+FP_WINDOW at its reset value of 64, and 1,204 - 191 = 1,013 agrees with the
+table (*Bullace-ACQ verification*, *Runs*). When SYMBOLS is a multiple of
+five the wait disappears and the worst case is 798 cycles.
 
 Memories
 --------
