@@ -1,8 +1,11 @@
 # After the tree: SRAM clocks, then timing repair on propagated clocks
-source $::env(FLOW_SOURCE)/cts/sram_clocks.tcl
 
+# The SDC takes the ideal SRAM clock lead off once the tree is built, so it
+# is read before the lead is measured
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source $::env(FLOW_SOURCE)/cts/sram_clocks.tcl
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -45,9 +45,15 @@ proc trunk_above { pin } {
   return $trunk
 }
 
+set lanes {}
+foreach macro [get_cells {g_lane\[*\].u_lane.u_bank.u_macro}] {
+  regexp {^g_lane\[(\d+)\]} [get_full_name $macro] -> lane
+  lappend lanes $lane
+}
+
 set lead $::env(SRAM_CLOCK_LEAD)
 estimate_parasitics -placement
-for { set lane 0 } { $lane < 12 } { incr lane } {
+foreach lane [lsort -integer $lanes] {
   set gate_clock [get_pins "g_lane\\\[$lane\\\].u_lane.u_sram_gate.u_cell/CLK"]
   set before [lane_lead $lane arrival_max_rise]
   set trunk [trunk_above $gate_clock]

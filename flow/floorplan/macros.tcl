@@ -35,9 +35,17 @@ foreach inst [$block getInsts] {
     set sram([unit_of [plain_name $inst]]) $inst
   }
 }
-for { set lane 0 } { $lane < 12 } { incr lane } {
+set placed_lanes {}
+foreach macro [dict get $plan macros] {
+  set lane [lindex $macro 0]
   if { ![info exists sram(lane$lane)] } {
     utl::error FLW 703 "No SRAM instance for lane $lane."
+  }
+  lappend placed_lanes lane$lane
+}
+foreach unit [array names sram] {
+  if { $unit ni $placed_lanes } {
+    utl::error FLW 706 "SRAM of $unit is in no row of FLOORPLAN_SRAM_ROWS."
   }
 }
 
@@ -58,17 +66,29 @@ foreach macro [dict get $plan macros] {
   odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
 }
 
+# Edge channels that hold no lanes carry only the wires to the write edges.
+# Cells placed there drag logic that the read port shares away from the
+# read edge, so they get a hard placement blockage.
+foreach channel {south north} {
+  if { [dict get $plan channel_area $channel] == 0 } {
+    lassign [dict get $plan channels $channel] y0 y1
+    odb::dbBlockage_create $block [to_dbu $core_x0] [to_dbu $y0] [to_dbu $core_x1] [to_dbu $y1]
+  }
+}
+
 # Soft blockages where the gaps between SRAMs open into a channel, so
 # that the placer leaves room for the wires that leave them
 set mouth $::env(FLOORPLAN_GAP_MOUTH)
 if { $mouth > 0 } {
-  foreach lane {0 1 2 4 5 6 8 9 10} {
-    lassign $macro_box($lane) - y0 x1 y1
-    foreach y [list [expr { $y0 - $halo_y - $mouth }] [expr { $y1 + $halo_y }]] {
-      set blockage [odb::dbBlockage_create $block [to_dbu [expr { $x1 - $halo_x }]] \
-        [to_dbu [expr { max($y, $core_y0) }]] [to_dbu [expr { $x1 + 3 * $halo_x }]] \
-        [to_dbu [expr { min($y + $mouth, $core_y1) }]]]
-      $blockage setSoft
+  foreach row [sram_rows] {
+    foreach lane [lrange [dict get $row lanes] 0 end-1] {
+      lassign $macro_box($lane) - y0 x1 y1
+      foreach y [list [expr { $y0 - $halo_y - $mouth }] [expr { $y1 + $halo_y }]] {
+        set blockage [odb::dbBlockage_create $block [to_dbu [expr { $x1 - $halo_x }]] \
+          [to_dbu [expr { max($y, $core_y0) }]] [to_dbu [expr { $x1 + 3 * $halo_x }]] \
+          [to_dbu [expr { min($y + $mouth, $core_y1) }]]]
+        $blockage setSoft
+      }
     }
   }
 }
@@ -91,37 +111,43 @@ proc members_of { units } {
 
 # Each channel holds the units that it was sized for
 if { "channels" in $kinds } {
-  set channel_members [dict create south {} c1 {} c2 {}]
+  set channel_members [dict create]
   dict for {unit insts} $members {
     dict lappend channel_members [channel_of $unit] {*}$insts
   }
   dict for {channel span} [dict get $plan channels] {
-    if { $channel != "north" } {
+    if { [dict exists $channel_members $channel] } {
       add_region $channel [list $core_x0 [lindex $span 0] $core_x1 [lindex $span 1]] \
         [dict get $channel_members $channel]
     }
   }
 }
 
-# Each lane against the read edge of its SRAM: row S reads downwards into
-# the south channel, rows M and N read into channel C2 from either side.
-lassign [dict get $plan channels south] - south_top
-lassign [dict get $plan channels c2] c2_bottom c2_top
-set c2_middle [expr { ($c2_bottom + $c2_top) / 2 }]
-for { set lane 0 } { $lane < 12 && "lanes" in $kinds } { incr lane } {
-  lassign $macro_box($lane) x0 - x1
-  if { $lane % 4 == 0 } {
-    set x0 $core_x0
+# Each lane against the read edge of its SRAM, across the macro and its
+# halos and the whole depth of the channel it reads into. A row's outer
+# lanes reach the core edge on the sides where the row stands against it,
+# so the free west part of an east row stays open to other logic.
+set row_index 0
+foreach row [sram_rows] {
+  set lanes [dict get $row lanes]
+  set place [dict get $row place]
+  set span [dict get $plan channels [read_channel $row_index]]
+  incr row_index
+  if { "lanes" ni $kinds } {
+    continue
   }
-  if { $lane % 4 == 3 } {
-    set x1 $core_x1
+  foreach lane $lanes {
+    lassign $macro_box($lane) x0 - x1
+    set x0 [expr { max($x0 - $halo_x, $core_x0) }]
+    set x1 [expr { min($x1 + $halo_x, $core_x1) }]
+    if { $lane == [lindex $lanes 0] && $place != "east" } {
+      set x0 $core_x0
+    }
+    if { $lane == [lindex $lanes end] && $place != "west" } {
+      set x1 $core_x1
+    }
+    add_region lane$lane [list $x0 [lindex $span 0] $x1 [lindex $span 1]] [members_of lane$lane]
   }
-  switch [expr { $lane / 4 }] {
-    0 { set span [list $core_y0 $south_top] }
-    1 { set span [list $c2_bottom $c2_middle] }
-    2 { set span [list $c2_middle $c2_top] }
-  }
-  add_region lane$lane [list $x0 [lindex $span 0] $x1 [lindex $span 1]] [members_of lane$lane]
 }
 
 # Channel C1 holds the array and the ring in eight tiles, each with the

@@ -4,6 +4,7 @@ source $::env(FLOW_SOURCE)/floorplan/plan.tcl
 set plan [load_plan]
 lassign [dict get $plan channels c1] c1_bottom c1_top
 lassign [dict get $plan core] core_x0
+lassign [dict get $plan die] - - die_width
 
 proc ports_matching { patterns } {
   set names {}
@@ -26,8 +27,9 @@ set_io_pin_constraint -pin_names [ports_matching {fe_* clk_sample rst_sample_n}]
 set_io_pin_constraint -pin_names [ports_matching {nb_* res_*}] \
   -region right:$c1_bottom-$c1_top
 
-# AHB and fabric clock at the west end of the north edge
-set north_end [expr { $core_x0 + $::plan_macro_width }]
+# AHB and fabric clock at the west end of the north edge, within its first
+# quarter
+set north_end [expr { $die_width / 4 }]
 set_io_pin_constraint -pin_names [ports_matching {h* clk_fabric rst_fabric_n}] \
   -region top:$core_x0-$north_end
 

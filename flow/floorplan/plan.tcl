@@ -37,12 +37,58 @@ proc unit_of { name } {
   return ""
 }
 
+# SRAM rows from the south, from FLOORPLAN_SRAM_ROWS. Each word is
+# NAME:ORIENT:PLACE:LANES, lanes west to east and separated by commas.
+proc sram_rows { } {
+  set rows {}
+  foreach word $::env(FLOORPLAN_SRAM_ROWS) {
+    lassign [split $word :] name orient place lanes
+    if { $orient ni {R0 MX} || $place ni {centre west east} || $lanes == "" } {
+      utl::error FLW 704 "Cannot read SRAM row '$word' of FLOORPLAN_SRAM_ROWS."
+    }
+    lappend rows [dict create name $name orient $orient place $place lanes [split $lanes ,]]
+  }
+  return $rows
+}
+
+# Channels from the south: south, c1, c2 ... between the rows, north
+proc channel_names { } {
+  set names south
+  set count [llength [sram_rows]]
+  for { set index 1 } { $index < $count } { incr index } {
+    lappend names c$index
+  }
+  lappend names north
+  return $names
+}
+
+# A row in R0 has its read edge (dout1, clk1) on top, so its lanes sit in
+# the channel above it. Flipped (MX), they sit in the channel below.
+proc read_channel { row_index } {
+  set row [lindex [sram_rows] $row_index]
+  set offset [expr { [dict get $row orient] == "R0" ? 1 : 0 }]
+  return [lindex [channel_names] [expr { $row_index + $offset }]]
+}
+
+proc row_of_lane { lane } {
+  set index 0
+  foreach row [sram_rows] {
+    if { $lane in [dict get $row lanes] } {
+      return $index
+    }
+    incr index
+  }
+  utl::error FLW 705 "Lane $lane is in no row of FLOORPLAN_SRAM_ROWS."
+}
+
+# Broadcast copy j feeds the lanes of SRAM row j, which is how the RTL
+# groups them. Everything else goes to c1.
 proc channel_of { unit } {
   if { [regexp {^lane(\d+)$} $unit -> lane] } {
-    return [expr { $lane < 4 ? "south" : "c2" }]
+    return [read_channel [row_of_lane $lane]]
   }
   if { [regexp {^row(\d+)$} $unit -> row] } {
-    return [expr { $row == 0 ? "south" : "c2" }]
+    return [read_channel [expr { min($row, [llength [sram_rows]] - 1) }]]
   }
   return c1
 }
@@ -150,51 +196,86 @@ proc snap { value grid } {
   return [expr { round($value / $grid) * $grid }]
 }
 
-# Width of a row of SRAMs and the gaps between them
-proc row_span { } {
-  return [expr { 4 * $::plan_macro_width + 6 * $::plan_halo_x }]
+# Width of a row of SRAMs with the gaps between them
+proc row_span { row } {
+  set count [llength [dict get $row lanes]]
+  return [expr { $count * $::plan_macro_width + ($count - 1) * 2 * $::plan_halo_x }]
 }
 
-# A row is centred unless the rows beside it would be under 14 um, which
-# get no taps. It then sits flush with the west edge of the core.
-proc row_is_centred { core_width } {
-  return [expr { ($core_width - [row_span]) / 2.0 - $::plan_halo_x >= 14 }]
+# West edge of a row's first macro, counted from the core's west edge. A
+# centred row moves flush west when the rows beside it would be under 14 um,
+# which get no taps. An east row stands flush with the east edge.
+proc row_offset { row core_width } {
+  set span [row_span $row]
+  switch [dict get $row place] {
+    west { return 0.0 }
+    east { return [expr { floor(($core_width - $span) / 0.46) * 0.46 }] }
+  }
+  set side [expr { ($core_width - $span) / 2.0 }]
+  if { $side - $::plan_halo_x >= 14 } {
+    return [expr { floor($side / 0.46) * 0.46 }]
+  }
+  return 0.0
+}
+
+# Placeable width left beside a row, with strips under 14 um counted as blocked
+proc row_free_width { row core_width } {
+  set x0 [row_offset $row $core_width]
+  set x1 [expr { $x0 + [row_span $row] }]
+  set free 0.0
+  foreach strip [list [expr { $x0 - $::plan_halo_x }] \
+                   [expr { $core_width - $x1 - $::plan_halo_x }]] {
+    if { $strip >= 14 } {
+      set free [expr { $free + $strip }]
+    }
+  }
+  return $free
+}
+
+proc band_height { } {
+  return [expr { $::plan_macro_height + 2 * $::plan_halo_y }]
 }
 
 # Area outside the macros and their halos, for a core of the given size
 proc free_area { core_width core_height } {
-  if { [row_is_centred $core_width] } {
-    set blocked [expr { [row_span] + 2 * $::plan_halo_x }]
-  } else {
-    set blocked [expr { [row_span] + $::plan_halo_x }]
-    if { $core_width - $blocked < 14 } {
-      set blocked $core_width
-    }
+  set blocked 0.0
+  foreach row [sram_rows] {
+    set blocked [expr { $blocked + ($core_width - [row_free_width $row $core_width]) * [band_height] }]
   }
-  set rows [expr { 3 * ($::plan_macro_height + 2 * $::plan_halo_y) }]
-  return [expr { $core_width * $core_height - $blocked * $rows }]
+  return [expr { $core_width * $core_height - $blocked }]
+}
+
+# Top edge of a macro 0.8 um above a multiple of 6.9 um, where the router
+# reached the pins without overflow
+proc snap_top { top } {
+  return [expr { round(($top - 0.8) / 6.9) * 6.9 + 0.8 }]
 }
 
 # Outline, channels, macro places and pin spans, as a dict in microns
 proc make_plan { } {
   set utilization $::env(FLOORPLAN_UTILIZATION)
   set aspect $::env(FLOORPLAN_ASPECT)
-  set north $::env(FLOORPLAN_NORTH_CHANNEL)
   set margin_x 10.12
   set margin_y 10.88
-  set rows [expr { 3 * ($::plan_macro_height + 2 * $::plan_halo_y) }]
+  set rows [sram_rows]
+  set bands [expr { [llength $rows] * [band_height] }]
 
   set areas [unit_areas [cells_by_unit]]
-  set channel_area [dict create south 0 c1 0 c2 0]
+  set channel_area [dict create]
+  foreach channel [channel_names] {
+    dict set channel_area $channel 0.0
+  }
   dict for {unit area} $areas {
     dict set channel_area [channel_of $unit] \
       [expr { [dict get $channel_area [channel_of $unit]] + $area }]
   }
-  set cell_area [expr { [dict get $channel_area south] + [dict get $channel_area c1] \
-                        + [dict get $channel_area c2] }]
+  set cell_area 0.0
+  dict for {channel area} $channel_area {
+    set cell_area [expr { $cell_area + $area }]
+  }
 
   # die height for the target utilization at the given aspect ratio
-  set low [expr { $rows + $north + 2 * $margin_y }]
+  set low [expr { $bands + 2 * $margin_y }]
   set high 6000.0
   for { set step 0 } { $step < 60 } { incr step } {
     set die_height [expr { ($low + $high) / 2 }]
@@ -213,46 +294,66 @@ proc make_plan { } {
   set die [list 0 0 [expr { $core_width + 2 * $margin_x }] \
              [expr { $core_height + 2 * $margin_y }]]
 
-  # channel heights in proportion to their contents
-  set free_height [expr { $core_height - $rows - $north }]
-  foreach channel {south c1 c2} {
-    set height($channel) [expr { $free_height * [dict get $channel_area $channel] / $cell_area }]
+  # The south and north channels get the share of the free area that their
+  # contents take, but no less than each of their lanes needs to reach the
+  # target utilization across its own SRAM and halos. C1 and the free parts
+  # of the row bands beside the SRAMs take the rest.
+  set free [free_area $core_width $core_height]
+  foreach channel [channel_names] {
+    set height($channel) [expr { $free * [dict get $channel_area $channel] / $cell_area / $core_width }]
+  }
+  set lane_width [expr { $::plan_macro_width + 2 * $::plan_halo_x }]
+  dict for {unit area} $areas {
+    if { [regexp {^lane\d+$} $unit] } {
+      set channel [channel_of $unit]
+      set height($channel) [expr { max($height($channel), $area / $utilization / $lane_width) }]
+    }
+  }
+  foreach channel {south north} {
+    set height($channel) [expr { max($height($channel), $::env(FLOORPLAN_EDGE_CHANNEL)) }]
   }
 
-  # Rows S, M and N. Each macro's top edge sits 0.8 um above a multiple of
-  # 6.9 um, which is where the router reached the pins without overflow.
-  set height(north) 0
+  # Rows stacked from the south, each on the 6.9 um grid, and the last one
+  # placed from the north edge so that the channel below it takes the rest
+  set core_top [lindex $core 3]
   set y [expr { $margin_y + $height(south) + $::plan_halo_y }]
   set row_y {}
-  foreach channel_above {c1 c2 north} {
-    set top [expr { round(($y + $::plan_macro_height - 0.8) / 6.9) * 6.9 + 0.8 }]
-    set y [expr { $top - $::plan_macro_height }]
-    lappend row_y [format %.3f $y]
-    set y [expr { $top + 2 * $::plan_halo_y + $height($channel_above) }]
+  for { set index 0 } { $index < [llength $rows] } { incr index } {
+    if { $index == [llength $rows] - 1 } {
+      set top [snap_top [expr { $core_top - $height(north) - $::plan_halo_y }]]
+      if { $top > $core_top - $::plan_halo_y } {
+        set top [expr { $top - 6.9 }]
+      }
+    } else {
+      set top [snap_top [expr { $y + $::plan_macro_height }]]
+    }
+    lappend row_y [expr { $top - $::plan_macro_height }]
+    set above [lindex [channel_names] [expr { $index + 1 }]]
+    set y [expr { $top + 2 * $::plan_halo_y + $height($above) }]
   }
 
-  if { [row_is_centred $core_width] } {
-    set x0 [snap [expr { $margin_x + ($core_width - [row_span]) / 2.0 }] 0.46]
-  } else {
-    set x0 $margin_x
-  }
   set macros {}
-  foreach row {0 1 2} orient {MX R0 MX} {
-    for { set column 0 } { $column < 4 } { incr column } {
-      set lane [expr { 4 * $row + $column }]
-      set x [expr { $x0 + $column * ($::plan_macro_width + 2 * $::plan_halo_x) }]
-      lappend macros [list $lane [format %.3f $x] [lindex $row_y $row] $orient]
+  foreach row $rows y $row_y {
+    set x [expr { $margin_x + [row_offset $row $core_width] }]
+    foreach lane [dict get $row lanes] {
+      lappend macros [list $lane [format %.3f $x] [format %.3f $y] [dict get $row orient]]
+      set x [expr { $x + $::plan_macro_width + 2 * $::plan_halo_x }]
     }
   }
 
-  set halo_y $::plan_halo_y
-  set macro_height $::plan_macro_height
-  lassign $row_y y_s y_m y_n
-  set channels [dict create \
-    south [list $margin_y [expr { $y_s - $halo_y }]] \
-    c1 [list [expr { $y_s + $macro_height + $halo_y }] [expr { $y_m - $halo_y }]] \
-    c2 [list [expr { $y_m + $macro_height + $halo_y }] [expr { $y_n - $halo_y }]] \
-    north [list [expr { $y_n + $macro_height + $halo_y }] [lindex $core 3]]]
+  set bottom $margin_y
+  set channels [dict create]
+  foreach channel [channel_names] y [concat $row_y [list {}]] {
+    if { $y == "" } {
+      set top $core_top
+    } else {
+      set top [expr { $y - $::plan_halo_y }]
+    }
+    dict set channels $channel [list [format %.3f $bottom] [format %.3f $top]]
+    if { $y != "" } {
+      set bottom [expr { $y + $::plan_macro_height + $::plan_halo_y }]
+    }
+  }
 
   return [dict create die $die core $core macros $macros channels $channels \
             areas $areas channel_area $channel_area cell_area $cell_area]

@@ -2,3 +2,27 @@
 lassign $::env(FLOORPLAN_HALO) halo_x halo_y
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Rows under a hard placement blockage hold no cells, so they need no taps,
+# and detailed placement refuses fixed cells there
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != $::env(TAP_CELL_NAME) } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } {
+      continue
+    }
+    set keepout [$blockage getBBox]
+    if { [$box xMin] < [$keepout xMax] && [$keepout xMin] < [$box xMax]
+         && [$box yMin] < [$keepout yMax] && [$keepout yMin] < [$box yMax] } {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "Removed $removed taps under placement blockages"

@@ -3,7 +3,16 @@
 # The outline is sized from the netlist (floorplan/outline.tcl)
 export FLOORPLAN_UTILIZATION = 0.55
 export FLOORPLAN_ASPECT = 1.5
-export FLOORPLAN_NORTH_CHANNEL = 50
+
+# SRAM rows from the south, as NAME:ORIENT:PLACE:LANES (floorplan/plan.tcl).
+# Both rows read into C1, where the placer puts the lanes. Row N stands at
+# the east end, which leaves its west part to logic.
+export FLOORPLAN_SRAM_ROWS = S:R0:centre:0,1,2 N:MX:east:3,4
+
+# Least height of the south and north channels, in um, for the wires to the
+# write edges that face them
+export FLOORPLAN_EDGE_CHANNEL = 30
+
 export FLOORPLAN_HALO = 30 10
 export MACRO_PLACE_HALO = $(FLOORPLAN_HALO)
 
