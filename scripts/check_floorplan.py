@@ -15,7 +15,7 @@ GAP = 60.0
 TOP_EDGE_GRID = 6.9
 TOP_EDGE_OFFSET = 0.8
 MIN_ROW = 14.0
-ROW_ORIENT = ["FS", "N", "FS"]
+DEF_ORIENT = {"R0": "N", "MX": "FS"}
 PIN_SIDES = [
     (("fe_*", "clk_sample", "rst_sample_n"), "west"),
     (("nb_*", "res_*"), "east"),
@@ -48,12 +48,42 @@ def plain(name):
     return name.replace("\\", "").replace("/", ".")
 
 
-def named_channel(name):
-    """channel of a cell that synthesis named after its unit, else None"""
-    found = re.match(r"g_(lane|row)\[(\d+)\]\.", name)
+def sram_rows(settings):
+    """rows from the south as dicts, from FLOORPLAN_SRAM_ROWS"""
+    rows = []
+    for word in settings.get("FLOORPLAN_SRAM_ROWS", "").split():
+        fields = word.split(":")
+        if len(fields) != 4 or fields[1] not in DEF_ORIENT or fields[2] not in ("centre", "west", "east"):
+            raise Failure("cannot read SRAM row '%s' of FLOORPLAN_SRAM_ROWS" % word)
+        rows.append({"name": fields[0], "orient": DEF_ORIENT[fields[1]], "place": fields[2],
+                     "lanes": [int(lane) for lane in fields[3].split(",")]})
+    if not rows:
+        raise Failure("FLOORPLAN_SRAM_ROWS is not set")
+    return rows
+
+
+def channel_names(rows):
+    return ["south"] + ["c%d" % index for index in range(1, len(rows))] + ["north"]
+
+
+def read_channel(rows, index):
+    """the channel that a row's read edge faces: above in N, below in FS"""
+    return channel_names(rows)[index + (1 if rows[index]["orient"] == "N" else 0)]
+
+
+def named_channel(name, rows):
+    """channel of a cell that synthesis named after its unit, else None.
+    Broadcast copy j feeds the lanes of SRAM row j."""
+    found = re.match(r"g_lane\[(\d+)\]\.", name)
     if found:
-        index = int(found.group(2))
-        return "south" if index < (4 if found.group(1) == "lane" else 1) else "c2"
+        lane = int(found.group(1))
+        for index, row in enumerate(rows):
+            if lane in row["lanes"]:
+                return read_channel(rows, index)
+        return "c1"
+    found = re.match(r"g_row\[(\d+)\]\.", name)
+    if found:
+        return read_channel(rows, min(int(found.group(1)), len(rows) - 1))
     if re.match(r"u_[a-z_]+[.\[]", name):
         return "c1"
     return None
@@ -206,7 +236,7 @@ def macros_of(design):
     return macros
 
 
-def cell_channels(design, masters):
+def cell_channels(design, masters, rows):
     """Channel of every standard cell. Logic cells carry no unit name, so
     each joins the nearest named cell in its fan-out, else in its fan-in."""
     driver, inputs, outputs = {}, {}, {}
@@ -223,7 +253,7 @@ def cell_channels(design, masters):
     cells = {name for name, _ in standard_cells(design, masters, with_taps=True)}
     channel = {}
     for name in cells:
-        found = named_channel(name)
+        found = named_channel(name, rows)
         if found:
             channel[name] = found
     queue = list(channel)
@@ -272,58 +302,75 @@ def check_outline(report, design):
                  "die area %.3f mm2 (under %.1f)" % (width * height / 1e6, MAX_DIE_AREA / 1e6))
 
 
-def check_macros(report, design, masters, halo):
+def check_macros(report, design, masters, halo, rows):
     macros = macros_of(design)
-    report.check(sorted(macros) == list(range(12)), "12 SRAMs, one under each g_lane[k] (found %s)"
-                 % sorted(macros))
-    if sorted(macros) != list(range(12)):
+    lanes = sorted(lane for row in rows for lane in row["lanes"])
+    report.check(sorted(macros) == lanes, "%d SRAMs, one under each g_lane[k] in a row (found %s)"
+                 % (len(lanes), sorted(macros)))
+    if sorted(macros) != lanes:
         return None
     core = core_box(design)
-    rows = []
-    for row in range(3):
-        lanes = list(range(4 * row, 4 * row + 4))
-        boxes = [cell_box(macros[lane], masters) for lane in lanes]
-        orients = [macros[lane]["orient"] for lane in lanes]
-        report.check(all(o == ROW_ORIENT[row] for o in orients),
-                     "row %s orientation %s (%s)" % ("SMN"[row], ROW_ORIENT[row], " ".join(orients)))
+    spans = []
+    for row in rows:
+        name = row["name"]
+        boxes = [cell_box(macros[lane], masters) for lane in row["lanes"]]
+        orients = [macros[lane]["orient"] for lane in row["lanes"]]
+        report.check(all(o == row["orient"] for o in orients),
+                     "row %s orientation %s (%s)" % (name, row["orient"], " ".join(orients)))
         report.check(len({round(b[1], 3) for b in boxes}) == 1,
-                     "row %s lanes %d-%d level" % ("SMN"[row], lanes[0], lanes[-1]))
-        gaps = [boxes[i + 1][0] - boxes[i][2] for i in range(3)]
+                     "row %s lanes %s level" % (name, ",".join(map(str, row["lanes"]))))
+        gaps = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
         report.check(all(abs(g - GAP) < 0.01 for g in gaps),
-                     "row %s west to east by lane, gaps %s um" % ("SMN"[row], " ".join("%.2f" % g for g in gaps)))
+                     "row %s west to east by lane, gaps %s um" % (name, " ".join("%.2f" % g for g in gaps) or "none"))
         top = boxes[0][3]
         offset = (top - TOP_EDGE_OFFSET) / TOP_EDGE_GRID
         report.check(abs(offset - round(offset)) * TOP_EDGE_GRID < 0.05,
                      "row %s top edge %.2f um is %.1f above a multiple of %.1f"
-                     % ("SMN"[row], top, TOP_EDGE_OFFSET, TOP_EDGE_GRID))
+                     % (name, top, TOP_EDGE_OFFSET, TOP_EDGE_GRID))
         inside = all(b[0] >= core[0] - 1e-6 and b[2] <= core[2] + 1e-6 for b in boxes)
         west = boxes[0][0] - halo[0] - core[0]
         east = core[2] - boxes[-1][2] - halo[0]
         report.check(inside and all(side <= 1e-6 or side >= MIN_ROW for side in (west, east)),
                      "row %s inside the core, side rows %.2f and %.2f um (flush or %.0f um and more)"
-                     % ("SMN"[row], max(west, 0), max(east, 0), MIN_ROW))
-        rows.append((boxes[0][1], boxes[0][3]))
-    report.check(rows[0][1] < rows[1][0] and rows[1][1] < rows[2][0], "rows S, M, N from the south")
-    return rows
+                     % (name, max(west, 0), max(east, 0), MIN_ROW))
+        if row["place"] == "east":
+            report.check(core[2] - boxes[-1][2] < 0.5, "row %s at the east edge of the core" % name)
+        elif row["place"] == "west":
+            report.check(boxes[0][0] - core[0] < 0.5, "row %s at the west edge of the core" % name)
+        spans.append((boxes[0][1], boxes[0][3], boxes[0][0], boxes[-1][2]))
+    ordered = all(spans[i][1] < spans[i + 1][0] for i in range(len(spans) - 1))
+    report.check(ordered, "rows %s from the south" % ", ".join(row["name"] for row in rows))
+    return spans
 
 
-def channels_of(design, rows, halo):
+def channels_of(design, spans, halo, rows):
     core = core_box(design)
-    return {
-        "south": (core[1], rows[0][0] - halo[1]),
-        "c1": (rows[0][1] + halo[1], rows[1][0] - halo[1]),
-        "c2": (rows[1][1] + halo[1], rows[2][0] - halo[1]),
-        "north": (rows[2][1] + halo[1], core[3]),
-    }
+    edges = [core[1]]
+    for bottom, top, _, _ in spans:
+        edges += [bottom - halo[1], top + halo[1]]
+    edges.append(core[3])
+    return {name: (edges[2 * index], edges[2 * index + 1])
+            for index, name in enumerate(channel_names(rows))}
 
 
-def check_utilization(report, design, masters, settings, halo, rows):
+def band_free_area(design, spans, halo):
+    """placeable area beside the SRAMs in their bands, strips under 14 um left out"""
+    core = core_box(design)
+    area = 0.0
+    for bottom, top, west, east in spans:
+        strips = [west - halo[0] - core[0], core[2] - east - halo[0]]
+        width = sum(strip for strip in strips if strip >= MIN_ROW)
+        area += width * (top - bottom + 2 * halo[1])
+    return area
+
+
+def check_utilization(report, design, masters, settings, halo, rows, spans):
     core = core_box(design)
     target = 100.0 * float(settings["FLOORPLAN_UTILIZATION"])
     blocked = sum(clip_area(box, core) for box in halo_boxes(design, masters, halo))
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
-    area = {"south": 0.0, "c1": 0.0, "c2": 0.0}
-    channel = cell_channels(design, masters)
+    area = dict.fromkeys(channel_names(rows), 0.0)
+    channel = cell_channels(design, masters, rows)
     for name, inst in standard_cells(design, masters):
         width, height = masters[inst["master"]]["size"]
         area[channel[name]] += width * height
@@ -331,15 +378,24 @@ def check_utilization(report, design, masters, settings, halo, rows):
     report.check(abs(100.0 * total / free - target) <= UTILIZATION_TOLERANCE,
                  "starting utilization %.2f%% (%.0f um2 of cells over %.0f um2 free, target %.0f +/- %.1f)"
                  % (100.0 * total / free, total, free, target, UTILIZATION_TOLERANCE))
-    if rows is None:
+    if spans is None:
         return
-    for channel, (bottom, top) in channels_of(design, rows, halo).items():
-        if channel == "north":
+
+    # C1 also holds the free parts of the row bands beside the SRAMs. An
+    # edge channel that no row reads into carries wires only.
+    read_into = {read_channel(rows, index) for index in range(len(rows))}
+    for name, (bottom, top) in channels_of(design, spans, halo, rows).items():
+        room = (top - bottom) * (core[2] - core[0])
+        if name in ("south", "north") and name not in read_into:
+            report.check(area[name] == 0.0, "channel %-5s %.2f um high, wires only (%.0f um2 of cells)"
+                         % (name, top - bottom, area[name]))
             continue
-        share = 100.0 * area[channel] / ((top - bottom) * (core[2] - core[0]))
+        if name == "c1":
+            room += band_free_area(design, spans, halo)
+        share = 100.0 * area[name] / room
         report.check(CHANNEL_UTILIZATION[0] <= share <= CHANNEL_UTILIZATION[1],
                      "channel %-5s %.2f um high, contents at %.1f%% (%.0f to %.0f)"
-                     % (channel, top - bottom, share, *CHANNEL_UTILIZATION))
+                     % (name, top - bottom, share, *CHANNEL_UTILIZATION))
 
 
 def check_keepouts(report, design, masters, halo):
@@ -355,10 +411,9 @@ def check_keepouts(report, design, masters, halo):
                  % (len(inside), ", e.g. " + ", ".join(inside[:3]) if inside else ""))
 
 
-def check_pins(report, design, rows, halo):
+def check_pins(report, design, spans, halo, rows):
     x0, y0, x1, y1 = design["die"]
-    macros = macros_of(design)
-    channels = channels_of(design, rows, halo) if rows else None
+    channels = channels_of(design, spans, halo, rows) if spans else None
     north_end = x0 + (x1 - x0) / 4
     misses = {}
     for name, pin in design["pins"].items():
@@ -521,6 +576,7 @@ def main():
             if name not in settings:
                 raise Failure("%s is not set in %s" % (name, args.settings))
         halo = tuple(float(v) for v in settings["FLOORPLAN_HALO"].split())
+        rows = sram_rows(settings)
         floorplan = read_def(args.floorplan, masters)
         placed = read_def(args.placed, masters)
     except (Failure, ValueError) as error:
@@ -530,13 +586,13 @@ def main():
     report = Report()
     print("Floorplan %s" % args.floorplan)
     check_outline(report, floorplan)
-    rows = check_macros(report, floorplan, masters, halo)
-    check_utilization(report, floorplan, masters, settings, halo, rows)
+    spans = check_macros(report, floorplan, masters, halo, rows)
+    check_utilization(report, floorplan, masters, settings, halo, rows, spans)
     print("Placed %s" % args.placed)
-    placed_rows = check_macros(report, placed, masters, halo)
+    placed_spans = check_macros(report, placed, masters, halo, rows)
     report.check(floorplan["die"] == placed["die"], "same die as the floorplan")
     check_keepouts(report, placed, masters, halo)
-    check_pins(report, placed, placed_rows, halo)
+    check_pins(report, placed, placed_spans, halo, rows)
     check_layers(report, placed, settings, args.settings)
     check_scan(report, placed, masters)
     print("%d misses" % report.misses)

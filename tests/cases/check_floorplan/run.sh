@@ -27,7 +27,7 @@ expect() {
 
 sed -f "$here/rotated_macro.sed" "$floorplan" >"$work/rotated.def"
 cmp -s "$floorplan" "$work/rotated.def" && { echo "rotated_macro.sed changed nothing"; exit 1; }
-expect rotated_macro 1 "MISS  row M orientation N" --floorplan "$work/rotated.def" --placed "$placed"
+expect rotated_macro 1 "MISS  row N orientation FS" --floorplan "$work/rotated.def" --placed "$placed"
 
 sed -f "$here/moved_pin.sed" "$placed" >"$work/moved.def"
 cmp -s "$placed" "$work/moved.def" && { echo "moved_pin.sed changed nothing"; exit 1; }
