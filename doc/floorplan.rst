@@ -1,12 +1,14 @@
 Bullace-ACQ floorplan
 =====================
 
-The block is laid out flat on sky130hd. Its twelve SRAMs stand in three rows
-of four across the die, and the standard cells fill the channels between and
-around the rows. The floorplan hooks of the layout flow derive every size
-below from the netlist at each run, so the numbers quoted here are those of
-the first full netlist (116,161 cells, 26,288 flops, 12 lanes) and will move
-a little with the RTL.
+The block is laid out flat on sky130hd. Its five SRAMs stand in two rows,
+three in row S near the south edge and two in row N at the east end of the
+north edge, and the standard cells fill channel C1 between the rows and the
+free part of row N's band. Both rows turn their read edges to C1, where the
+lanes sit. The floorplan hooks of the layout flow derive every size below
+from the netlist at each run. The numbers quoted here come from the placed
+run on the five-lane netlist (90,322 cells, 20,711 flops) and will move a
+little with the RTL.
 
 Outline
 -------
@@ -18,20 +20,30 @@ as their scan twins, because the swap to mux-D flops happens right after the
 floorplan. The die is a rectangle at 1.5:1 with a core margin of 10.12 um
 (x) and 10.88 um (y).
 
-For the first netlist the cells take 1.399 mm2, so 2.544 mm2 must stay free.
-A row of SRAMs with its gaps and end halos is 2972.4 um wide and 436.54 um
-high, and the three rows block 3.89 mm2. Solving for the aspect ratio gives
-a die of 3133.98 x 2088.96 um (6.55 mm2), and the check reads 55.2 %.
+For the five-lane netlist the cells take 1.074 mm2, so 1.953 mm2 must stay
+free. An SRAM with its halos takes 743.1 x 436.54 um. Row S is 2169.3 um
+from the west edge of lane 0's macro to the east edge of lane 2's, and its
+band blocks 2229.3 um of width with the end halos. Row N is 1426.2 um long
+and blocks 1456.2 um, since it stands flush with the east edge and only its
+west halo counts. The two bands block 1.609 mm2, so the core needs about
+3.56 mm2. At 1.5:1 that gives a die of 2337.72 x 1558.56 um (3.643 mm2) and
+a core of 2317.48 x 1536.80 um.
 
 SRAM rows
 ---------
 
-Each SRAM (683.1 x 416.54 um) has a halo of 30 um on its left and right
-sides and 10 um on its top and bottom, so neighbours are 60 um apart. Halos
-and gaps are covered by hard placement blockages and carry wires only. A
-row is centred across the core, which leaves 61 um of rows beside it on
-either side. Where that would fall under 14 um the rows there get no taps,
-so the hooks then put the row flush with the west edge of the core.
+Each SRAM (683.1 x 416.54 um) has a halo of 30 um on its short sides and
+10 um on its long sides, so neighbours in a row are 60 um apart. Halos and
+gaps are covered by hard placement blockages and carry wires only. The rows
+are set by ``FLOORPLAN_SRAM_ROWS`` in the floorplan settings, from the south,
+each with its orientation, its place across the core and its lanes from
+west to east.
+
+Row S is centred, which leaves 44.1 um of placement rows beside it on either
+side. Where a centred row would leave less than 14 um the rows there would
+get no taps, so the hooks then put the row flush with the west edge. Row N
+stands flush with the east edge, which leaves an 861 um wide part of its
+band to logic, under the AHB pins and above the front end.
 
 Each macro's top edge is placed 0.8 um above a multiple of 6.9 um. On this
 kit that offset routed, where 2.5 and 3.6 um overflowed.
@@ -43,25 +55,42 @@ kit that offset routed, where 2.5 and 3.6 um overflowed.
      - Lanes
      - Orientation
      - Read edge faces
+     - Macro x (um)
      - Top edge (um)
    * - S
-     - 0 to 3
-     - FS
-     - south channel
-     - 525.20
-   * - M
-     - 4 to 7
+     - 0, 1, 2
      - N
-     - C2
-     - 1394.60
+     - C1 (up)
+     - 84.18, 827.28, 1570.38
+     - 470.00
    * - N
-     - 8 to 11
+     - 3, 4
      - FS
-     - C2
-     - 2001.80
+     - C1 (down)
+     - 901.14, 1644.24
+     - 1505.00
 
-Lane k's macro is the SRAM under ``g_lane[k]``, and lanes run west to east
-within their row.
+Lane k's macro is the SRAM under ``g_lane[k]``. The read edge holds
+``dout1``, ``addr1`` and ``clk1`` (the top edge in R0), and the write edge
+holds ``din0``, ``addr0`` and ``wmask0`` (the bottom edge in R0).
+
+Why the read edges face C1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane talks to C1 far more than to its SRAM. It takes the broadcast
+correlation stream, the configuration and the first-path commands, returns
+about 127 result bits, and drives its SRAM's write edge, against 43 nets on
+the read edge. The placer therefore puts every lane in C1 whatever the
+orientation. In the placement with the read edges facing out (row S
+flipped, row N in R0) the lanes sat in C1 beside their write edges, the
+half-cycle read path went round the macro, and placed WNS was -1.73 ns with
+125 endpoints on ``sum_word`` and ``sum_clamped``. Fencing the lanes into
+the outer channels kept them at their read edges, but the buffers that
+timing-driven placement adds join no fence and were legalized in C1, so
+nets crossed row S twice and WNS fell to -11.75 ns. Facing the read edges
+to C1 puts each lane against its read edge without a fence. The write nets
+are full-cycle paths and go round the macro through the gaps and the rows
+beside it.
 
 Channels
 --------
@@ -69,9 +98,20 @@ Channels
 Each channel is sized for the cells of the units it holds. Synthesis names
 registers and clock gates after their unit but not the logic between them,
 so a logic cell is counted with the nearest named cell in its fan-out (or,
-failing that, in its fan-in). The north channel and the rows beside the
-SRAM rows hold no assigned logic, so the channels themselves run at about
-63 % while the whole core is at 55 %.
+failing that, in its fan-in). A lane belongs to the channel that its SRAM's
+read edge faces, and broadcast copy j goes with the lanes of SRAM row j.
+Everything else goes to C1.
+
+A channel that holds lanes is made tall enough for each of its lanes to
+reach the target utilization across its own SRAM and halos. In this
+floorplan both rows read into C1, so the south and north channels hold no
+cells. They keep ``FLOORPLAN_EDGE_CHANNEL`` (30 um) for the wires to the
+write edges, and a hard placement blockage covers them, because cells there
+pull logic that the read port shares away from the read edge. Without the
+blockage the read enable (``csb1``) of lane 4 was placed partly above row N
+and missed by 0.63 ns, and with it placed WNS is -0.14 ns (-0.01 ns once
+the gap mouths are kept open as well). Their taps are
+removed with it.
 
 .. list-table::
    :header-rows: 1
@@ -81,27 +121,29 @@ SRAM rows hold no assigned logic, so the channels themselves run at about
      - Height (um)
      - Utilization
    * - South
-     - lanes 0 to 3
-     - 87.78
-     - 64.0 %
-   * - C1
-     - input stage, pre-summer, ring, code tree, control, configuration,
-       crossings, registers, bus slave, detector, result link
-     - 446.66
-     - 63.1 %
-   * - C2
-     - lanes 4 to 11
-     - 177.56
-     - 62.9 %
-   * - North
+     - wires to row S's write edges
+     - 32.58
      - none
-     - 45.58
-     -
+   * - C1
+     - lanes 0 to 4, input stage, pre-summer, ring, code tree, control,
+       configuration, crossings, registers, bus slave, detector, result
+       link, with the free parts of the row bands
+     - 598.46
+     - 59.5 %
+   * - North
+     - wires to row N's write edges
+     - 32.68
+     - none
 
-Placement regions per channel, per lane and per tile of the array and ring
-can be switched on by ``FLOORPLAN_REGIONS``. Each kind made placed timing and
-global routing much worse, so the flow places without them, at a density of
-0.85, which keeps most of each unit's logic in its own channel.
+The whole core reads 55.05 % (1.071 mm2 of cells over 1.946 mm2), and C1
+with the free parts of the bands reads 59.5 %, because the blocked edge
+channels count as free area in the outline.
+
+Soft placement blockages 20 um deep (``FLOORPLAN_GAP_MOUTH``) keep the
+mouths of the gaps between SRAMs open for the write nets that turn into
+them. Placement regions per channel, per lane and per tile of the array and
+ring can still be switched on by ``FLOORPLAN_REGIONS``. They are off, and
+the flow places at a density of 0.85.
 
 Pins
 ----
@@ -143,21 +185,25 @@ Scan
 After the floorplan every flop is replaced by its mux-D twin (``dfxtp`` by
 ``sdfxtp``, ``dfrtp`` by ``sdfrtp``, ``edfxtp`` by ``sedfxtp`` and so on).
 After the first global placement 16 chains are stitched by location: chains
-0 to 14 take the ``clk_sample`` flops in equal shares (1,707 or 1,708 each)
-along a serpentine of 20 um bands, and chain 15 takes the 673 ``clk_fabric``
-flops. No chain mixes clock domains, so none needs a lockup latch, and no
-chain ends on a synchronizer's first stage. ``scan_out[i]`` loses its tie
-and is driven from chain i's last flop through a buffer, and ``scan_en``
-reaches every SCE through a three-level buffer tree.
+0 to 14 take the ``clk_sample`` flops in equal shares (1,329 or 1,330 each)
+along a serpentine of 20 um bands, and chain 15 takes the 610
+``clk_fabric`` flops. No chain mixes clock domains, so none needs a lockup
+latch, and no chain ends on a synchronizer's first stage. ``scan_out[i]``
+loses its tie and is driven from chain i's last flop through a buffer, and
+``scan_en`` reaches every SCE through a three-level buffer tree.
 
 Clock tree
 ----------
 
-The tree builder balances each lane's SRAM gate with the lane's registers.
-The SRAM's read word must then be held in the read latches through the
-lane's capturing edge, so after the tree the gate is moved up the trunk
-until the macro's clocks lead the lane's registers by about 1 ns at the
-slow corner. The lead is printed for the slow and fast corners.
+The SRAM read is a half-cycle path: the word leaves the macro after the
+falling edge and the lane's registers take it at the next rising edge. Each
+SRAM's clocks (``clk0``, ``clk1`` and the read latches' ``GATE_N``, all on
+the lane's SRAM clock gate) are built to lead the lane's registers by about
+1 ns, which the latches make safe and the full-cycle write and address paths
+pay for. Before the tree the layout SDC gives those pins an ideal latency of
+-1.0 ns. After the tree it takes that off again, and the SRAM gate is moved
+up the trunk until the macro's clocks lead the lane's registers by about
+1 ns at the slow corner. The lead is printed for the slow and fast corners.
 
 Running and checking
 --------------------
@@ -165,7 +211,8 @@ Running and checking
 ``make floorplan``, ``place``, ``cts``, ``grt`` and ``route`` run the flow
 under ``build/flow``. Each stage restarts when its own settings file or hook
 scripts change. ``make check`` holds the floorplan and the placed design to
-the targets below and exits non-zero on any miss.
+the targets below and exits non-zero on any miss, and ``make check-cases``
+shows that it fails on a rotated SRAM, a moved pin and a missing DEF.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +221,14 @@ the targets below and exits non-zero on any miss.
      - Target
    * - Starting utilization
      - 55 % within 1 point
-   * - Channels S, C1, C2
-     - 50 % to 67 %
+   * - Channels
+     - 50 % to 67 % where lanes read into them (C1 with the free parts of
+       the row bands), no cells in an edge channel that no row reads into
    * - Die
      - aspect 1.49 to 1.51, under 7 mm2
    * - SRAMs
-     - rows and orientations as above, 60 um gaps, top edges as above
+     - rows, lanes and orientations as set, 60 um gaps, top edges as above,
+       east and west rows flush with their edge
    * - Halos and gaps
      - no standard cell
    * - Pins
@@ -195,15 +244,21 @@ the targets below and exits non-zero on any miss.
 Open points
 -----------
 
-Every wire between C1 and C2 passes row M through its three gaps or the rows
-beside it. Row M's write edge faces C1 while its lanes sit in C2, so lanes
-4 to 7 spread over both sides of their macros and add to that traffic. The
-first global route fits (12.0 m of wire, every gcell edge within its raw
-tracks), but the repair after it added 3,808 buffers, and then about 1,800
-nets had to cross where the router counts 1,334 tracks. That repair is
-switched off (``SKIP_INCREMENTAL_REPAIR``) until the passage is widened or
-the lanes' traffic is cut.
+Global routing after the clock tree fits every gcell edge within its raw
+tracks, but 793 edges exceed the adjusted capacity by 870 tracks in all
+(839 on 751 edges without the gap mouth blockages). The tightest spot lies
+in C1 just below lane 4's read edge.
+
+``u_tree.result_q`` and ``result_i`` add the two half sums in a ripple of
+eight full adders (about 0.9 ns each at the slow corner), so they keep
+little margin for the late kit update.
 
 The SRAM gate can only move by whole levels of the trunk, so the lead comes
-out at 0.53 to 1.14 ns at the slow corner and 0.17 to 0.43 ns at the fast
-corner.
+out at 0.69 to 0.99 ns at the slow corner and 0.24 to 0.34 ns at the fast
+corner. Before it is moved, the tree builder leaves the SRAM clocks 0.18 to
+0.41 ns behind the lane's registers.
+
+Every ``clk_sample`` register sees 3.67 to 4.00 ns of tree latency at the
+slow corner. The ring's 6,096 flops hang under one clock gate and the
+pre-summer's under 128 gates, and the tree builder balances every free
+branch to the deepest of these gated subtrees.

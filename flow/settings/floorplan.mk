@@ -27,7 +27,7 @@ export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0
 
 # Depth of the soft blockages at the mouths of the gaps between SRAMs, in um
-export FLOORPLAN_GAP_MOUTH = 0
+export FLOORPLAN_GAP_MOUTH = 20
 
 # Placement regions: channels (each holds the units it was sized for), lanes
 # (each against its SRAM), tiles (array, ring and tree groups in C1), any of
