@@ -258,7 +258,7 @@ out at 0.69 to 0.99 ns at the slow corner and 0.24 to 0.34 ns at the fast
 corner. Before it is moved, the tree builder leaves the SRAM clocks 0.18 to
 0.41 ns behind the lane's registers.
 
-Every ``clk_sample`` register sees 3.67 to 4.00 ns of tree latency at the
-slow corner. The ring's 6,096 flops hang under one clock gate and the
+The ``clk_sample`` registers see up to 4.49 ns of tree latency at the slow
+corner (3.67 to 4.00 ns before the gap mouth blockages). The ring's 6,096 flops hang under one clock gate and the
 pre-summer's under 128 gates, and the tree builder balances every free
 branch to the deepest of these gated subtrees.
