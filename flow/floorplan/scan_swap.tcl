@@ -36,3 +36,9 @@ foreach inst [$block getInsts] {
 dict for {swap count} $swapped {
   puts [format "Scan swap %-60s %6d" $swap $count]
 }
+
+# The swap destroys and re-creates each flop, and the timer drops every
+# exception that named a pin of the old instance (the crossing bounds among
+# them). Reading the constraints again restores them before the floorplan's
+# SDC is written for the later stages.
+read_sdc $::env(SDC_FILE)
