@@ -74,3 +74,34 @@ eqcheck: $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
+
+# Four-state runs in which no control output may be unknown after reset
+RESET_RUNS ?= resets workload
+RESET_RTL ?= $(RTL_FILES)
+
+.PHONY: sim-reset
+sim-reset:
+	@mkdir -p $(CHECK_DIR)/sim_reset
+	@failed=; \
+	for run in $(RESET_RUNS); do \
+	  log=$(CHECK_DIR)/sim_reset/$$run.log; \
+	  poppy sim $(KIT_MODELS) $(RESET_RTL) $(SIM_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	    --threads $(THREADS) --build-threads $(THREADS) +test=$$run > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	    failed="$$failed $$run"; \
+	    grep -m 3 'BENCH FAIL' $$log; \
+	    echo "$$run: exit $$code, log $$log"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-reset: FAIL in$$failed"; exit 1; fi; \
+	echo "sim-reset: pass, $(RESET_RUNS) with no unknown control output after reset"
+
+# Scan shift through every chain of a placed DEF, from the netlist written out
+# of it, in four states
+.PHONY: scan-shift
+scan-shift:
+	python3 scripts/scan_shift.py prepare --def $(SCAN_DEF) --out $(CHECK_DIR)/scan_shift $(if $(SCAN_BROKEN),--broken $(SCAN_BROKEN))
+	@poppy sim -nospecify $(KIT_MODELS) -f $(CHECK_DIR)/scan_shift/files.f --top scan_shift_tb --seed $(SIM_SEED) \
+	  --threads $(THREADS) --build-threads $(THREADS) > $(CHECK_DIR)/scan_shift/sim.log 2>&1; \
+	python3 scripts/scan_shift.py verdict $(CHECK_DIR)/scan_shift/sim.log --status $$?
