@@ -78,3 +78,74 @@ cases:
 # Continuous integration: every step runs, and the last line counts them
 ci:
 	bash scripts/ci.sh
+
+# Checks outside sign-off, each with its spoiled cases. The inputs can be
+# given by hand, for example a DEF of another run.
+CHECK_DIR ?= build/checks
+SCAN_DEF ?= $(RESULTS)/3_place.def
+GATING_NETLIST ?= $(SYNTH_NETLIST)
+STRAP_DEF ?= $(RESULTS)/2_floorplan.def
+SKEW_DEF ?= $(RESULTS)/4_cts.def
+EXPECT := tests/cases/expect.sh
+
+.PHONY: scan-shift-cases sim-reset-cases gating gating-cases straps straps-cases skew skew-cases
+
+scan-shift: $(SCAN_DEF)
+
+scan-shift-cases: $(SCAN_DEF)
+	$(EXPECT) swapped_scan_data 2 'scan_shift: FAIL, chains 3 ' \
+	  $(MAKE) --no-print-directory scan-shift SCAN_BROKEN=swap CHECK_DIR=$(CHECK_DIR)/spoiled
+	$(EXPECT) cut_scan_data 2 'scan_shift: FAIL, chains 3 ' \
+	  $(MAKE) --no-print-directory scan-shift SCAN_BROKEN=cut CHECK_DIR=$(CHECK_DIR)/spoiled
+	$(EXPECT) missing_def 2 'cannot read' \
+	  python3 scripts/scan_shift.py prepare --def $(CHECK_DIR)/spoiled/missing.def --out $(CHECK_DIR)/spoiled/scan_shift
+
+sim-reset-cases:
+	rm -rf $(CHECK_DIR)/spoiled/rtl
+	mkdir -p $(CHECK_DIR)/spoiled/rtl
+	cp $(RTL_FILES) $(CHECK_DIR)/spoiled/rtl/
+	sed -i -f tests/cases/sim_reset/acquired_reset.sed $(CHECK_DIR)/spoiled/rtl/acq_control.sv
+	! cmp -s rtl/acq_control.sv $(CHECK_DIR)/spoiled/rtl/acq_control.sv
+	$(EXPECT) acquired_reset 2 'fe_acquired x' \
+	  $(MAKE) --no-print-directory sim-reset CHECK_DIR=$(CHECK_DIR)/spoiled RESET_RUNS=resets \
+	  RESET_RTL="$(addprefix $(CHECK_DIR)/spoiled/,$(RTL_FILES))"
+
+gating: $(GATING_NETLIST)
+	python3 scripts/check_gating.py $(GATING_NETLIST)
+
+gating-cases: $(GATING_NETLIST)
+	$(EXPECT) lane_gate_bypassed 1 'MISS' \
+	  python3 scripts/check_gating.py $(GATING_NETLIST) --bypass 'g_lane[1].u_lane.u_lane_gate.u_cell'
+	$(EXPECT) sram_gate_bypassed 1 'misses (floor 75%): memories' \
+	  python3 scripts/check_gating.py $(GATING_NETLIST) --bypass 'g_lane[1].u_lane.u_sram_gate.u_cell'
+	$(EXPECT) missing_netlist 2 'cannot read' python3 scripts/check_gating.py $(CHECK_DIR)/missing.v
+
+straps: $(STRAP_DEF)
+	python3 scripts/check_straps.py $(STRAP_DEF)
+
+straps-cases: $(STRAP_DEF)
+	mkdir -p $(CHECK_DIR)/spoiled
+	$(EXPECT) moved_strap 1 'MISS  VGND every' \
+	  python3 scripts/check_straps.py $(STRAP_DEF) --move $(CHECK_DIR)/spoiled/moved_strap.def
+	$(EXPECT) missing_def 2 'cannot read' python3 scripts/check_straps.py $(CHECK_DIR)/missing.def
+
+# One corner a session, because with both loaded the fast arrivals take the
+# slow corner's latency in places
+SKEW = SKEW_DEF=$(SKEW_DEF) $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/check_skew.tcl
+
+skew: $(SKEW_DEF)
+	@mkdir -p $(CHECK_DIR)/skew
+	@failed=; \
+	for corner in slow fast; do \
+	  SKEW_CORNER=$$corner $(SKEW) > $(CHECK_DIR)/skew/$$corner.log 2>&1; \
+	  grep -E '^(ok|MISS|      |moved)' $(CHECK_DIR)/skew/$$corner.log; \
+	  grep '^check_skew' $(CHECK_DIR)/skew/$$corner.log || echo "check_skew: no verdict at the $$corner corner"; \
+	  grep -q '^check_skew: pass' $(CHECK_DIR)/skew/$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	test -z "$$failed"
+
+skew-cases: $(SKEW_DEF)
+	$(EXPECT) tight_skew 1 'MISS  clk_sample' env SKEW_CORNER=fast SKEW_MAX=0.2 $(SKEW)
+	$(EXPECT) late_sram_clock 1 'MISS  lane  2 ' env SKEW_CORNER=slow SKEW_LATE_LANE=2 $(SKEW)
+	$(EXPECT) missing_def 2 'cannot read' env SKEW_CORNER=slow SKEW_DEF=$(CHECK_DIR)/missing.def \
+	  $(OPENROAD_EXE) -no_init -exit scripts/check_skew.tcl
