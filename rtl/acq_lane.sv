@@ -94,6 +94,14 @@ module acq_lane #(
   assign fp_command = fp_start & (fp_lane == 4'(INDEX));
   assign rd_command = rd_req & (rd_lane == 4'(INDEX));
 
+  // Local copy of the scaling, on the free clock because the lane's own
+  // clock starts with the first lag that uses it
+  logic [3:0] corr_shift_local;
+
+  always_ff @(posedge clk) begin
+    corr_shift_local <= corr_shift;
+  end
+
   // Input registers
   logic        armed;
   logic        in_stream;
@@ -288,8 +296,8 @@ module acq_lane #(
     stage_address  <= bank_address;
     stage_final    <= in_last;
     stage_fp_last  <= fp_remaining == 9'd1;
-    stage_addend_i <= in_stream ? scale(in_corr_i, corr_shift) : 13'sd0;
-    stage_addend_q <= in_stream ? scale(in_corr_q, corr_shift) : 13'sd0;
+    stage_addend_i <= in_stream ? scale(in_corr_i, corr_shift_local) : 13'sd0;
+    stage_addend_q <= in_stream ? scale(in_corr_q, corr_shift_local) : 13'sd0;
     select_read    <= ~in_stream | stream_read;
     select_zero    <= in_first;
     select_recent  <= hit_recent;
