@@ -4,7 +4,8 @@ Bullace-ACQ design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below
 came with a concrete failing case. A second reading of the plan added cases
-R1 to R5. The table gives each case, its severity, the fix now in the
+R1 to R5, and the changes that the first runs forced on the plan are listed
+as A1 and A2 with the runs that showed them. The table gives each case, its severity, the fix now in the
 design (or the reason for none), and the test or run that covers it. Bench
 runs are listed in *Bullace-ACQ verification*, *Runs*, and physical runs in
 ``runs/``.
@@ -179,3 +180,23 @@ runs are listed in *Bullace-ACQ verification*, *Runs*, and physical runs in
        unchanged until it is transferred; only a sample-domain reset drops
        it.
      - Bench run ``resets``: both with ``res_ready`` low.
+   * - A1
+     - The plan sized the block for twelve lanes at about 84,000 cells, but
+       the first full synthesis gave 116,161: the pre-summer takes about 65
+       cells an entry, not 47.
+     - minor
+     - ``LANES`` set to 5 (89,858 cells), the count nearest the planned
+       90,000; coverage +/-1.0 ppm at the default spacing.
+     - ``runs/synthesis_lanes.rst``.
+   * - A2
+     - With the SRAMs' read edges facing the outer channels, the placer
+       still pulled every lane into C1 (its broadcast, configuration,
+       commands, results and write port outweigh 43 read-edge nets), so the
+       half-cycle read path went round the macro: placed WNS -1.73 ns.
+       Fencing the lanes outside left the placer's new buffers in C1 and
+       gave -11.75 ns.
+     - serious
+     - Both SRAM rows face their read edges to C1, where the lanes sit
+       against them; the write edges are reached with full-cycle paths
+       through the gaps.
+     - Placement runs in *Bullace-ACQ floorplan* and ``runs/``.

@@ -16,8 +16,9 @@ The front end's carrier loop removes the carrier offset but not the drift
 of the sampling clock. Over a preamble of up to 4,096 symbols that drift
 moves the code timing by several chips, which a single coherent sum would
 smear. The lanes cover the drift with hypotheses a programmable spacing
-apart (0.4 ppm by default) around the narrowband modem's coarse estimate,
-so one of them always stays within a fifth of a chip of the true timing.
+apart (0.4 ppm by default) around the narrowband modem's coarse estimate.
+Within their coverage the best lane's rate is at most 0.2 ppm off, which
+moves the timing by less than half a chip over 4,096 symbols.
 
 The searcher is the coherent-combining discriminator of Kang and Choi,
 "Initial Timing Acquisition for Binary Phase-Shift Keying Direct Sequence
@@ -233,7 +234,9 @@ Clock gates are ``acq_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_4``,
 with the test enable driven by ``scan_en`` or ``scan_mode``. Gated groups are
 the pre-summer entries in fours, the ring, the tree, each lane's registers,
 each lane's SRAM clocks and read latches, the control counters and the
-register groups.
+register groups. The tree groups' copies of their code elements, each lane's
+copy of CORR_SHIFT, the input stage and the synchronizers run on the free
+clock.
 
 Scan uses mux-D flops swapped in after the floorplan and 16 chains stitched
 by placement: chains 0 to 14 on ``clk_sample`` (about 1,100 flops each) and
@@ -244,38 +247,38 @@ synchronizer's first stage.
 Floorplan
 ---------
 
-The twelve SRAMs stand in three rows of four across the width. The rows are
-named S, M and N from the south. Row S is flipped (FS) with its read edge
-down, row M is placed N with its read edge up, and row N is flipped with its
-read edge down. Each SRAM has a halo of 30 um on its short sides and 10 um on
-its long sides, so the 60 um gaps between neighbours hold no cells and serve
-as routing channels for the side pins and the signals that cross a row. No
-signal can cross an SRAM, which blocks met1 to met4.
+The five SRAMs stand in two rows: three in row S near the south edge, and
+two in row N at the east end of the north edge. Both rows turn their read
+edges to channel C1 between them, where the lanes sit against them. The
+plan had turned the read edges outward, with the lanes in the outer
+channels, but a lane talks to C1 far more than to its SRAM (the broadcast
+stream, the configuration, the first-path commands, its results and its
+write port against 43 nets on the read edge), so the placer pulled every
+lane into C1 and the half-cycle read path went round the macro (*Bullace-ACQ
+floorplan* gives the runs). Each SRAM has a halo of 30 um on its short sides
+and 10 um on its long sides, so the 60 um gaps between neighbours hold no
+cells and serve as routing channels. No signal can cross an SRAM, which
+blocks met1 to met4.
 
 .. list-table::
    :header-rows: 1
 
-   * - Channel
+   * - Area
      - Contents
-   * - South, below row S
-     - the four lanes of row S, against their read edges
-   * - C1, between S and M
-     - input stage and pre-summer at the west end beside the front-end
-       pins, ring interleaved with the array, code tree, AHB slave and
-       registers beside the tree, detector, control and result link at the
-       east end beside the modem and result pins, write-side pins of rows S
-       and M
-   * - C2, between M and N
-     - the eight lanes of rows M and N
-   * - North, above row N
-     - write-side pins of row N, AHB port buffers
+   * - C1, between the rows
+     - the lanes at their read edges, input stage and pre-summer at the west
+       end beside the front-end pins, ring interleaved with the array, code
+       tree, crossings, AHB slave and registers, detector, control and
+       result link toward the east end beside the modem and result pins
+   * - West part of row N's band
+     - free logic area under the AHB pins and above the front end
+   * - South and north edge channels
+     - wires to the SRAMs' write edges only
 
-Array entry j and ring position j sit in the same placement tile, so the
-6,096-bit copy never crosses the channel, and the tap weighting sits beside
-each group of 16 taps. Each lane sits against its SRAM's read edge, since the
-half-cycle read path must stay short, and reaches the write edge and side
-pins with full-cycle paths through the gaps. Only the AHB bus and the
-broadcast to the lanes cross the rows, both as registered full-cycle paths.
+Array entry j and ring position j are kept together by the placer, and the
+tap weighting sits beside each group of 16 taps, so only eight partial sums
+travel to the root. The write edges are reached with full-cycle paths
+through the gaps and the rows beside the macros.
 
 ``fe_*``, ``clk_sample`` and ``rst_sample_n`` sit on the west edge at the
 height of C1, ``nb_*`` and ``res_*`` on the east edge at the height of C1,
@@ -288,11 +291,11 @@ Outline
 The starting utilization is the standard-cell area of the netlist entering
 placement (scan flops and clock gates included, before repair) over the core
 area outside the SRAMs and their halos, and the outline is sized so that it
-is 55%. With the halos each SRAM takes 743.1 x 436.5 um, or 0.324 mm2, and
-the twelve take 3.89 mm2. At the plan's estimate of 1.15 mm2 of cells the
-free area is 1.15 / 0.55 = 2.09 mm2, the core 5.98 mm2, and at 1.5:1 the die
-is about 3,000 x 2,000 um (6.0 mm2), under the 7 mm2 limit. The frozen
-netlist sets the final numbers, which the run records give.
+is 55%. With the halos each SRAM takes 743.1 x 436.5 um. For the five-lane
+netlist the cells take 1.074 mm2, so 1.953 mm2 must stay free, and the two
+SRAM bands block 1.609 mm2. At 1.5:1 that gives a die of 2,337.72 x
+1,558.56 um (3.64 mm2), under the 7 mm2 limit (*Bullace-ACQ floorplan*
+derives each number).
 
 Power grid and static drop
 --------------------------
@@ -304,8 +307,8 @@ stated in the integration notes. Each SRAM's met4 supply pins are joined by
 the met5 straps that cross it.
 
 The static drop limit is 3% per rail (54 mV at 1.8 V), with 8 mW counted for
-each SRAM (96 mW, an estimate resting on the typical-only model) on top of
-about 120 mW of logic, so about 216 mW or 120 mA per rail. The chip's met5
+each SRAM (40 mW for five, an estimate resting on the typical-only model) on
+top of the logic, which the plan put at about 120 mW for twelve lanes. The chip's met5
 straps feed the block from above, so the block's own share of the drop is
 the path from met5 down to the cells.
 
@@ -346,7 +349,10 @@ the late kit update's 15% higher met1 to met3 capacitance will take.
 Sizing
 ------
 
-``LANES`` sets the size. Twelve lanes give +/-2.4 ppm of coverage at the
-default spacing, and anything from four to fourteen is acceptable. The plan
-estimated about 84,000 cells and 17,000 flip-flops for twelve lanes, and
-``LANES`` is set from the first full synthesis (run records).
+``LANES`` sets the size, and anything from four to fourteen is acceptable.
+The plan estimated about 84,000 cells for twelve lanes, but the first full
+synthesis gave 116,161, because the pre-summer takes about 65 cells an entry
+rather than 47. Five lanes give 89,858 cells, the count nearest the planned
+90,000, so ``LANES`` is 5 (``runs/synthesis_lanes.rst``). At the default
+spacing of 0.4 ppm five lanes cover +/-1.0 ppm around the modem's estimate,
+with the middle lane on the estimate itself.
