@@ -41,4 +41,4 @@ dict for {swap count} $swapped {
 # exception that named a pin of the old instance (the crossing bounds among
 # them). Reading the constraints again restores them before the floorplan's
 # SDC is written for the later stages.
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC)
