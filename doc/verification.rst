@@ -76,11 +76,12 @@ meant to show:
   path's chips on one bank address (a tie with it is fine),
 - PEAK_LAG must be that lag, and within one lag of d + floor((508 x SYMBOLS -
   1) x D / 10^8) mod 508, the path's lag at the end of the preamble,
-- FIRST_PATH must be PEAK_LAG, or the planted early path in ``multipath``,
-  or one lag earlier where the drift leaves the path across two lags,
+- FIRST_PATH must be PEAK_LAG, or the planted early path in ``multipath``
+  and ``lane2``, or one lag earlier where the drift leaves the path across
+  two lags,
 - the check named for the case in the table must hold.
 
-Three codes are used. The m-sequence has b_0 to b_6 = 1 and b_n = b_(n-7)
+Four codes are used. The m-sequence has b_0 to b_6 = 1 and b_n = b_(n-7)
 xor b_(n-6) for n = 7 to 126, and t_n = 1 - 2 b_n. Its periodic
 autocorrelation is -1 off the peak, so a path leaves nothing above the noise
 at the other lags. The ternary code is the m-sequence with element i set to
@@ -88,7 +89,8 @@ at the other lags. The ternary code is the m-sequence with element i set to
 odd words and 00 in the even ones. The biased code is the m-sequence with
 every third -1 element set to 0, counting from the first. Its sum C is +21,
 so every correlation rests on the 21 x s_f half steps that the arithmetic
-adds back.
+adds back. The negated code is the m-sequence times -1. Its element 9 is -1
+and its sum C is -1, where every other code has element 9 at +1.
 
 Registers are at their reset values unless listed. Lanes are lanes of the
 five-lane build, and the window checks in every file include the best lane at
@@ -148,6 +150,25 @@ lanes.
      - 1
      - 6
      - 6
+     - 0
+   * - ``lane2``
+     - The centre lane as the best lane, the negated code, a weak first path
+       8 chips before the peak
+     - 128 symbols, negated code, paths (150, 5, -3), (158, 20, 8),
+       D = 20,700, NA = 40, ``nb_offset`` = 19,745, SPACING 255, FP_WINDOW 16
+     - 1
+     - 2
+     - 171
+     - 162
+     - 0
+   * - ``lane3``
+     - Lane 3 as the best lane, with its noise floor above NOISE_MIN
+     - 128 symbols, m-sequence, path (420, -12, 17), D = 20,700, NA = 44,
+       ``nb_offset`` = 19,490, SPACING 255
+     - 1
+     - 3
+     - 433
+     - 432
      - 0
    * - ``multipath``
      - A weak first path 8 chips before the peak and a strong tail
@@ -211,6 +232,13 @@ Some results need a word of explanation:
   263 in the last folds, so 262 passes as the first path. In ``drift_down``
   lane 1 (-202.55 ppm) slips up at the same boundaries, and the path ends at
   20 - 14 = 6.
+- ``lane2`` and ``lane3`` move the lanes of ``drift_up`` up by one and two
+  places (``nb_offset`` 19,745 and 19,490), so the lane at 197.45 ppm is lane
+  2 or lane 3 and follows the path as lane 1 does there. The lanes above it
+  slip at the same boundaries and tie with it, and the lower index wins. In
+  ``lane2`` the early path ends across lags 162 and 163, and 162 is the first
+  to pass. With FP_WINDOW at 16, a noise lag 60 before the peak that passes
+  the test stays out of the search.
 - In ``multipath`` the early path at 392 has 4.5% of the peak magnitude, and
   the tail paths at 403 and 406 have 63% and 37%.
 - In ``saturate`` the best lane ends at I = 32,767, Q = -32,768, so
@@ -344,14 +372,15 @@ The runs
      - ``long``
      - The same for 4,096 symbols. Prints the latency.
    * - ``cases_a``
-     - ``short16``, ``drift_up``, ``drift_down``, ``nodetect``
-     - The same for each case in turn, and SEQUENCE must count 1 to 4.
+     - ``short16``, ``drift_up``, ``drift_down``, ``lane2``, ``nodetect``
+     - The same for each case in turn, and SEQUENCE must count 1 to 5.
    * - ``cases_b``
-     - ``multipath``, ``saturate``, ``clean``, ``dc_offset``
+     - ``multipath``, ``saturate``, ``clean``, ``dc_offset``, ``lane3``
      - As ``cases_a``.
    * - ``resets``
-     - ``short16``
-     - Each reset alone in mid-acquisition and while a word is offered.
+     - ``short16``, ``saturate``
+     - Each reset alone in mid-acquisition and while a word is offered, and
+       the sample reset in scan mode and with ``clk_sample`` stopped.
    * - ``bus``
      - ``short16``
      - Reset values, field masks, refusal rules, bus order and the window
@@ -372,7 +401,14 @@ In ``resets`` the bench checks the following, in this order:
   strobe in the first cycle after ``rst_sample_n`` rises is ignored.
 - A sample reset in mid-acquisition, with the previous word still offered,
   clears ``res_valid`` and ``fe_agc_hold`` at once, and the acquisition
-  gives no result. The next acquisition gives its result with SEQUENCE 1.
+  gives no result.
+- A sample reset in ``saturate``, 100 cycles after the last preamble word,
+  gives no result. At that point the three-symbol last fold is still waiting
+  for the ring, which takes about 200 cycles more to finish the fold before
+  it, and the banks are already clamped. The next acquisition
+  (``short16``) gives its result with SEQUENCE 1 and SATURATED at 0. A ring
+  pass left over from the reset would clamp the banks again and set
+  SATURATED.
 - Clearing ENABLE in mid-acquisition aborts it without a result.
 - A fabric reset in mid-acquisition aborts it without a result. A write of
   SYMBOLS in the first cycle after ``rst_fabric_n`` rises must land, and
@@ -380,6 +416,15 @@ In ``resets`` the bench checks the following, in this order:
 - A fabric reset, and in a second acquisition a write of 0 to CTRL, while a
   word waits for ``res_ready`` must leave the word valid and unchanged until
   it is taken.
+- With ``scan_mode`` at 1 (``scan_en`` at 0), a sample reset while a word is
+  offered must clear ``res_valid`` and ``fe_acquired`` within 0.5 ns, and the
+  word is never transferred. ``scan_mode`` returns to 0 before
+  ``rst_sample_n`` rises.
+- With ``clk_sample`` stopped, a sample reset must clear the outputs within
+  0.5 ns, and STATUS must show SAMPLE_RESET with RUNNING and BUSY at 0.
+  The reset is then released with the clock still stopped. Once
+  SAMPLE_RESET has fallen, RUNNING must still be 0, because the sample
+  domain has not had an edge to take the enable.
 
 ``bus`` first reads every register at its reset value and tries every
 refusal: unmapped addresses, each ``hsize`` other than 2, misaligned
@@ -431,7 +476,8 @@ Results
 
 The current RTL (LANES = 5) passes every run in Verilator and in the
 four-state simulator, with the cases in ``tests/cases``. The wall times are
-for Verilator on one core.
+for Verilator on one core, measured while the machine was shared (load
+average about 6), so they are about twice the times on an idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -444,37 +490,37 @@ for Verilator on one core.
    * - ``workload``
      - pass
      - 79 us
-     - 0.5 s
+     - 0.7 s
      - 708
    * - ``long``
      - pass
-     - 4.2 ms
-     - 21.4 s
+     - 4.19 ms
+     - 40.4 s
      - 1,013
    * - ``cases_a``
      - pass
-     - 398 us
-     - 2.7 s
-     - 1,013, 810, 810, 635
+     - 542 us
+     - 5.5 s
+     - 1,013, 810, 810, 762, 635
    * - ``cases_b``
      - pass
-     - 4.6 ms
-     - 23.8 s
-     - 810, 810, 1,204, 810
+     - 1.64 ms
+     - 20.4 s
+     - 810, 810, 899, 810, 810
    * - ``resets``
      - pass
-     - 268 us
-     - 1.1 s
+     - 449 us
+     - 3.3 s
      -
    * - ``bus``
      - pass
      - 51 us
-     - 0.2 s
+     - 0.5 s
      -
    * - ``backpressure``
      - pass
      - 191 us
-     - 0.7 s
+     - 1.7 s
      -
 
 ``workload`` prints a sample rate of 499.2 Msps, and the window read in
@@ -482,9 +528,10 @@ for Verilator on one core.
 wrong answer, ``workload`` was run with PEAK_MAG in its case raised by one.
 It failed on the result word and on RESULT_HI.
 
-The seven runs take 50 s together, and sign-off allows 40 s. Almost all of it
-is the engine itself in ``long`` and in the 4,096 symbols of ``clean``, so a
-shorter ``clean`` would bring the total to about 30 s.
+The seven runs simulate 7.14 ms together. Sign-off allows 40 s of
+Verilator time for them, and on an idle machine they took about 35 s for
+6.64 ms before ``lane2``, ``lane3`` and the last three reset checks were
+added, so they should now take about 38 s. Most of it is ``long``.
 
 The runs do not cover a SEQUENCE wrap past 255, strobes in the second and
 third cycles after a sample reset, a window read cut by a sample reset while

@@ -38,6 +38,7 @@ BIASED[np.flatnonzero(MSEQ == -1)[::3]] = 0
 
 CODES = {
     "mseq": encode_code(MSEQ),
+    "negated": encode_code(-MSEQ),
     "ternary": encode_code(TERNARY, TERNARY_TEN),
     "biased": encode_code(BIASED),
 }
@@ -77,6 +78,7 @@ def undetected_without_half_step(case, result, codes):
 
 SENSIBLE = Registers()
 WIDE = replace(SENSIBLE, spacing=255)
+NARROW_SEARCH = replace(WIDE, fp_window=16)
 
 
 def slips_at_ends(step):
@@ -105,6 +107,15 @@ CASES = [
          128, 0xD0A1F, "mseq", [(20, -8, 11)], drift=-20700, noise=48, nb_offset=-20000,
          registers=WIDE, first_spread=1,
          checks=[("best lane slips up at both ends", slips_at_ends(1))]),
+    case("lane2", "centre lane best, negated code, weak first path 8 chips before the peak",
+         128, 0x2C3A, "negated", [(150, 5, -3), (158, 20, 8)], drift=20700, noise=40,
+         nb_offset=19745, registers=NARROW_SEARCH, early_path=150, first_spread=1,
+         checks=[("lane 2 wins", lambda case, result, codes: result.lane == 2)]),
+    case("lane3", "lane 3 best, noise floor above NOISE_MIN",
+         128, 0x2C3A, "mseq", [(420, -12, 17)], drift=20700, noise=44, nb_offset=19490,
+         registers=WIDE, first_spread=1,
+         checks=[("lane 3 wins", lambda case, result, codes: result.lane == 3),
+                 ("floor above the clamp", lambda case, result, codes: floor_unclamped(result) > 1)]),
     case("multipath", "weak first path 8 chips before the peak, strong tail after it",
          128, 0x3A1F, "mseq", [(392, 4, 3), (400, 22, -8), (403, 12, 14), (406, -9, 11)],
          noise=16, early_path=392, registers=SENSIBLE),
@@ -168,7 +179,7 @@ def problems(case, result, lanes, codes):
             found.append(f"peak far from lag {end_lag(case)} at the end of the preamble")
         if case.early_path is not None:
             early = (lag + case.early_path - main_path(case)[0]) % LAGS
-            if result.first_path != early:
+            if (early - result.first_path) % LAGS > case.first_spread:
                 found.append(f"first path expected at lag {early}")
         elif case.first_spread is not None:
             if (result.peak_lag - result.first_path) % LAGS > case.first_spread:

@@ -806,14 +806,19 @@ module bullace_acq_tb;
   endtask
 
   // Resets
-  task automatic assert_sample_reset();
+  task automatic assert_sample_reset(input bit in_scan = 1'b0);
     @(posedge clk_sample);
     #(sample_period_ns * 0.37);
+    scan_mode    = in_scan;
     rst_sample_n = 1'b0;
     #0.5;
     if ({res_valid, fe_agc_hold, fe_acquired} !== 3'b000)
-      fail($sformatf("res_valid %b fe_agc_hold %b fe_acquired %b did not fall with rst_sample_n",
-                     res_valid, fe_agc_hold, fe_acquired));
+      fail($sformatf("res_valid %b fe_agc_hold %b fe_acquired %b did not fall with rst_sample_n%s",
+                     res_valid, fe_agc_hold, fe_acquired, in_scan ? " in scan mode" : ""));
+
+    // The synchronizer was reset along with the pin, so leaving scan mode
+    // here keeps the sample domain in reset.
+    scan_mode = 1'b0;
   endtask
 
   // Release at a clock edge; with strobe set, nb_start is 1 in the first
@@ -864,6 +869,7 @@ module bullace_acq_tb;
   task automatic run_resets();
     bus_response_t response;
     logic [31:0]   result_lo;
+    logic [31:0]   status;
     int            taken;
     bit            loaded;
 
@@ -901,6 +907,23 @@ module bullace_acq_tb;
     wait_status(RUNNING, 1'b1);
     expect_no_result(preamble_words + MAX_LATENCY);
     if (transfers != taken) fail("a word was transferred across the sample reset");
+
+    // Sample reset while the last fold of saturate waits for the ring. Its
+    // three-symbol last fold ends about 200 cycles before the ring has
+    // finished the fold before it. By then the banks are clamped, so a ring
+    // pass left over from the reset would clamp them again in the next
+    // acquisition and set SATURATED.
+    set_up_case("saturate", loaded);
+    if (!loaded) return;
+    start_acquisition(1'b0);
+    wait (sample_cycle >= last_word_cycle + 100);
+    assert_sample_reset();
+    wait_sample_cycles(6);
+    release_sample_reset(1'b0);
+    wait_status(RUNNING, 1'b1);
+    expect_no_result(MAX_LATENCY);
+    set_up_case("short16", loaded);
+    if (!loaded) return;
 
     // Later acquisition after the sample resets
     ready_mode = READY_HIGH;
@@ -958,6 +981,41 @@ module bullace_acq_tb;
     ready_mode = READY_HIGH;
     wait_for_transfers(taken + 1, 10);
     check_result_registers(1'b0);
+
+    // Sample reset in scan mode while a word is offered
+    enable_engine();
+    ready_mode = READY_LOW;
+    acquire();
+    taken = transfers;
+    assert_sample_reset(1'b1);
+    wait_sample_cycles(6);
+    release_sample_reset(1'b0);
+    wait_status(RUNNING, 1'b1);
+    if (transfers != taken) fail("a word was transferred across the sample reset in scan mode");
+
+    // Sample reset with clk_sample stopped. Without a sample edge after the
+    // release the sample domain still has its reset enable, so RUNNING must
+    // stay 0 once SAMPLE_RESET has fallen.
+    sample_clock_on = 1'b0;
+    #(2.0 * sample_period_ns);
+    rst_sample_n = 1'b0;
+    #0.5;
+    if ({res_valid, fe_agc_hold, fe_acquired} !== 3'b000)
+      fail("outputs did not fall with rst_sample_n while clk_sample was stopped");
+    wait_status(SAMPLE_RESET, 1'b1);
+    repeat (4) @(posedge clk_fabric);
+    read_register(STATUS, status);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("STATUS %h in a sample reset with clk_sample stopped", status));
+    rst_sample_n = 1'b1;
+    wait_status(SAMPLE_RESET, 1'b0);
+    repeat (4) @(posedge clk_fabric);
+    read_register(STATUS, status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("STATUS %h after a sample reset released with clk_sample stopped", status));
+    sample_clock_on = 1'b1;
+    wait_status(RUNNING, 1'b1);
+    ready_mode = READY_HIGH;
   endtask
 
   // Register reset values, field masks and refusal rules
@@ -1262,8 +1320,8 @@ module bullace_acq_tb;
       "bus":          run_bus();
       "backpressure": run_backpressure();
       default: begin
-        if (test == "cases_a") names = '{"short16", "drift_up", "drift_down", "nodetect"};
-        else if (test == "cases_b") names = '{"multipath", "saturate", "clean", "dc_offset"};
+        if (test == "cases_a") names = '{"short16", "drift_up", "drift_down", "lane2", "nodetect"};
+        else if (test == "cases_b") names = '{"multipath", "saturate", "clean", "dc_offset", "lane3"};
         else names = '{test};
         run_cases(names);
       end
