@@ -866,10 +866,19 @@ module bullace_acq_tb;
     if (loads != loads_before) fail("an aborted acquisition produced a result");
   endtask
 
+  // RUNNING and BUSY stay 0 on both sides of SAMPLE_RESET while clk_sample is stopped
+  task automatic check_stopped_status(input bit in_reset);
+    logic [31:0] status;
+    wait_status(SAMPLE_RESET, in_reset);
+    repeat (4) @(posedge clk_fabric);
+    read_register(STATUS, status);
+    if (status[2:0] !== {in_reset, 2'b00})
+      fail($sformatf("STATUS %h %s a sample reset with clk_sample stopped", status, in_reset ? "in" : "after"));
+  endtask
+
   task automatic run_resets();
     bus_response_t response;
     logic [31:0]   result_lo;
-    logic [31:0]   status;
     int            taken;
     bit            loaded;
 
@@ -1002,17 +1011,9 @@ module bullace_acq_tb;
     #0.5;
     if ({res_valid, fe_agc_hold, fe_acquired} !== 3'b000)
       fail("outputs did not fall with rst_sample_n while clk_sample was stopped");
-    wait_status(SAMPLE_RESET, 1'b1);
-    repeat (4) @(posedge clk_fabric);
-    read_register(STATUS, status);
-    if (status[2:0] !== 3'b100)
-      fail($sformatf("STATUS %h in a sample reset with clk_sample stopped", status));
+    check_stopped_status(1'b1);
     rst_sample_n = 1'b1;
-    wait_status(SAMPLE_RESET, 1'b0);
-    repeat (4) @(posedge clk_fabric);
-    read_register(STATUS, status);
-    if (status[2:0] !== 3'b000)
-      fail($sformatf("STATUS %h after a sample reset released with clk_sample stopped", status));
+    check_stopped_status(1'b0);
     sample_clock_on = 1'b1;
     wait_status(RUNNING, 1'b1);
     ready_mode = READY_HIGH;
