@@ -415,7 +415,10 @@ request: the slave withdraws it while STATUS.SAMPLE_RESET is 1.
 The window shows the banks as the last acquisition left them, indexed by
 lag: word (k, l) is lane k's partial sum at bank address (l + o_k) mod 508.
 After an aborted acquisition the banks hold partial sums of unspecified value.
-The next acquisition overwrites them from its first fold on.
+The next acquisition overwrites them from its first fold on. A sample-domain
+reset clears every lane's offset, so until the next acquisition the window
+shows each bank by bank address (word (k, l) is B[l]), while LANE_OFFSET
+keeps the last reported values.
 
 Resets
 ------
