@@ -27,7 +27,7 @@ results=build/flow/results/sky130hd/bullace_acq/base
 
 step model-self-test python3 model/test_model.py
 step slack-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack --pending /dev/null'
-step signoff-function signoff run $config --only lock,design,bench,mutants --out build/ci/function
+step signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out build/ci/function
 step synthesis make synth
 step equivalence make eqcheck
 step layout make grt
