@@ -26,3 +26,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Removed $removed taps under placement blockages"
+
+# Rows that lie wholly under a hard blockage (the edge channels) are taken
+# out as well, because a row there would stand without taps.
+set rows_removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } {
+      continue
+    }
+    set keepout [$blockage getBBox]
+    if { [$keepout xMin] <= [$box xMin] && [$box xMax] <= [$keepout xMax]
+         && [$keepout yMin] <= [$box yMin] && [$box yMax] <= [$keepout yMax] } {
+      odb::dbRow_destroy $row
+      incr rows_removed
+      break
+    }
+  }
+}
+puts "Removed $rows_removed rows under placement blockages"
