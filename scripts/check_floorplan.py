@@ -205,9 +205,10 @@ def read_def(path, masters):
 # Geometry
 
 def core_box(design):
-    rows = design["rows"]
-    return (min(r[0] for r in rows), min(r[1] for r in rows),
-            max(r[2] for r in rows), max(r[3] for r in rows))
+    """the die less the core margin, since rows under blockages are removed"""
+    x0, y0, x1, y1 = design["die"]
+    margin_x, margin_y = design["margin"]
+    return (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
 
 
 def cell_box(inst, masters):
@@ -572,13 +573,15 @@ def main():
                 raise Failure("cannot read %s" % path)
         masters = read_lefs(lefs)
         settings = read_settings(args.settings)
-        for name in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_HALO"):
+        for name in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_HALO", "FLOORPLAN_CORE_MARGIN"):
             if name not in settings:
                 raise Failure("%s is not set in %s" % (name, args.settings))
         halo = tuple(float(v) for v in settings["FLOORPLAN_HALO"].split())
         rows = sram_rows(settings)
+        margin = tuple(float(v) for v in settings["FLOORPLAN_CORE_MARGIN"].split())
         floorplan = read_def(args.floorplan, masters)
         placed = read_def(args.placed, masters)
+        floorplan["margin"] = placed["margin"] = margin
     except (Failure, ValueError) as error:
         print("check_floorplan: %s" % error)
         return 2

@@ -255,8 +255,7 @@ proc snap_top { top } {
 proc make_plan { } {
   set utilization $::env(FLOORPLAN_UTILIZATION)
   set aspect $::env(FLOORPLAN_ASPECT)
-  set margin_x 10.12
-  set margin_y 10.88
+  lassign $::env(FLOORPLAN_CORE_MARGIN) margin_x margin_y
   set rows [sram_rows]
   set bands [expr { [llength $rows] * [band_height] }]
 

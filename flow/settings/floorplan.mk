@@ -2,6 +2,8 @@
 
 # The outline is sized from the netlist (floorplan/outline.tcl)
 export FLOORPLAN_UTILIZATION = 0.55
+# Core margin inside the die, x and y, in um
+export FLOORPLAN_CORE_MARGIN = 10.12 10.88
 export FLOORPLAN_ASPECT = 1.5
 
 # SRAM rows from the south, as NAME:ORIENT:PLACE:LANES (floorplan/plan.tcl).
@@ -28,6 +30,12 @@ export GND_NETS_VOLTAGES = VGND 0.0
 
 # Depth of the soft blockages at the mouths of the gaps between SRAMs, in um
 export FLOORPLAN_GAP_MOUTH = 20
+
+# Rows beside a row of SRAMs narrower than this (um) are kept free of cells.
+# A wider band gets a soft blockage where it opens into the read channel,
+# given as half its width about the row's end and its depth, in um.
+export FLOORPLAN_POCKET = 100
+export FLOORPLAN_BAND_MOUTH = 100 120
 
 # Placement regions: channels (each holds the units it was sized for), lanes
 # (each against its SRAM), tiles (array, ring and tree groups in C1), any of
