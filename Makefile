@@ -149,3 +149,46 @@ skew-cases: $(SKEW_DEF)
 	$(EXPECT) late_sram_clock 1 'MISS  lane  2 ' env SKEW_CORNER=slow SKEW_LATE_LANE=2 $(SKEW)
 	$(EXPECT) missing_def 2 'cannot read' env SKEW_CORNER=slow SKEW_DEF=$(CHECK_DIR)/missing.def \
 	  $(OPENROAD_EXE) -no_init -exit scripts/check_skew.tcl
+
+# Sign-off from a clean checkout: the layout to GDS, the sign-off command,
+# the project's own checks, and the hand-off views
+FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+SIGNOFF_OUT ?= build/signoff/bullace_acq
+HANDOFF_DIR ?= build/handoff
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+.PHONY: signoff own-checks handoff
+
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	signoff run signoff/bullace_acq.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+own-checks: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/4_cts.def
+	status=0; \
+	for target in check scan-shift sim-reset gating straps skew; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	python3 scripts/check_slack.py $(FLOW_WORK)/logs/sky130hd/bullace_acq/base || status=1; \
+	exit $$status
+
+# One corner a session, with the parasitics that sign-off extracted
+handoff: $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/bullace_acq.gds
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/clocks.sdc constraints/block.sdc \
+	  constraints/ports_*.sdc constraints/derates.sdc constraints/macros.sdc \
+	  constraints/crossings.sdc $(HANDOFF_DIR)/
+	for view in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
+	  corner=$${view%%:*}; name=$${view#*:}; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_DEF=$(FINAL_DEF) \
+	  HANDOFF_CELL_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
+	  HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$$name.spef \
+	  SRAM_LEF=$(SRAM_VIEWS) SRAM_LIB=$(FLOW_WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  $(OPENROAD_EXE) -no_init -exit scripts/handoff_views.tcl || exit 1; \
+	done
