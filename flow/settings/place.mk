@@ -1,9 +1,10 @@
 # Placement
 
-# A dense placement keeps each unit's logic inside its own channel. Spread
-# evenly, logic of C1 crossed into C2 and back, through the few tracks that
-# the gaps between SRAMs offer.
-export PLACE_DENSITY = 0.85
+# With both SRAM rows reading into C1 there is no second channel to leak
+# into, and packing at 0.85 left the tiles and the register block so dense
+# that the wires crossing C1 between them overflowed. At 0.70 the cells fill
+# C1 evenly.
+export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 
