@@ -23,7 +23,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
 # Each stage runs again when its own settings or scripts change, and the
 # stages after it follow
@@ -57,6 +57,16 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/settings/route.mk \
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final stage writes the database and the DEF that sign-off reads
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# The merged GDS has the block's pins on datatype 16 only, which the decks
+# do not count as metal
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def scripts/gds_pins.py
+	$(ORFS) do-gds
+	python3 scripts/gds_pins.py $@
 
 # Floorplan check on the floorplan and the placed design
 $(RESULTS)/%.def: $(RESULTS)/%.odb

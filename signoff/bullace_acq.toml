@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/bullace_acq.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+def = "build/flow/results/sky130hd/bullace_acq/base/6_final.def"
+gds = "build/flow/results/sky130hd/bullace_acq/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
