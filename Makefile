@@ -68,6 +68,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def scripts/gds_pins.py
 	$(ORFS) do-gds
 	python3 scripts/gds_pins.py $@
 
+# Pictures of the placed and the routed layout
+PICTURE = SRAM_LEF=$(abspath $(SRAM_VIEWS)) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit scripts/layout_picture.tcl
+
+.PHONY: pictures
+pictures: $(FLOW_WORK)/placed.png $(FLOW_WORK)/routed.png
+
+$(FLOW_WORK)/placed.png: $(RESULTS)/3_place.def scripts/layout_picture.tcl
+	DEF=$< PNG=$@ $(PICTURE) > $(FLOW_WORK)/placed_picture.log 2>&1
+
+$(FLOW_WORK)/routed.png: $(RESULTS)/6_final.def scripts/layout_picture.tcl
+	DEF=$< PNG=$@ $(PICTURE) > $(FLOW_WORK)/routed_picture.log 2>&1
+
 # Floorplan check on the floorplan and the placed design
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(ORFS) $*.odb.def
