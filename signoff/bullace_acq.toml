@@ -2,13 +2,22 @@ include = "signoff/bullace_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed layout is read where the flow writes it; -D layout=FOLDER reads
+# a kept copy of one run instead.
+[vars]
+layout = "build/flow/results/sky130hd/bullace_acq/base"
+views = "build/flow/sram"
+
 [files]
 synth = "build/synth/bullace_acq.v"
-def = "build/flow/results/sky130hd/bullace_acq/base/6_final.def"
-gds = "build/flow/results/sky130hd/bullace_acq/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
+# The layout is made with a run-time copy of the macro's LEF that gives its
+# input pins an antenna gate area, which the kit's LEF leaves out.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram_model.sv"]
 
 [[mode]]
