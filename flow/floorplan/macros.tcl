@@ -93,19 +93,27 @@ if { $mouth > 0 } {
   }
 }
 
-# Room beside the ends of each row. A strip of rows narrower than
+# Room beside each row of SRAMs. A strip of rows narrower than
 # FLOORPLAN_POCKET is a dead end whose wires can only leave along it, so the
 # placer keeps cells out of it. A wider band opens into the read channel at
 # the row's end, and every wire between the band and the rest of the channel
 # turns round that corner, so the mouth gets a soft blockage as well.
+#
+# Along the whole read edge a strip of FLOORPLAN_READ_STRIP um stays free
+# too. The read pins escape into it, and the wires that run along the row
+# from the band's mouth use it instead of the rows of the lanes' logic.
 set pocket $::env(FLOORPLAN_POCKET)
 lassign $::env(FLOORPLAN_BAND_MOUTH) mouth_half mouth_depth
+set strip $::env(FLOORPLAN_READ_STRIP)
 foreach row [sram_rows] {
   set lanes [dict get $row lanes]
   lassign $macro_box([lindex $lanes 0]) row_x0 row_y0
   lassign $macro_box([lindex $lanes end]) - - row_x1 row_y1
   set band_y0 [expr { max($row_y0 - $halo_y, $core_y0) }]
   set band_y1 [expr { min($row_y1 + $halo_y, $core_y1) }]
+  set reads_up [expr { [dict get $row orient] == "R0" }]
+
+  set boxes {}
   foreach {edge side_x0 side_x1} [list \
       $row_x0 $core_x0 [expr { $row_x0 - $halo_x }] \
       $row_x1 [expr { $row_x1 + $halo_x }] $core_x1] {
@@ -113,14 +121,24 @@ foreach row [sram_rows] {
       continue
     }
     if { $side_x1 - $side_x0 < $pocket } {
-      set box [list $side_x0 $band_y0 $side_x1 $band_y1]
-    } elseif { [dict get $row orient] == "R0" } {
-      set box [list [expr { $edge - $mouth_half }] $band_y1 \
+      lappend boxes [list $side_x0 $band_y0 $side_x1 $band_y1]
+    } elseif { $reads_up } {
+      lappend boxes [list [expr { $edge - $mouth_half }] $band_y1 \
         [expr { $edge + $mouth_half }] [expr { $band_y1 + $mouth_depth }]]
     } else {
-      set box [list [expr { $edge - $mouth_half }] [expr { $band_y0 - $mouth_depth }] \
+      lappend boxes [list [expr { $edge - $mouth_half }] [expr { $band_y0 - $mouth_depth }] \
         [expr { $edge + $mouth_half }] $band_y0]
     }
+  }
+  set strip_x0 [expr { $row_x0 - $halo_x }]
+  set strip_x1 [expr { $row_x1 + $halo_x }]
+  if { $reads_up } {
+    lappend boxes [list $strip_x0 $band_y1 $strip_x1 [expr { $band_y1 + $strip }]]
+  } else {
+    lappend boxes [list $strip_x0 [expr { $band_y0 - $strip }] $strip_x1 $band_y0]
+  }
+
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [to_dbu [expr { max($x0, $core_x0) }]] \
       [to_dbu [expr { max($y0, $core_y0) }]] [to_dbu [expr { min($x1, $core_x1) }]] \

@@ -37,6 +37,9 @@ export FLOORPLAN_GAP_MOUTH = 20
 export FLOORPLAN_POCKET = 100
 export FLOORPLAN_BAND_MOUTH = 100 120
 
+# Depth of the soft blockage along each row's read edge, in um
+export FLOORPLAN_READ_STRIP = 30
+
 # Placement regions: channels (each holds the units it was sized for), lanes
 # (each against its SRAM), tiles (array, ring and tree groups in C1), any of
 # these, or none. Each of them made placed timing and congestion far worse,
