@@ -50,12 +50,31 @@ reason = "held words taken on an enable that follows from the synchronized enabl
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_sample_n", "rst_fabric_n"]
+from = ["rst_sample_n"]
 modes = ["func"]
-reason = "asserted asynchronously into the other domain and released there through a reset synchronizer"
+reason = "asserted asynchronously in both domains and released in each through its own reset synchronizer"
+
+# rst_fabric_n is released in step with clk_fabric and resets the fabric
+# registers directly; only its way into the sample domain crosses.
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sample.*"]
+modes = ["func"]
+reason = "the fabric reset reaches the sample domain only through its reset synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_sample_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in test"
+
+[[allow]]
+what = "latch"
+names = ["g_lane*.u_lane.u_bank.g_hold*.u_latch"]
+reason = "each SRAM read word is held in latches transparent while the macro's clock is low, because the macro drops its read data shortly after the next rising edge, which its clock lead puts before the lane's capturing edge"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer starts"
