@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Negative slack at the last layout stage reached, unless signoff/pending lists it."""
+"""Negative slack or router violations at the last layout stage, unless signoff/pending lists them."""
 
 import argparse
 import json
@@ -7,12 +7,14 @@ import pathlib
 import sys
 
 STAGES = [
+    ("6_report.json", "finish", "routed layout"),
     ("5_1_grt.json", "globalroute", "global route"),
     ("4_1_cts.json", "cts", "clock tree"),
     ("3_5_place_dp.json", "detailedplace", "placement"),
 ]
 
 KEYS = {"setup": "flow_setup_slack", "hold": "flow_hold_slack"}
+DRC_KEY = "flow_route_drc"
 
 
 def pending_keys(path):
@@ -60,6 +62,18 @@ def main():
             verdict = "listed in signoff/pending" if key in listed else "MISSED"
             failed = failed or key not in listed
         print(f"{stage} {kind}: worst slack {slack:.3f} ns, total {total:.3f} ns, {verdict}")
+    route = args.logs / "5_2_route.json"
+    if prefix == "finish":
+        try:
+            errors = int(json.loads(route.read_text())["detailedroute__route__drc_errors"])
+        except (OSError, ValueError, KeyError) as error:
+            print(f"check_slack: no router DRC count in {route}: {error}")
+            return 2
+        verdict = "clean"
+        if errors:
+            verdict = "listed in signoff/pending" if DRC_KEY in listed else "MISSED"
+            failed = failed or DRC_KEY not in listed
+        print(f"detailed route: {errors} violations, {verdict}")
     return 1 if failed else 0
 
 

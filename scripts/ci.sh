@@ -27,10 +27,11 @@ results=build/flow/results/sky130hd/bullace_acq/base
 
 step model-self-test python3 model/test_model.py
 step slack-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack --pending /dev/null'
+step route-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack_route --pending /dev/null'
 step signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out build/ci/function
 step synthesis make synth
 step equivalence make eqcheck
-step layout make grt
+step layout make route
 step slack python3 scripts/check_slack.py $logs
 step floorplan-check make check
 step floorplan-check-spoiled make check-cases
