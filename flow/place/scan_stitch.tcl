@@ -94,30 +94,59 @@ if { $placed < [llength $flops] / 2 } {
   global_placement -skip_io -density [place_density_with_lb_addon]
 }
 
-# Domains and serpentine order
-set sample {}
-set fabric {}
+# Domains and serpentine order. Within a band the flops of a clock gate
+# with more than SCAN_RUN_FANOUT flops (the ring's) are stitched in a run of
+# their own, and the runs are ordered by their mean place along the band.
+# Taken purely by place, the chains went back and forth between the ring's
+# and the pre-summer's flops, whose clocks part by 0.2 ns at the fast corner,
+# and those shift paths took most of the hold buffers.
+proc clock_family { net } {
+  if { [llength [$net getITerms]] <= $::env(SCAN_RUN_FANOUT) } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 set core [$block getCoreArea]
 set core_x1 [$core xMax]
+set placed_flops {}
 foreach inst $flops {
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set clock [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
   set band [expr { ($y - [$core yMin]) / $band_height }]
   if { $band % 2 } {
     set x [expr { $core_x1 - $x }]
   }
+  set family [clock_family $clock]
+  dict lappend family_places [list $band $family] $x
+  lappend placed_flops [list [clock_root $clock] $band $family $x $inst]
+}
+
+set sample {}
+set fabric {}
+foreach item $placed_flops {
+  lassign $item root band family x inst
+  set places [dict get $family_places [list $band $family]]
+  set order [expr { [tcl::mathop::+ {*}$places] / double([llength $places]) }]
   switch $root {
-    clk_sample { lappend sample [list $band $x $inst] }
-    clk_fabric { lappend fabric [list $band $x $inst] }
+    clk_sample { lappend sample [list $band $order $family $x $inst] }
+    clk_fabric { lappend fabric [list $band $order $family $x $inst] }
     default {
       utl::error FLW 711 "Scan flop [$inst getName] is clocked from '$root', not a clock port."
     }
   }
 }
-set sample [lsort -integer -index 1 $sample]
-set sample [lsort -integer -index 0 $sample]
-set fabric [lsort -integer -index 1 $fabric]
-set fabric [lsort -integer -index 0 $fabric]
+foreach domain {sample fabric} {
+  set items [lsort -integer -index 3 [set $domain]]
+  set items [lsort -dictionary -index 2 $items]
+  set items [lsort -real -index 1 $items]
+  set $domain [lsort -integer -index 0 $items]
+}
 
 set chains {}
 set sample_chains 15
@@ -135,7 +164,7 @@ set sce_pins {}
 for { set chain 0 } { $chain < 16 } { incr chain } {
   set members {}
   foreach item [lindex $chains $chain] {
-    lappend members [lindex $item 2]
+    lappend members [lindex $item end]
   }
   if { $members == {} } {
     utl::error FLW 712 "Scan chain $chain has no flops."

@@ -9,4 +9,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/place/scan_stitch.tcl
+# A clock gate with more flops than this gets scan runs of its own
+export SCAN_RUN_FANOUT = 1000
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/place/tie_padding.tcl
