@@ -139,11 +139,25 @@ The whole core reads 55.05 % (1.071 mm2 of cells over 1.946 mm2), and C1
 with the free parts of the bands reads 59.5 %, because the blocked edge
 channels count as free area in the outline.
 
-Soft placement blockages 20 um deep (``FLOORPLAN_GAP_MOUTH``) keep the
-mouths of the gaps between SRAMs open for the write nets that turn into
-them. Placement regions per channel, per lane and per tile of the array and
-ring can still be switched on by ``FLOORPLAN_REGIONS``. They are off, and
-the flow places at a density of 0.85.
+Soft placement blockages keep room for wires in four kinds of place:
+
+* the mouths of the gaps between SRAMs, 20 um deep
+  (``FLOORPLAN_GAP_MOUTH``), for the write nets that turn into the gaps;
+* the 44 um of rows beside row S, covered whole. Any strip narrower than
+  ``FLOORPLAN_POCKET`` (100 um) is a dead end whose wires can only leave
+  along it;
+* the corner where the free west part of row N's band opens into C1, 200 um
+  wide about the row's west end and 120 um deep (``FLOORPLAN_BAND_MOUTH``).
+  Every wire between the band and the rest of C1 turns round this corner;
+* a strip 30 um deep along each row's read edge (``FLOORPLAN_READ_STRIP``),
+  which takes the escapes of the read pins and the wires that run along
+  row N from the band's mouth.
+
+Placement regions per channel, per lane and per tile of the array and ring
+can still be switched on by ``FLOORPLAN_REGIONS``. They are off, and the flow
+places at a density of 0.70, which spreads the cells evenly over C1. At 0.85
+the tiles and the register block were packed so tightly that the wires
+crossing C1 between them overflowed.
 
 Pins
 ----
@@ -187,8 +201,14 @@ After the floorplan every flop is replaced by its mux-D twin (``dfxtp`` by
 After the first global placement 16 chains are stitched by location: chains
 0 to 14 take the ``clk_sample`` flops in equal shares (1,329 or 1,330 each)
 along a serpentine of 20 um bands, and chain 15 takes the 610
-``clk_fabric`` flops. No chain mixes clock domains, so none needs a lockup
-latch, and no chain ends on a synchronizer's first stage. ``scan_out[i]``
+``clk_fabric`` flops. Within a band the flops of a clock gate with more
+than 1,000 flops (``SCAN_RUN_FANOUT``, only the ring's) are stitched in a run
+of their own, and the runs follow their mean place along the band. At the
+fast corner the ring's leaves come about 0.2 ns before the pre-summer's, and
+chains that went back and forth between the two needed 3,591 hold buffers
+after the clock tree, against 429 with the runs. No chain mixes clock
+domains, so none needs a lockup latch, and no chain ends on a
+synchronizer's first stage. ``scan_out[i]``
 loses its tie and is driven from chain i's last flop through a buffer, and
 ``scan_en`` reaches every SCE through a three-level buffer tree.
 
@@ -244,21 +264,29 @@ shows that it fails on a rotated SRAM, a moved pin and a missing DEF.
 Open points
 -----------
 
-Global routing after the clock tree fits every gcell edge within its raw
-tracks, but 793 edges exceed the adjusted capacity by 870 tracks in all
-(839 on 751 edges without the gap mouth blockages). The tightest spot lies
-in C1 just below lane 4's read edge.
+Global routing fits every gcell edge within its raw tracks, but 141 edges
+exceed the adjusted capacity by 143 tracks in all (867 before the blockages
+beside the rows and the lower density). Most of them lie just east of
+the mouth of row N's band, under the west half of lane 3's read edge. The
+wires there run between the west band, with the AHB pins above it, and the
+east half of C1, which is only 598 um tall at that point. The detailed
+router still finishes with no violation.
+
+Only lanes 2 and 4 sit against their read edges. The placer draws lanes 0,
+1 and 3 about 1 mm east, towards the detector and the result link, so each
+of them sends its SRAM's read and write nets along C1.
 
 ``u_tree.result_q`` and ``result_i`` add the two half sums in a ripple of
 eight full adders (about 0.9 ns each at the slow corner), so they keep
 little margin for the late kit update.
 
 The SRAM gate can only move by whole levels of the trunk, so the lead comes
-out at 0.69 to 0.99 ns at the slow corner and 0.24 to 0.34 ns at the fast
-corner. Before it is moved, the tree builder leaves the SRAM clocks 0.18 to
-0.41 ns behind the lane's registers.
+out at 0.77 to 1.10 ns at the slow corner and 0.30 to 0.44 ns at the fast
+corner. Before it is moved, the tree builder leaves the SRAM clocks 0.17 to
+0.36 ns behind the lane's registers.
 
-The ``clk_sample`` registers see up to 4.49 ns of tree latency at the slow
-corner (3.67 to 4.00 ns before the gap mouth blockages). The ring's 6,096 flops hang under one clock gate and the
-pre-summer's under 128 gates, and the tree builder balances every free
-branch to the deepest of these gated subtrees.
+The ``clk_sample`` registers see 3.2 to 3.5 ns of tree latency at the slow
+corner (4.2 to 4.3 ns while the chains still alternated between the ring and
+the pre-summer). Splitting the ring's gate into eight copies by place did not
+shorten it, because the tree builder then balanced every branch to a later
+target.
