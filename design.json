@@ -41,7 +41,7 @@
     {
       "port": "rst_fabric_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
