@@ -68,10 +68,18 @@ foreach macro [dict get $plan macros] {
 
 # Edge channels that hold no lanes carry only the wires to the write edges.
 # Cells placed there drag logic that the read port shares away from the
-# read edge, so they get a hard placement blockage.
+# read edge, so they get a hard placement blockage. Where row N's free band
+# meets the north channel the blockage starts on a row edge: a row it
+# covered in part lost every tap but kept room for cells, and the cells in
+# the row below were then 25 um from a tap on that side. The south channel
+# meets only row S's halo, so its edge stays.
+set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / 1000.0 }]
 foreach channel {south north} {
   if { [dict get $plan channel_area $channel] == 0 } {
     lassign [dict get $plan channels $channel] y0 y1
+    if { $y0 > $core_y0 } {
+      set y0 [expr { $core_y0 + ceil(($y0 - $core_y0) / $row_height - 1e-6) * $row_height }]
+    }
     odb::dbBlockage_create $block [to_dbu $core_x0] [to_dbu $y0] [to_dbu $core_x1] [to_dbu $y1]
   }
 }
