@@ -206,7 +206,7 @@ than 1,000 flops (``SCAN_RUN_FANOUT``, only the ring's) are stitched in a run
 of their own, and the runs follow their mean place along the band. At the
 fast corner the ring's leaves come about 0.2 ns before the pre-summer's, and
 chains that went back and forth between the two needed 3,591 hold buffers
-after the clock tree, against 429 with the runs. No chain mixes clock
+after the clock tree, against 425 with the runs. No chain mixes clock
 domains, so none needs a lockup latch, and no chain ends on a
 synchronizer's first stage. ``scan_out[i]``
 loses its tie and is driven from chain i's last flop through a buffer, and
@@ -264,8 +264,8 @@ shows that it fails on a rotated SRAM, a moved pin and a missing DEF.
 Open points
 -----------
 
-Global routing fits every gcell edge within its raw tracks, but 141 edges
-exceed the adjusted capacity by 143 tracks in all (867 before the blockages
+Global routing fits every gcell edge within its raw tracks, but 154 edges
+exceed the adjusted capacity by 155 tracks in all (867 before the blockages
 beside the rows and the lower density). Most of them lie just east of
 the mouth of row N's band, under the west half of lane 3's read edge. The
 wires there run between the west band, with the AHB pins above it, and the
@@ -281,12 +281,15 @@ eight full adders (about 0.9 ns each at the slow corner), so they keep
 little margin for the late kit update.
 
 The SRAM gate can only move by whole levels of the trunk, so the lead comes
-out at 0.77 to 1.10 ns at the slow corner and 0.30 to 0.44 ns at the fast
-corner. Before it is moved, the tree builder leaves the SRAM clocks 0.17 to
-0.36 ns behind the lane's registers.
+out at 0.78 to 1.02 ns at the slow corner and 0.29 to 0.38 ns at the fast
+corner. Before it is moved, the tree builder leaves the SRAM clocks 0.12 to
+0.37 ns behind the lane's registers.
 
-The ``clk_sample`` registers see 3.2 to 3.5 ns of tree latency at the slow
+The ``clk_sample`` registers see 3.2 to 3.4 ns of tree latency at the slow
 corner (4.2 to 4.3 ns while the chains still alternated between the ring and
 the pre-summer). Splitting the ring's gate into eight copies by place did not
 shorten it, because the tree builder then balanced every branch to a later
-target.
+target. The balance of the ring's branch against the pre-summer's still
+varies from run to run. In one run the ring's leaves came 0.3 ns after the
+pre-summer's, and 4,209 hold buffers went on the functional paths into the
+ring.
