@@ -11,7 +11,7 @@ a 32-bit AHB-Lite slave carries configuration, status and accumulator
 readout. The block is one flat level, `bullace_acq`, on sky130hd at
 99.84 MHz, built with five lanes.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 **Status: not signed off.** The design is at the trial netlist: RTL,
 testbench and model are complete, and the layout runs through placement and
