@@ -35,7 +35,7 @@ step layout make route
 step slack python3 scripts/check_slack.py $logs
 step floorplan-check make check
 step floorplan-check-spoiled make check-cases
-step signoff-early bash -c "make $results/3_place.def && signoff run $config --early $results/3_place.def --out build/ci/early"
+step signoff-early signoff run $config --early $results/6_final.def --out build/ci/early
 
 echo
 echo "failed steps:${failures:- none}"
