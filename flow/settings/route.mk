@@ -8,7 +8,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/route/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/route/post_global_route.tcl
 
-# Timing is repaired after the clock tree, and global route keeps setup within
-# 0.1 ns of it, so the repair after global route stays off. At twelve lanes
-# its 3,808 buffers overflowed the passages between channels.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global route buffers the long nets that placement left
+# with slow edges: without it sign-off found 23 pins over the slew limit
+# (worst 2.49 ns), with it 17 (worst 1.12 ns), and overflow fell from 69 to
+# 49 tracks. At twelve lanes its buffers had overflowed the passages between
+# channels, which five lanes no longer have.
+export SKIP_INCREMENTAL_REPAIR = 0
