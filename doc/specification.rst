@@ -239,7 +239,7 @@ copy of CORR_SHIFT, the input stage and the synchronizers run on the free
 clock.
 
 Scan uses mux-D flops swapped in after the floorplan and 16 chains stitched
-by placement: chains 0 to 14 on ``clk_sample`` (about 1,100 flops each) and
+by placement: chains 0 to 14 on ``clk_sample`` (1,330 or 1,331 flops each) and
 chain 15 on ``clk_fabric``. ``scan_mode`` bypasses the sample-domain reset
 synchronizer and holds the SRAMs deselected. No chain ends on a
 synchronizer's first stage.

@@ -127,8 +127,9 @@ edge.
 acq_code_tree
 -------------
 
-Parameter: ``LATENCY``, the number of pipeline stages (the unit's own
-choice, at least 3).
+Parameter: ``LATENCY``, the number of pipeline stages, 4 (more stages only
+delay the output). Each group keeps a registered copy of its own code
+elements on the free clock.
 
 .. list-table::
    :header-rows: 1

@@ -50,3 +50,63 @@ names its record.
      - not routed
      - 6.55
      - ``placement_twelve_lanes.rst``
+   * - Layout, 5 lanes, read edges outward (run 1)
+     - 9b87dca
+     - placement
+     - -1.73 placed
+     - -72.6
+     -
+     -
+     -
+     - 3.64
+     - ``layout_five_lanes.rst``
+   * - Layout, 5 lanes, read edges to C1 (run 7)
+     - 130ec67
+     - global route
+     - -0.011 placed, -0.509 at global route
+     - -0.018 placed
+     - +0.142 placed, +0.079 at global route
+     - 870 tracks on 793 edges
+     - not routed
+     - 3.64
+     - ``layout_five_lanes.rst``
+   * - Layout p14, routed
+     - 767d199
+     - routed, GDS
+     - -0.002 extracted
+     -
+     - +0.119
+     - 219 tracks on 214 edges
+     - 0
+     - 3.64
+     - ``layout_five_lanes.rst``
+   * - Layout p24, routed
+     - 9158520
+     - routed, GDS
+     - -0.006 extracted
+     - -0.006
+     - +0.137
+     - 155 tracks on 154 edges
+     - 0
+     - 3.64
+     - ``layout_five_lanes.rst``
+   * - Whole sign-off 1, on p14
+     - 767d199
+     - sign-off
+     - 0.000 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - 219 tracks on 214 edges
+     - 0 (router and DRC deck)
+     - 3.64
+     - ``signoff_first.rst``
+   * - Frozen RTL, routed, whole sign-off 2
+     - 68790ec
+     - sign-off
+     - 0.000 (sign-off)
+     - 0
+     - see record
+     - 69 tracks on 68 edges
+     - 0 (router)
+     - 3.64
+     - ``signoff_first.rst``
