@@ -13,22 +13,43 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The design is at the trial netlist: RTL,
-testbench and model are complete, and the layout runs through placement and
-global route. No routed layout and no whole sign-off run exist yet. Open
-items are listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit d722eab
+(`runs/signoff_first.rst`). The whole sign-off run on the layout built from
+it (commit 68790ec) passed every check but two: `electrical` (23 pins over
+the slew limit at the slow corner) and `record` (`runs/signoff.csv` did not
+exist yet; a recording run on the same layout has since written it). With
+the repair after global route switched on (commit c5b963a, the flow as it
+stands) the slew misses fell to 17 pins, worst 1.12 ns, which stands in
+`signoff/pending` with the project's own open item, global route overflow
+against the router's adjusted capacity. The ECO to the late kit update has
+not started.
 
 ## Targets
 
+Figures come from the second whole sign-off run, on the frozen RTL's layout
+(`runs/signoff_first.rst`, layout of commit 68790ec), unless the run column
+says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, ss 1.60 V 100 C, 5% OCV | 10.016 ns, setup uncertainty 0.3 ns | see status | `runs/` |
-| Fabric clock | 20 ns, setup uncertainty 0.6 ns | see status | `runs/` |
-| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 1,013 (4,096 symbols, FP_WINDOW 64); 1,204 by the latency table at FP_WINDOW 255 | bench `long` |
+| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, on the latch-borrowing SRAM read) | sign-off `slack` |
+| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.129 ns (ff) | sign-off `slack` |
+| Fabric clock | 20 ns, 0.6 ns setup uncertainty | met | sign-off `slack` |
+| Scan shift mode | both clocks at 40 ns | met | sign-off `slack` |
+| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.22 ns | sign-off `slack`, `clocks` |
+| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 1,013 (4,096 symbols, FP_WINDOW 64); 1,204 at FP_WINDOW 255 by the latency table | bench `long`, sign-off `goals` |
 | Sample rate | 499.2 MS/s | 499.2 MS/s | bench `workload` |
-| Outline | 1.5:1, 55% starting utilization, under 7 mm2 | see status | `runs/` |
-| Cells | about 90,000 | 89,858 at LANES = 5 | `runs/synthesis_lanes.rst` |
-| Static IR drop | 3% per rail | not run | |
+| Outline | 1.5:1, 55% starting utilization, under 7 mm2 | 2,337.72 x 1,558.56 um (3.64 mm2), aspect 1.4999, 55.05% | `make check`, sign-off `goals` |
+| Cells | about 90,000 | 90,066 synthesized at LANES = 5 | `runs/synthesis_lanes.rst` |
+| Routing layers | signals on met1 to met4, grid on met4 and met5, met5 straps on the chip's pitch | as specified; met5 straps 3.2 um, each net every 180 um | sign-off `routing`, `make straps` |
+| Static IR drop | 3% per rail, 8 mW a SRAM | 0.25% (VPWR), 0.14% (VGND), fed from the block's met5 straps | sign-off `ir` |
+| DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Slew, capacitance, fanout | within limits | 23 pins over the slew limit at ss (17, worst 1.12 ns, with the repair after global route, commit c5b963a) | sign-off `electrical`, open |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 16 of 20; 99.4% lines, 98.5% branches | `runs/mutants.rst` |
+
+SRAM timing and power rest on the macro's typical-only model (derated by
+10%), so every SRAM figure above is an estimate. The design is one flat
+level, so sign-off's timing is already flat.
 
 ## Running
 
@@ -36,17 +57,23 @@ The test command that CI runs is
 
     make ci
 
-It checks the reference model, runs the sign-off command's lock, design,
-bench and mutants checks, synthesizes the block, proves the netlist equal to
-the RTL, runs the layout flow at full size through global route, checks the
-layout slack against `signoff/pending`, runs the floorplan check (and sees it
-fail on spoiled inputs), and runs `signoff run --early` on the placed design.
-Its last line counts the steps passed and failed. `.ci/run` installs what it
-needs and calls it.
+It checks the reference model, sees the slack check fail on spoiled inputs,
+runs the sign-off command's lock, design, bench, mutants and coverage
+checks, synthesizes the block, proves the netlist equal to the RTL, runs the
+layout flow at full size through detailed routing, checks the routed slack
+and the router's violations against `signoff/pending`, runs the floorplan
+check (and sees it fail on spoiled inputs), and runs `signoff run --early` on
+the routed DEF. Its last line counts the steps passed and failed.
+`.ci/run` installs what it needs and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make check`, `make cases` (the model's test cases), and
-`make sim SIM_ARGS=+test=NAME` (a bench run in the four-state simulator).
+`make signoff` rebuilds the layout from a clean checkout to GDS, runs the
+whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
+shift through every chain, the four-state reset simulation, clock-gating
+coverage, the met5 strap pitch, clock skew, insertion delay and SRAM clock
+lead at the slow and fast corners, and the layout slack), and writes the
+hand-off views (`make handoff`: GDS, LEF, Liberty for each corner, netlist,
+SPEF and SDC). Stage targets are `make synth`, `floorplan`, `place`, `cts`,
+`grt` and `route`; `make cases` regenerates the model's test cases.
 
 ## Tools
 
@@ -67,7 +94,7 @@ sky130A (sky130_fd_sc_hd, sky130_sram_macros), read in place.
 | `tests/cases/` | generated test cases and spoiled inputs of the checks |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes and for layout |
 | `flow/` | layout settings by stage and hooks |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, CI steps and hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, arithmetic, units, floorplan, verification, review, integration |
 | `runs/` | run table and records |
