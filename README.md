@@ -15,9 +15,10 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 **Status: not signed off.** The RTL is frozen at commit d722eab
 (`runs/signoff_first.rst`). The whole sign-off run on the layout built from
-it (commit 68790ec) passed every check but two: `electrical` (23 pins over
-the slew limit at the slow corner) and `record` (`runs/signoff.csv` did not
-exist yet; a recording run on the same layout has since written it). With
+it (commit 68790ec) gave SIGNOFF FAIL with 28 checks passed, DRC and LVS
+among them, and two failed: `electrical` (23 pins over the slew limit at the
+slow corner) and `record` (`runs/signoff.csv` holds only the figures of a
+partial recording run). With
 the repair after global route switched on (commit c5b963a, the flow as it
 stands) the slew misses fell to 17 pins, worst 1.12 ns, which stands in
 `signoff/pending` with the project's own open item, global route overflow
