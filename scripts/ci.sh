@@ -30,7 +30,7 @@ step slack-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/c
 step route-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack_route --pending /dev/null'
 step signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out build/ci/function
 step synthesis make synth
-step equivalence make eqcheck
+step equivalence make equivalence
 step layout make route
 step slack python3 scripts/check_slack.py $logs
 step floorplan-check make check

@@ -64,8 +64,8 @@ $(if $(EQ_CONSTANTS),constants: $(EQ_CONSTANTS))
 endef
 export EQ_JOB
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top bullace_acq -G LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
