@@ -39,11 +39,12 @@ sim:
 sim-gate: $(SYNTH_NETLIST)
 	poppy sim -nospecify $(KIT_MODELS) $(SYNTH_NETLIST) $(SIM_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
-# Equivalence of the synthesized netlist and the RTL
+# Equivalence of a netlist and the RTL
 # The checker refuses inputs behind a symbolic link or in its own folder, so it
 # runs in the real folder with copies of its inputs one level down.
 EQ_DIR := build/eqcheck
 EQ_CONSTANTS ?=
+EQ_REMOVED_PORTS ?=
 
 define EQ_JOB
 input_paths:
@@ -64,15 +65,40 @@ $(if $(EQ_CONSTANTS),constants: $(EQ_CONSTANTS))
 endef
 export EQ_JOB
 
-.PHONY: equivalence
+# Reference, synthesis stages and job
+define EQ_PREPARE
+rm -rf $(EQ_DIR)
+mkdir -p $(EQ_DIR)/in
+gatesyn ref --top bullace_acq -G LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+  $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
+  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
+cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+endef
+
+.PHONY: equivalence equivalence-routed
 equivalence: $(SYNTH_NETLIST)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top bullace_acq -G LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
-	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
+	$(EQ_PREPARE)
 	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
+
+# The routed netlist is written from the DEF that sign-off reads, without tap
+# and fill cells. The checker lets off the antenna diodes, which only load
+# their nets. Scan is held off, and the scan outputs are taken off both sides
+# because the chains drive them while the RTL ties them low.
+ROUTED_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(KIT_LIBS)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+equivalence-routed: EQ_DIR := build/eqcheck_routed
+equivalence-routed: EQ_CONSTANTS := {scan_en: 0, scan_mode: 0}
+equivalence-routed: EQ_REMOVED_PORTS := scan_out
+equivalence-routed:
+	$(EQ_PREPARE)
+	NETLIST_LEFS="$(ROUTED_LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_OUT=$(EQ_DIR)/routed.v \
+	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(EQ_DIR)/netlist.log; exit 1; }
+	python3 scripts/remove_ports.py $(EQ_DIR)/routed.v $(EQ_DIR)/in/bullace_acq.v $(EQ_REMOVED_PORTS)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 
 # Four-state runs in which no control output may be unknown after reset
