@@ -3,6 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Step names given as arguments pick the steps to run
+selected=" $* "
 passed=0
 failed=0
 failures=""
@@ -10,34 +12,41 @@ failures=""
 step() {
   local name="$1"
   shift
+  if [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]]; then
+    return
+  fi
   echo "=== $name"
+  local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
-    echo "--- $name: passed"
+    echo "--- $name: passed, $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "--- $name: FAILED"
+    echo "--- $name: FAILED, $((SECONDS - start)) s"
   fi
 }
 
 config=signoff/bullace_acq.toml
+work=${CI_WORK:-build/ci}
 logs=build/flow/logs/sky130hd/bullace_acq/base
 results=build/flow/results/sky130hd/bullace_acq/base
 
 step model-self-test python3 model/test_model.py
 step slack-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack --pending /dev/null'
 step route-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack_route --pending /dev/null'
-step signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out build/ci/function
+step signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out $work/function
 step synthesis make synth
 step equivalence make equivalence
 step layout make route
+step equivalence-routed make equivalence-routed
 step slack python3 scripts/check_slack.py $logs
 step floorplan-check make check
 step floorplan-check-spoiled make check-cases
-step signoff-early signoff run $config --early $results/6_final.def --out build/ci/early
+step signoff-early signoff run $config --early $results/6_final.def --out $work/early
+step signoff-layout signoff run $config --only placement,macros,grid,routing --out $work/layout
 
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

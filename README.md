@@ -59,13 +59,35 @@ The test command that CI runs is
     make ci
 
 It checks the reference model, sees the slack check fail on spoiled inputs,
-runs the sign-off command's lock, design, bench, mutants and coverage
-checks, synthesizes the block, proves the netlist equal to the RTL, runs the
-layout flow at full size through detailed routing, checks the routed slack
-and the router's violations against `signoff/pending`, runs the floorplan
-check (and sees it fail on spoiled inputs), and runs `signoff run --early` on
-the routed DEF. Its last line counts the steps passed and failed.
-`.ci/run` installs what it needs and calls it.
+runs the sign-off command's lock, design, bench, mutants and coverage checks,
+synthesizes the block and proves the netlist equal to the RTL. It then runs
+the layout flow at full size through detailed routing and proves the routed
+netlist equal to the RTL too. That netlist is written from the routed DEF
+without tap and fill cells, and is compared with `scan_en` and `scan_mode`
+held at 0 and without the `scan_out` ports, which the RTL ties low. CI then
+checks the routed slack and the router's violations against
+`signoff/pending`, runs the floorplan check (and sees it fail on spoiled
+inputs), and runs `signoff run --early` and sign-off's placement, macros,
+grid and routing checks on the routed DEF. Each step prints its time, and
+the last line counts the steps passed and failed. `.ci/run` installs what it
+needs and calls it. Step names given to `scripts/ci.sh` run those steps
+alone, and `CI_WORK` moves the sign-off reports out of `build/ci`.
+
+The faults below fail CI in the step named.
+
+| Fault | CI step | Sign-off check |
+|---|---|---|
+| Endpoint, input or output with no constraint | `signoff-early` | `constrained` |
+| Constraint or exception that matches nothing | `signoff-early` | `sdc`, `exceptions` |
+| Macro unplaced, outside the die, off the grid or overlapping | `signoff-layout` | `macros`, `placement` |
+| Supply pin on no net, or a supply net in pieces | `signoff-layout` | `grid`, and `macros` for the SRAM's pins |
+| Signal net unrouted or open | `signoff-layout` | `routing` |
+
+The early run can judge whether an exception matches a path because the
+routed DEF has its scan chains stitched. An SRAM turned or moved out of its
+row also fails the floorplan check. The routed proof takes about half a
+minute and the layout checks about 7 minutes, most of it in the routing
+check.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
