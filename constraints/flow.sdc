@@ -5,8 +5,10 @@ set sdc_mode flow
 source $constraints/clocks.sdc
 
 # scan_mode is set before a test starts and stays, so its reset bypass and
-# deselect paths never switch at speed. Holding it keeps them out of repair.
-set_case_analysis 0 [get_ports scan_mode]
+# deselect paths never switch at speed and are not timed. It is not held by
+# case analysis here, because a held net has no slew for the repair to see,
+# and sign-off judges the slew of its long nets in both modes.
+set_false_path -from [get_ports scan_mode]
 
 source $constraints/block.sdc
 
