@@ -310,6 +310,11 @@ def check_macros(report, design, masters, halo, rows):
                  % (len(lanes), sorted(macros)))
     if sorted(macros) != lanes:
         return None
+    unplaced = [lane for lane in lanes if not macros[lane]["placed"]]
+    report.check(not unplaced, "every SRAM placed (unplaced: lanes %s)"
+                 % (" ".join(map(str, unplaced)) or "none"))
+    if unplaced:
+        return None
     core = core_box(design)
     spans = []
     for row in rows:

@@ -29,6 +29,10 @@ sed -f "$here/rotated_macro.sed" "$floorplan" >"$work/rotated.def"
 cmp -s "$floorplan" "$work/rotated.def" && { echo "rotated_macro.sed changed nothing"; exit 1; }
 expect rotated_macro 1 "MISS  row N orientation FS" --floorplan "$work/rotated.def" --placed "$placed"
 
+sed -f "$here/unplaced_macro.sed" "$floorplan" >"$work/unplaced.def"
+cmp -s "$floorplan" "$work/unplaced.def" && { echo "unplaced_macro.sed changed nothing"; exit 1; }
+expect unplaced_macro 1 "MISS  every SRAM placed (unplaced: lanes 1)" --floorplan "$work/unplaced.def" --placed "$placed"
+
 sed -f "$here/moved_pin.sed" "$placed" >"$work/moved.def"
 cmp -s "$placed" "$work/moved.def" && { echo "moved_pin.sed changed nothing"; exit 1; }
 expect moved_pin 1 "fe_sample\[0\] at" --floorplan "$floorplan" --placed "$work/moved.def"
