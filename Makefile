@@ -183,9 +183,12 @@ KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 .PHONY: signoff own-checks handoff
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run signoff/bullace_acq.toml || status=1; \
+	signoff run signoff/bullace_acq.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
