@@ -110,3 +110,43 @@ names its record.
      - 0 (router)
      - 3.64
      - ``signoff_first.rst``
+   * - Frozen RTL rebuilt, repair after global route on
+     - f39bd8b
+     - routed, GDS, sign-off slack and electrical
+     - 0.000 (sign-off)
+     - 0
+     - +0.132 (sign-off)
+     - 49 tracks on 48 edges
+     - 0 (router)
+     - 3.64
+     - ``closure_electrical.rst``
+   * - ``scan_mode`` free in the layout SDC
+     - f39bd8b + change
+     - routed, GDS, sign-off slack and electrical
+     - 0.000 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - 101 tracks on 99 edges
+     - 0 (router)
+     - 3.64
+     - ``closure_electrical.rst``
+   * - Lane strips, routability, padding, density, band mouth
+     - f39bd8b + changes
+     - global route
+     - see record
+     -
+     -
+     - 40 to 3,019 tracks
+     - not routed
+     - 3.64
+     - ``closure_overflow.rst``
+   * - Density 0.67 with ``scan_mode`` free
+     - aca1579
+     - routed, GDS, sign-off slack and electrical
+     - 0.000 (sign-off)
+     - 0
+     - +0.116 (sign-off)
+     - 40 tracks on 40 edges
+     - 0 (router)
+     - 3.64
+     - ``closure_overflow.rst``
