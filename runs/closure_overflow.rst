@@ -35,8 +35,11 @@ pre-summer fill the west half next to the front-end pins:
 Runs
 ----
 
-Each run was judged at global route and started from the floorplan or
-placement of the run before.
+Each run was judged at global route. The first three changes were tried on
+the netlist of commit f39bd8b, the last two on the netlist made after
+``scan_mode`` was freed in the layout SDC, whose own reference is the
+second row. The lane strips ran with a 20% slew margin on the repairs,
+which alone gave 55 tracks on 55 edges.
 
 .. list-table::
    :header-rows: 1
