@@ -150,3 +150,13 @@ names its record.
      - 0 (router)
      - 3.64
      - ``closure_overflow.rst``
+   * - Density 0.67 layout timed with met1 to met3 capacitance +15%
+     - aca1579
+     - sign-off slack and electrical
+     - 0.000 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 40 tracks on 40 edges
+     - 0 (router)
+     - 3.64
+     - ``kit_margin.rst``
