@@ -155,9 +155,11 @@ Soft placement blockages keep room for wires in four kinds of place:
 
 Placement regions per channel, per lane and per tile of the array and ring
 can still be switched on by ``FLOORPLAN_REGIONS``. They are off, and the flow
-places at a density of 0.70, which spreads the cells evenly over C1. At 0.85
-the tiles and the register block were packed so tightly that the wires
-crossing C1 between them overflowed.
+places at a density of 0.67, the least that the placer takes for this free
+area, so the cells spread evenly over C1. At 0.85 the tiles and the
+register block were packed so tightly that the wires crossing C1 between
+them overflowed, and 0.70 still left 101 tracks of global route overflow
+against 40 at 0.67.
 
 Pins
 ----
@@ -264,17 +266,21 @@ shows that it fails on a rotated SRAM, a moved pin and a missing DEF.
 Open points
 -----------
 
-Global routing fits every gcell edge within its raw tracks, but 154 edges
-exceed the adjusted capacity by 155 tracks in all (867 before the blockages
-beside the rows and the lower density). Most of them lie just east of
-the mouth of row N's band, under the west half of lane 3's read edge. The
-wires there run between the west band, with the AHB pins above it, and the
-east half of C1, which is only 598 um tall at that point. The detailed
-router still finishes with no violation.
+Global routing fits every gcell edge within its raw tracks, but 40 edges
+exceed the adjusted capacity by one or two tracks each. About half of them
+lie round the south-west corner of row N, where the wires between the free
+west part of row N's band, with the AHB pins above it, and the rest of C1
+turn. The detailed router still finishes with no violation. Fencing the
+lanes, routability-driven placement, padding and a wider band mouth each
+made the count worse.
 
-Only lanes 2 and 4 sit against their read edges. The placer draws lanes 0,
-1 and 3 about 1 mm east, towards the detector and the result link, so each
-of them sends its SRAM's read and write nets along C1.
+The placer draws every lane about 1 mm east of where its SRAM would put it,
+towards the detector and the result link, while the ring and the
+pre-summer fill the west half of C1 next to the front-end pins. Lanes 0, 1
+and 3 therefore send their SRAM's read and write nets along C1. Fenced
+against their read edges, the lanes pulled their links to the detector and
+the code tree across the middle of C1, and global route overflowed on
+nearly 3,000 edges.
 
 ``u_tree.result_q`` and ``result_i`` add the two half sums in a ripple of
 eight full adders (about 0.9 ns each at the slow corner), so they keep
