@@ -173,6 +173,41 @@ skew-cases: $(SKEW_DEF)
 	$(EXPECT) missing_def 2 'cannot read' env SKEW_CORNER=slow SKEW_DEF=$(CHECK_DIR)/missing.def \
 	  $(OPENROAD_EXE) -no_init -exit scripts/check_skew.tcl
 
+# SRAM read and write margins per lane, one corner a session. A sign-off run's
+# SPEF is read when it is newer than the DEF, else the layout is extracted.
+# The DEF is no prerequisite, so that a report never starts a layout run in
+# a folder that another run may be writing; the script fails without it.
+SRAM_PATHS_DEF ?= $(RESULTS)/6_final.def
+SRAM_PATHS_DIR ?= build/sram_margin
+SRAM_PATHS_SPEF_DIR ?= build/signoff/bullace_acq/parasitics
+SRAM_PATHS = openroad -no_init -threads $(THREADS) -exit scripts/report_sram_paths.tcl
+
+.PHONY: sram-paths sram-paths-cases
+
+sram-paths:
+	@mkdir -p $(SRAM_PATHS_DIR)
+	@failed=; \
+	for view in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  corner=$${view%%:*}; spef=$(SRAM_PATHS_SPEF_DIR)/$${view#*:}.spef; \
+	  [ $$spef -nt $(SRAM_PATHS_DEF) ] || spef=; \
+	  log=$(SRAM_PATHS_DIR)/$$corner.log; \
+	  SRAM_PATHS_CORNER=$$corner SRAM_PATHS_SPEF=$$spef SRAM_PATHS_DEF=$(SRAM_PATHS_DEF) \
+	    SRAM_PATHS_WORK=$(SRAM_PATHS_DIR) $(SRAM_PATHS) > $$log 2>&1 || failed="$$failed $$corner"; \
+	  grep -E '^(SRAM paths|lane|MISS|table)' $$log; \
+	  grep '^report_sram_paths' $$log || { echo "report_sram_paths: no verdict at the $$corner corner"; failed="$$failed $$corner"; }; \
+	done; \
+	test -z "$$failed"
+
+sram-paths-cases:
+	$(EXPECT) missing_def 2 'cannot read .*missing.def' env SRAM_PATHS_CORNER=slow \
+	  SRAM_PATHS_DEF=$(SRAM_PATHS_DIR)/missing.def SRAM_PATHS_WORK=$(SRAM_PATHS_DIR)/spoiled $(SRAM_PATHS)
+	$(EXPECT) missing_spef 2 'cannot read .*missing.spef' env SRAM_PATHS_CORNER=fast \
+	  SRAM_PATHS_DEF=$(SRAM_PATHS_DEF) SRAM_PATHS_SPEF=$(SRAM_PATHS_DIR)/missing.spef \
+	  SRAM_PATHS_WORK=$(SRAM_PATHS_DIR)/spoiled $(SRAM_PATHS)
+	$(EXPECT) no_clocks 2 'no read path' env SRAM_PATHS_CORNER=slow \
+	  SRAM_PATHS_DEF=$(SRAM_PATHS_DEF) SRAM_PATHS_SPEF=$(RESULTS)/6_final.spef \
+	  SRAM_PATHS_SDC=constraints/ports_drive.sdc SRAM_PATHS_WORK=$(SRAM_PATHS_DIR)/spoiled $(SRAM_PATHS)
+
 # Sign-off from a clean checkout: the layout to GDS, the sign-off command,
 # the project's own checks, and the hand-off views
 FINAL_DEF ?= $(RESULTS)/6_final.def
