@@ -150,9 +150,7 @@ def main():
         cells, libs = liberty_cells(args.lib_dir)
         banned = banned_cells(cells)
         args.out.mkdir(parents=True, exist_ok=True)
-        (args.out / "dont_use.txt").write_text("\n".join(banned) + "\n")
-        (args.out / "dont_use.tcl").write_text("set kit_banned_cells {" + " ".join(banned) + "}\n")
-
+        (args.out / "dont_use.txt").unlink(missing_ok=True)
         platform_lines = write_platform(args.platform, args.out / "platform", banned, args.scale)
 
         rule_dir = args.out / "rcx"
@@ -162,6 +160,9 @@ def main():
             rules, count = scale_rules(read_text(source), args.scale, source)
             (rule_dir / source.name).write_text(rules)
             print(f"{source.name}: {count} table lines of met1 to met3 scaled by {args.scale}")
+
+        # The list is written last, because make takes it as the sign of a whole kit
+        (args.out / "dont_use.txt").write_text("\n".join(banned) + "\n")
     except KitError as error:
         print(f"kit_update: {error}")
         return 2

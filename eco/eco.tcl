@@ -1,0 +1,94 @@
+# Kit update ECO on the frozen routed block
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/incremental.tcl
+source $eco_dir/replace_banned.tcl
+
+set work $::env(ECO_WORK)
+file mkdir $work
+
+# Frozen layout with the updated kit
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set handle [open $::env(ECO_BANNED)]
+set banned [split [string trim [read $handle]] "\n"]
+close $handle
+set rules [dict create slow $::env(ECO_RULES_SLOW) fast $::env(ECO_RULES_FAST)]
+
+# Frozen wires under the new capacitance
+eco_extract $rules $work/frozen
+eco_report_timing "frozen layout, scaled extraction"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/frozen_limits.rpt
+
+set snapshot [eco_snapshot]
+remove_fillers
+source $::env(FLOW_SOURCE)/route/pre_global_route.tcl
+global_route -start_incremental
+
+# Banned cells
+set replaced [eco_replace_banned $banned]
+global_connect
+dict for {master count} $replaced {
+  puts "eco: replaced $count $master"
+}
+eco_report_timing "banned cells replaced"
+
+# Repair under the new capacitance. Unchanged cells stay locked until the
+# route is done, because repair_design made room for one buffer by moving 27
+# of them, and the router moves neighbours as well.
+set locked [eco_lock $snapshot]
+repair_design
+repair_timing -setup -skip_cell_moves -skip_placing_again -skip_pin_swap
+
+# The flow's hold margin of 0.15 ns stands for wires still to be routed. Here
+# the wires are extracted, and padding every end to it took 4,200 buffers on
+# a layout that meets hold at the fast corner by 0.13 ns.
+repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_placing_again
+eco_report_timing "repaired, wires estimated where changed"
+
+# A cell put back at its place can push a larger neighbour off its own, so
+# this goes on until none moves
+detailed_placement
+for {set round 1} {$round <= 5} {incr round} {
+  set kept [eco_keep_in_place $snapshot]
+  if {$kept eq ""} {
+    break
+  }
+  lappend locked {*}$kept
+  detailed_placement
+}
+set changed [eco_changed_cells $snapshot]
+set kinds [dict create]
+dict for {name kind} $changed {
+  dict incr kinds $kind
+}
+puts "eco: cells changed [dict size $changed] ($kinds)"
+
+# Routes of the touched nets only
+eco_destroy_touched_wires $snapshot
+global_route -end_incremental
+eco_route $work/route_drc.rpt eco_free_replacement
+eco_antennas sky130_fd_sc_hd__diode_2 $work/route_drc.rpt eco_free_replacement
+eco_release $locked
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# The flow's antenna cure leaves diodes and load cells against a conb_1,
+# inside its padding, which sign-off's DRC has passed. They stay where they
+# are, so the last check goes without the padding.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+# Routed ECO under the new capacitance
+eco_extract $rules $work/eco
+eco_report_timing "ECO routed, scaled extraction"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/eco_limits.rpt
+
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,55 @@
+"""Instances of a DEF's COMPONENTS section, for the ECO's checks."""
+
+import re
+
+
+class DefError(Exception):
+    pass
+
+
+COMPONENT = re.compile(
+    r"^-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?"
+)
+
+
+def read_components(path):
+    """Dict of instance name to (master, status, x, y, orientation)."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}")
+
+    header = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)
+    end = text.find("END COMPONENTS")
+    if not header or end < 0:
+        raise DefError(f"cannot read {path}: no COMPONENTS section")
+
+    components = {}
+    for entry in text[header.end():end].split(";"):
+        entry = " ".join(entry.split())
+        if not entry:
+            continue
+        match = COMPONENT.match(entry)
+        if not match:
+            raise DefError(f"{path}: unparsed component '{entry[:80]}'")
+        name, master, status, x, y, orient = match.groups()
+        if status is None:
+            status, x, y, orient = "UNPLACED", 0, 0, "N"
+        components[name] = (master, status, int(x), int(y), orient)
+
+    if len(components) != int(header.group(1)):
+        raise DefError(f"{path}: {len(components)} components read, header says {header.group(1)}")
+    return components
+
+
+def read_names(path):
+    """Lines of a list file, such as the kit's banned cells."""
+    try:
+        with open(path) as handle:
+            names = [line.strip() for line in handle if line.strip()]
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}")
+    if not names:
+        raise DefError(f"{path} lists nothing")
+    return names
