@@ -253,3 +253,147 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  $(OPENROAD_EXE) -no_init -exit scripts/handoff_views.tcl || exit 1; \
 	done
+
+# Kit update and ECO
+#
+# The kit update bans cells and raises the wire capacitance of met1 to met3.
+# The ECO takes the frozen routed block as it stands and writes the flow
+# variant eco beside it. The frozen layout is made from here only where it is
+# missing: as an order-only prerequisite it was brought up to date, and so
+# rebuilt, whenever the flow's settings had changed.
+KIT_DIR ?= build/kit
+KIT_CAP_SCALE = 1.15
+KIT_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+ECO_WORK ?= build/eco
+ECO_RESULTS := $(ECO_WORK)/results/sky130hd/bullace_acq/eco
+ECO_LOGS := $(ECO_WORK)/logs/sky130hd/bullace_acq/eco
+ECO_THREADS ?= 4
+ECO_RULES_slow := $(abspath $(KIT_DIR))/rcx/rules.openrcx.sky130A.max.calibre
+ECO_RULES_fast := $(abspath $(KIT_DIR))/rcx/rules.openrcx.sky130A.min.calibre
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=eco \
+  PLATFORM_DIR=$(abspath $(KIT_DIR))/platform \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(SDC)) \
+  SRAM_VIEW_DIR=$(abspath $(FLOW_WORK))/sram \
+  NUM_CORES=$(ECO_THREADS)
+
+.PHONY: kit eco
+
+kit: $(KIT_DIR)/dont_use.txt
+
+$(KIT_DIR)/dont_use.txt: eco/kit_update.py
+	python3 eco/kit_update.py --out $(KIT_DIR) --scale $(KIT_CAP_SCALE) \
+	  --platform $(FLOW_HOME)/platforms/sky130hd --lib-dir $(KIT_LIB_DIR) --rules-dir $(KIT_RULES_DIR)
+
+$(ECO_RESULTS)/5_route.odb: $(wildcard $(RESULTS)/6_final.odb) $(KIT_DIR)/dont_use.txt \
+    eco/eco.tcl eco/incremental.tcl eco/replace_banned.tcl
+	test -f $(RESULTS)/6_final.odb || $(MAKE) route
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/repair
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_START_DB=$(abspath $(RESULTS))/6_final.odb ECO_SDC=$(abspath $(SDC)) \
+	  ECO_BANNED=$(abspath $(KIT_DIR))/dont_use.txt ECO_WORK=$(abspath $(ECO_WORK))/repair \
+	  ECO_RULES_SLOW=$(ECO_RULES_slow) ECO_RULES_FAST=$(ECO_RULES_fast) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def scripts/gds_pins.py
+	$(ECO_ORFS) do-gds
+	python3 scripts/gds_pins.py $@
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Slack and limits at each corner on wires extracted with the updated rules,
+# of the frozen layout and of the ECO's
+ECO_REPORTS := $(foreach layout,frozen eco,$(foreach corner,slow fast,$(ECO_WORK)/report/$(layout)_$(corner).txt))
+ECO_DB_frozen := $(abspath $(RESULTS))/6_final.odb
+ECO_DB_eco := $(abspath $(ECO_RESULTS))/6_final.odb
+
+.PHONY: eco-report
+eco-report: $(ECO_REPORTS)
+	@for report in $(ECO_REPORTS); do echo "== $$report"; cat $$report; done
+
+$(ECO_WORK)/report/frozen_%.txt: $(wildcard $(RESULTS)/6_final.odb) $(KIT_DIR)/dont_use.txt eco/timing_report.tcl
+	test -f $(RESULTS)/6_final.odb || $(MAKE) route
+	REPORT_CORNER=$* REPORT_DB=$(ECO_DB_frozen) REPORT_RULES=$(ECO_RULES_$*) \
+	  REPORT_SDC=$(abspath $(SDC)) REPORT_OUT=$(abspath $@) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_report.tcl RUN_LOG_NAME_STEM=report_frozen_$*
+
+$(ECO_WORK)/report/eco_%.txt: $(ECO_RESULTS)/6_final.def eco/timing_report.tcl
+	REPORT_CORNER=$* REPORT_DB=$(ECO_DB_eco) REPORT_RULES=$(ECO_RULES_$*) \
+	  REPORT_SDC=$(abspath $(SDC)) REPORT_OUT=$(abspath $@) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_report.tcl RUN_LOG_NAME_STEM=report_eco_$*
+
+# The ECO's own targets: no banned cell left, under 5% of the frozen
+# instances touched besides the banned cells' replacements, and the routed
+# netlist equal to the RTL
+ECO_DEF ?= $(ECO_RESULTS)/6_final.def
+ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
+ECO_FROZEN_DEF ?= $(RESULTS)/6_final.def
+ECO_BANNED := $(KIT_DIR)/dont_use.txt
+ECO_TOUCHED_LIMIT = 5
+ECO_SPOILED := $(ECO_WORK)/spoiled
+ECO_TOUCHED = python3 scripts/eco_touched.py --frozen $(ECO_FROZEN_DEF) --banned $(ECO_BANNED) \
+  --limit $(ECO_TOUCHED_LIMIT) --eco
+
+.PHONY: eco-checks eco-checks-cases
+
+eco-checks: $(ECO_DEF) $(ECO_BANNED)
+	status=0; \
+	python3 scripts/eco_banned.py $(ECO_DEF) --banned $(ECO_BANNED) || status=1; \
+	$(ECO_TOUCHED) $(ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed FINAL_DEF=$(ECO_DEF) EQ_DIR=$(ECO_WORK)/eq || status=1; \
+	exit $$status
+
+eco-checks-cases: $(ECO_DEF) $(ECO_BANNED)
+	mkdir -p $(ECO_SPOILED)
+	sed -f tests/cases/eco_banned/banned_cell.sed $(ECO_DEF) > $(ECO_SPOILED)/banned_cell.def
+	! cmp -s $(ECO_DEF) $(ECO_SPOILED)/banned_cell.def
+	$(EXPECT) banned_cell 1 'MISS       1 sky130_fd_sc_hd__clkbuf_1' \
+	  python3 scripts/eco_banned.py $(ECO_SPOILED)/banned_cell.def --banned $(ECO_BANNED)
+	$(EXPECT) missing_def 2 'cannot read' \
+	  python3 scripts/eco_banned.py $(ECO_SPOILED)/missing.def --banned $(ECO_BANNED)
+	sed -f tests/cases/eco_touched/moved_cells.sed $(ECO_DEF) > $(ECO_SPOILED)/moved_cells.def
+	! cmp -s $(ECO_DEF) $(ECO_SPOILED)/moved_cells.def
+	$(EXPECT) moved_cells 1 'eco_touched: FAIL' $(ECO_TOUCHED) $(ECO_SPOILED)/moved_cells.def
+	head -n 2000 $(ECO_DEF) > $(ECO_SPOILED)/cut.def
+	$(EXPECT) cut_def 2 'no COMPONENTS section' $(ECO_TOUCHED) $(ECO_SPOILED)/cut.def
+
+# Hand-off views of the ECO's layout, on the updated kit: SPEF extracted with
+# its rules, and each corner's timing view in a session of its own
+ECO_HANDOFF_DIR ?= build/eco/handoff
+
+.PHONY: handoff-eco signoff-eco
+
+handoff-eco: $(ECO_DEF) $(ECO_GDS) $(ECO_BANNED)
+	rm -rf $(ECO_HANDOFF_DIR)
+	mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(ECO_GDS) $(ECO_HANDOFF_DIR)/bullace_acq.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc constraints/block.sdc \
+	  constraints/ports_*.sdc constraints/derates.sdc constraints/macros.sdc \
+	  constraints/crossings.sdc $(ECO_HANDOFF_DIR)/
+	for view in slow:ss_100C_1v60:max typical:tt_025C_1v80:nom fast:ff_n40C_1v95:min; do \
+	  corner=$${view%%:*}; rest=$${view#*:}; name=$${rest%%:*}; rules=$${rest#*:}; \
+	  EXTRACT_DB=$(ECO_RESULTS)/6_final.odb EXTRACT_SPEF=$(ECO_HANDOFF_DIR)/$$name.spef \
+	  EXTRACT_RULES=$(KIT_DIR)/rcx/rules.openrcx.sky130A.$$rules.calibre \
+	  $(OPENROAD_EXE) -no_init -threads $(ECO_THREADS) -exit eco/extract_spef.tcl || exit 1; \
+	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_DEF=$(ECO_DEF) \
+	  HANDOFF_CELL_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
+	  HANDOFF_SPEF=$(ECO_HANDOFF_DIR)/$$name.spef \
+	  SRAM_LEF=$(SRAM_VIEWS) SRAM_LIB=$(FLOW_WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  PLATFORM_DIR=$(KIT_DIR)/platform \
+	  $(OPENROAD_EXE) -no_init -exit scripts/handoff_views.tcl || exit 1; \
+	done
+
+# The ECO's whole sign-off, its own checks and its hand-off views
+signoff-eco: $(ECO_DEF) $(ECO_GDS)
+	status=0; \
+	signoff run signoff/bullace_acq_eco.toml || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) handoff-eco || status=1; \
+	exit $$status
