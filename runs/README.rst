@@ -160,3 +160,13 @@ names its record.
      - 0 (router)
      - 3.64
      - ``kit_margin.rst``
+   * - First kit update ECO on the density 0.67 layout, capacitance +15%
+     - 8aa50e2 on the layout of aca1579
+     - routed, GDS, sign-off timing, electrical and frozen
+     - 0.000 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 50 tracks on 40 edges in the incremental route
+     - 0 (router)
+     - 3.64
+     - ``eco_first.rst``
