@@ -55,8 +55,21 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/settings/route.mk \
     $(wildcard flow/route/*.tcl)
 	$(ORFS) do-grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route, then a repair of the routed block with extracted wires
+# (flow/route/post_route_repair.tcl), then fill
+REPAIR_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+REPAIR_SETUP_MARGIN ?= 0.05
+REPAIR_HOLD_MARGIN ?= 0.05
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route/post_route_repair.tcl flow/route/incremental.tcl
+	$(ORFS) do-5_2_route
+	mkdir -p $(FLOW_WORK)/repair
+	REPAIR_WORK=$(abspath $(FLOW_WORK))/repair REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+	  REPAIR_RULES_SLOW=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	  REPAIR_RULES_FAST=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/post_route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage writes the database and the DEF that sign-off reads
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
@@ -289,7 +302,7 @@ $(KIT_DIR)/dont_use.txt: eco/kit_update.py
 	  --platform $(FLOW_HOME)/platforms/sky130hd --lib-dir $(KIT_LIB_DIR) --rules-dir $(KIT_RULES_DIR)
 
 $(ECO_RESULTS)/5_route.odb: $(wildcard $(RESULTS)/6_final.odb) $(KIT_DIR)/dont_use.txt \
-    eco/eco.tcl eco/incremental.tcl eco/replace_banned.tcl
+    eco/eco.tcl flow/route/incremental.tcl eco/replace_banned.tcl
 	test -f $(RESULTS)/6_final.odb || $(MAKE) route
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/repair
 	mkdir -p $(ECO_RESULTS)

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_dir [file dirname [file normalize [info script]]]
-source $eco_dir/incremental.tcl
+source $::env(FLOW_SOURCE)/route/incremental.tcl
 source $eco_dir/replace_banned.tcl
 
 set work $::env(ECO_WORK)
