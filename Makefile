@@ -222,7 +222,8 @@ sram-paths-cases:
 	  SRAM_PATHS_SDC=constraints/ports_drive.sdc SRAM_PATHS_WORK=$(SRAM_PATHS_DIR)/spoiled $(SRAM_PATHS)
 
 # Sign-off from a clean checkout: the layout to GDS, the sign-off command,
-# the project's own checks, and the hand-off views
+# the project's own checks and the hand-off views, then the same for the ECO
+# on the updated kit
 FINAL_DEF ?= $(RESULTS)/6_final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 SIGNOFF_OUT ?= build/signoff/bullace_acq
@@ -239,6 +240,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/bullace_acq.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 own-checks: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/4_cts.def
@@ -406,7 +408,7 @@ handoff-eco: $(ECO_DEF) $(ECO_GDS) $(ECO_BANNED)
 # The ECO's whole sign-off, its own checks and its hand-off views
 signoff-eco: $(ECO_DEF) $(ECO_GDS)
 	status=0; \
-	signoff run signoff/bullace_acq_eco.toml || status=1; \
+	signoff run signoff/bullace_acq_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) handoff-eco || status=1; \
 	exit $$status
