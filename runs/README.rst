@@ -170,3 +170,13 @@ names its record.
      - 0 (router)
      - 3.64
      - ``eco_first.rst``
+   * - Row-end taps and lead 1.2 ns, then the post-route repair
+     - a562851
+     - routed, GDS, sign-off placement, slack, electrical, routing, antenna
+     - 0.000 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 155 tracks on 154 edges
+     - 0 (router and sign-off routing)
+     - 3.64
+     - ``closure_repair.rst``
