@@ -256,7 +256,7 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/bullace_acq.gds
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/clocks.sdc constraints/block.sdc \
+	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc constraints/block.sdc \
 	  constraints/ports_*.sdc constraints/derates.sdc constraints/macros.sdc \
 	  constraints/crossings.sdc $(HANDOFF_DIR)/
 	for view in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
