@@ -225,7 +225,26 @@ the lane's SRAM clock gate) are built to lead the lane's registers by about
 pay for. Before the tree the layout SDC gives those pins an ideal latency of
 -1.0 ns. After the tree it takes that off again, and the SRAM gate is moved
 up the trunk until the macro's clocks lead the lane's registers by about
-1 ns at the slow corner. The lead is printed for the slow and fast corners.
+1.2 ns at the slow corner (``SRAM_CLOCK_LEAD``). The lead is printed for the
+slow and fast corners. A longer lead gives the read through the latches
+what it takes from the read address (``addr1``, ``csb1``), and on the routed
+layouts the two balanced at 1.0 to 1.4 ns per lane. The gate moves by whole
+levels of the trunk, and the lead measured after routing differs from the
+printed one by up to 0.5 ns, so the lanes are not balanced one by one.
+
+Taps and the routed repair
+--------------------------
+
+The taps stand 27.6 um apart in each row and alternate between rows. Where
+a row ends at a halo, the tap step adds a tap at the row's end unless one
+already stands within 14 um, since a cell there can otherwise lie more than
+15 um from the last tap of its row.
+
+After detailed routing the flow extracts the routed wires with the rules
+that sign-off uses and repairs slew, load, setup and hold once more, with a
+margin of 0.05 ns. Every cell that keeps its master is locked while the new
+and resized cells are legalised, and only the nets whose pins changed are
+routed again. The round repeats until the extraction shows no miss.
 
 Running and checking
 --------------------
