@@ -27,6 +27,41 @@ step() {
   fi
 }
 
+# Long steps that share nothing with the flow run beside it, each with its
+# own log, and count when they are collected at the end
+pending_names=()
+pending_pids=()
+background() {
+  local name="$1"
+  shift
+  if [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]]; then
+    return
+  fi
+  mkdir -p "$work"
+  echo "=== $name (in the background)"
+  ( start=$SECONDS; "$@" > "$work/$name.log" 2>&1; code=$?; echo "$((SECONDS - start))" > "$work/$name.seconds"; exit $code ) &
+  pending_names+=("$name")
+  pending_pids+=("$!")
+}
+
+collect() {
+  local index
+  for index in "${!pending_names[@]}"; do
+    local name=${pending_names[$index]}
+    echo "=== $name"
+    if wait "${pending_pids[$index]}"; then
+      passed=$((passed + 1))
+      tail -n 30 "$work/$name.log"
+      echo "--- $name: passed, $(cat "$work/$name.seconds") s"
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+      tail -n 60 "$work/$name.log"
+      echo "--- $name: FAILED, $(cat "$work/$name.seconds" 2>/dev/null || echo '?') s"
+    fi
+  done
+}
+
 config=signoff/bullace_acq.toml
 work=${CI_WORK:-build/ci}
 logs=build/flow/logs/sky130hd/bullace_acq/base
@@ -35,7 +70,7 @@ results=build/flow/results/sky130hd/bullace_acq/base
 step model-self-test python3 model/test_model.py
 step slack-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack --pending /dev/null'
 step route-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack_route --pending /dev/null'
-step signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out $work/function
+background signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out $work/function
 step synthesis make synth
 step equivalence make equivalence
 step layout make route
@@ -44,7 +79,9 @@ step slack python3 scripts/check_slack.py $logs
 step floorplan-check make check
 step floorplan-check-spoiled make check-cases
 step signoff-early signoff run $config --early $results/6_final.def --out $work/early
-step signoff-layout signoff run $config --only placement,macros,grid,routing --out $work/layout
+background signoff-layout signoff run $config --only placement,macros,grid,routing --out $work/layout
+
+collect
 
 echo
 echo "failed steps:${failures:- none}"

@@ -68,8 +68,10 @@ held at 0 and without the `scan_out` ports, which the RTL ties low. CI then
 checks the routed slack and the router's violations against
 `signoff/pending`, runs the floorplan check (and sees it fail on spoiled
 inputs), and runs `signoff run --early` and sign-off's placement, macros,
-grid and routing checks on the routed DEF. Each step prints its time, and
-the last line counts the steps passed and failed. `.ci/run` installs what it
+grid and routing checks on the routed DEF. The sign-off function checks and
+the layout checks run in the background beside the flow and the early run,
+each with its own log, and are counted at the end. Each step prints its
+time, and the last line counts the steps passed and failed. `.ci/run` installs what it
 needs and calls it. Step names given to `scripts/ci.sh` run those steps
 alone, and `CI_WORK` moves the sign-off reports out of `build/ci`.
 
