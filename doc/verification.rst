@@ -349,11 +349,82 @@ These checks run throughout every run:
 - On the bus, every accepted transfer must have a wait state, an ERROR must
   take exactly two cycles, and outside a data phase ``hreadyout`` must be 1
   and ``hresp`` 0.
+- ``hrdata`` may change only in the cycle that ends a transfer or in the
+  first cycle of an ERROR, where it becomes 0. It holds through wait states
+  and between transfers. The interface defines ``hrdata`` only in the last
+  cycle of a transfer, so this check holds the slave to the RTL's own
+  behaviour, which keeps the bus quiet while a window read waits.
+- Each lane's register clock and SRAM clock must follow the schedule in
+  *Lane clocks* below.
 - After the resets have acted, ``res_valid``, ``fe_agc_hold``,
   ``fe_acquired``, ``hreadyout`` and ``hresp`` must never be unknown, and
   neither may ``res_data`` while valid or a register read. This matters in
   the four-state simulator, where the SRAMs and the data-path registers
   start unknown.
+
+Lane clocks
+~~~~~~~~~~~
+
+Every lane gates its own registers and its SRAM (``acq_lane``, *Bullace-ACQ
+units*), and a gate that runs when it should not costs power without
+changing any result. The bench therefore counts the pulses of both clocks of
+every lane and compares each run of consecutive pulses with the schedule
+below. Cycles count from the strobe cycle T, and a pulse belongs to the
+cycle that its rising edge starts. F is the number of folds, SYMBOLS / 5
+rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Lanes
+     - Register clock
+     - SRAM clock
+   * - Start
+     - every lane
+     - 1 pulse in T + 2
+     - none
+   * - Stream of all folds
+     - every lane
+     - 508 F + 6 pulses from T + 517
+     - 508 F + 3 pulses from T + 518
+   * - First-path pass
+     - the best lane, when a preamble is detected
+     - FP_WINDOW + 8 pulses
+     - FP_WINDOW + 2 pulses
+   * - Window read
+     - the lane read
+     - 5 pulses
+     - 2 pulses
+
+At every other time both clocks must be stopped. After the bench aborts an
+acquisition, the clocks must stop within 2 cycles of a sample reset and
+within 60 cycles of the point where the bench clears ENABLE or asserts
+the fabric reset.
+
+The stream numbers follow from the pipeline timing of the units. Fold 0's
+last word reaches the pre-summer in T + 509, the ring is loaded in T + 510
+and presents lag 0 in T + 511, and the code tree (4 stages), the broadcast
+register and the lane's input register bring it to the lane in T + 517. The
+folds follow each other without a gap, even when a short last fold has
+waited. The register clock takes one pulse earlier for the broadcast valid,
+and after the last lag it carries the read, the sum and the three stages of
+the magnitude pipeline. The SRAM clock covers the read and the write of
+every lag, and after the write of the last lag it takes one more pulse,
+while the lane still holds the older of its two pending sums. The
+specification does not need that pulse, but the bench keeps it in the
+schedule so that a change of the gating shows up. A window read is the
+5-cycle answer of *Bullace-ACQ units* on the register clock, and on the
+SRAM clock the read and the edge that closes the read latches.
+
+The bench binds a pulse counter to the SRAM macro (its ``clk1``) and to the
+clock gate cell ``sky130_fd_sc_hd__sdlclkp_4``, and finds the lane in the
+instance path. This works in the RTL, in the flattened model of the mutation
+check and in netlists. Every SRAM and at least one register clock gate
+must be found, or the run fails. The layout resizes some gates to other
+drive strengths, and Verilator refuses a bind to a kit cell that the design
+does not use, so in a routed netlist only the register clocks whose gates
+keep the 4x cell are checked. Every SRAM clock is checked in every form.
 
 The runs
 ~~~~~~~~
@@ -425,6 +496,12 @@ In ``resets`` the bench checks the following, in this order:
   The reset is then released with the clock still stopped. Once
   SAMPLE_RESET has fallen, RUNNING must still be 0, because the sample
   domain has not had an edge to take the enable.
+- A sample reset in ``drift_up``, in cycle T + 1,025, in which fold 1's
+  first lag sits in the lanes' input registers and every lane but lane 0
+  has a slip pending. Until the next acquisition the window must show each
+  bank by bank address. Fold 0 wrote the same sums at the same addresses in
+  every lane, so lags 1, 137, 300 and 505 must read alike in all lanes.
+  Lags 506 and 507 are left out because the reset cuts their writes.
 
 ``bus`` first reads every register at its reset value and tries every
 refusal: unmapped addresses, each ``hsize`` other than 2, misaligned
@@ -475,9 +552,12 @@ Results
 ~~~~~~~
 
 The current RTL (LANES = 5) passes every run in Verilator and in the
-four-state simulator, with the cases in ``tests/cases``. The wall times are
-for Verilator on one core, measured while the machine was shared (load
-average about 6), so they are about twice the times on an idle machine.
+four-state simulator, with the cases in ``tests/cases``. The times are for
+the Verilator build that sign-off makes (``-O1``, one thread), each run
+timed alone with ``/usr/bin/time`` on a machine of 15 cores that was shared
+with layout and sign-off jobs (load average 8 to 9 over one minute). Wall
+time and CPU time agreed within 0.05 s in every run, so the figures below
+are CPU time. No run was timed on an idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -485,53 +565,65 @@ average about 6), so they are about twice the times on an idle machine.
    * - Run
      - Result
      - Simulated
-     - Wall time
+     - CPU time
+     - Before the clock checks
      - Latency (cycles)
    * - ``workload``
      - pass
      - 79 us
      - 0.7 s
+     - 0.7 s
      - 708
    * - ``long``
      - pass
      - 4.19 ms
-     - 40.4 s
+     - 35.8 s
+     - 31.4 s
      - 1,013
    * - ``cases_a``
      - pass
      - 542 us
-     - 5.5 s
+     - 4.8 s
+     - 3.9 s
      - 1,013, 810, 810, 762, 635
    * - ``cases_b``
      - pass
      - 1.64 ms
-     - 20.4 s
+     - 14.0 s
+     - 13.8 s
      - 810, 810, 899, 810, 810
    * - ``resets``
      - pass
-     - 449 us
-     - 3.3 s
+     - 468 us
+     - 2.9 s
+     - 2.7 s
      -
    * - ``bus``
      - pass
      - 51 us
-     - 0.5 s
+     - 0.2 s
+     - 0.2 s
      -
    * - ``backpressure``
      - pass
      - 191 us
-     - 1.7 s
+     - 1.5 s
+     - 1.4 s
      -
 
 ``workload`` prints a sample rate of 499.2 Msps, and the window read in
 ``bus`` timed out after 67 wait states. To show that the bench fails on a
 wrong answer, ``workload`` was run with PEAK_MAG in its case raised by one.
-It failed on the result word and on RESULT_HI.
+It failed on the result word and on RESULT_HI. The clock and bus checks were
+each seen to fail on a spoiled design (*Mutants* in the run records).
 
-The seven runs simulate 7.14 ms together. Sign-off allows 40 s of
-Verilator time for them, and on an idle machine they took about 35 s for
-6.64 ms before ``lane2``, ``lane3`` and the last three reset checks were
-added, so they should now take about 38 s. Most of it is ``long``.
+The seven runs simulate 7.16 ms together and took 59.9 s of CPU time, of
+which 5.8 s is the lane clock bookkeeping (54.1 s for the bench before it,
+timed in the same session). Sign-off allows 40 s for all runs together, so
+the bench is about 20 s (50%) over, and it already was by 14 s without the
+clock checks. No single run reaches 40 s, but ``long`` alone takes 35.8 s.
+The sign-off bench check reported 56 s for the seven runs at about the same
+load.
 
 The runs do not cover a SEQUENCE wrap past 255, strobes in the second and
 third cycles after a sample reset, a window read cut by a sample reset while
