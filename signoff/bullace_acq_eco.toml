@@ -35,9 +35,7 @@ start = "$frozen/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   "_087895_",  # a2111oi_2, now nor3 and a21boi
-  "_088199_",  # a2111oi_2, now nor3 and a21boi
   "_089148_",  # a2111oi_2, now nor3 and a21boi
-  "_113350_",  # a2111oi_2, now nor3 and a21boi
   "_135621_",  # a2111oi_2, now nor3 and a21boi
   "_142040_",  # a2111oi_2, now nor3 and a21boi
   "_142092_",  # a2111oi_2, now nor3 and a21boi
