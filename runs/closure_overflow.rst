@@ -86,3 +86,16 @@ to 2000 um, y 800 to 1000 um). The detailed router completes
 every net with 0 violations, and sign-off's routing and DRC checks pass on
 the result, so the overflow stays in the project's pending list with this
 figure and cause.
+
+On the signed-off layout
+------------------------
+
+The row-end taps and the 1.2 ns SRAM clock lead (*Post-route repair and
+row-end taps*) came after these runs and moved the placement again. On the
+layout of commit e1c04c5 global route ends with 155 tracks on 154 edges,
+141 of them in the final congestion report and 60 of those about the same
+corner (x 1000 to 1200 um, y 800 to 1200 um). Detailed routing and the
+routed repair finish with 0 violations, and sign-off's routing and DRC
+checks pass. How far the count moves between runs whose cells differ by a
+few hundred taps shows that these edges sit at the limit of the adjusted
+capacity and are not the result of one crowded net.

@@ -41,7 +41,7 @@ except = [
   "_142092_",  # a2111oi_2, now nor3 and a21boi
   "_103754_",  # o2111ai_1, now nand3 and o21bai
   "_142044_",  # o2111ai_1, now nand3 and o21bai
-  "_132359_",  # o2111ai_2, now nand3 and o21bai
+  "_132359_",  # o2111ai_1, now nand3 and o21bai
   "_142041_",  # o2111ai_2, now nand3 and o21bai
 ]
 reason = "the kit update bans a2111oi and o2111ai; each banned cell is replaced by two allowed cells of the same function, named after it with _eco0 and _eco1"
