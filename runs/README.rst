@@ -180,3 +180,13 @@ names its record.
      - 0 (router and sign-off routing)
      - 3.64
      - ``closure_repair.rst``
+   * - Whole sign-off of the closed frozen design (``make signoff``, recorded)
+     - e1c04c5
+     - sign-off, SIGNOFF PASS
+     - 0.000 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 155 tracks on 154 edges
+     - 0 (router, sign-off routing and DRC)
+     - 3.64
+     - ``signoff_final.rst``
