@@ -150,9 +150,10 @@ module bullace_acq_tb;
   int unsigned clock_pulses [2 * MAX_LANES];
   int          clocks_found [2] = '{0, 0};
 
-  // The layout resizes some register clock gates to cells that the RTL does
-  // not use, and Verilator refuses a bind to a missing kit cell, so only the
-  // gates that keep sdlclkp_4 are watched in a routed netlist.
+  // Counters ride on the kit's clock gate and on the SRAM model. Sign-off's
+  // gate-level runs turn every kit cell into logic, so there only the SRAM
+  // clocks are watched, and a netlist simulated with the kit's cell models
+  // shows only the gates that kept sdlclkp_4.
   bind sky130_fd_sc_hd__sdlclkp_4 lane_clock_counter #(.SRAM(1'b0)) u_pulse_counter (.clock(GCLK));
   bind sky130_sram_2kbyte_1rw1r_32x512_8 lane_clock_counter #(.SRAM(1'b1)) u_pulse_counter (.clock(clk1));
 
@@ -529,9 +530,11 @@ module bullace_acq_tb;
   endfunction
 
   function automatic void watch_clocks();
-    if (clocks_found[0] < 1 || clocks_found[0] > lanes || clocks_found[1] != lanes)
+    if (clocks_found[0] > lanes || clocks_found[1] != lanes)
       fail($sformatf("found %0d register clock gates and %0d SRAMs in the lanes, expected %0d of each",
                      clocks_found[0], clocks_found[1], lanes));
+    if (clocks_found[0] == 0)
+      $display("register clocks not watched: the model has no clock gate cells");
     $display("lane clocks watched: %0d register clocks, %0d SRAM clocks", clocks_found[0], clocks_found[1]);
     for (int slot = 0; slot < 2 * MAX_LANES; slot++) begin
       pulses_seen[slot] = clock_pulses[slot];
