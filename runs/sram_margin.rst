@@ -283,3 +283,70 @@ and between 0.01 and 0.10 ns after at ff. The script prints this figure,
 but the macro's views give nothing to hold it against, so it is unchecked.
 The macro's figures at ss and ff are its typical ones, and sign-off's own
 SPEF has not been read yet.
+
+On the signed-off layout
+------------------------
+
+The clock step's target went from 1.0 to 1.2 ns after these figures, and
+the row-end taps and the repair on the routed block followed. ``make
+sram-paths`` on the layout of the whole sign-off of commit e1c04c5, with
+sign-off's own SPEF of that run, gave (ns, SRAM figures estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Lead ss
+     - Lead ff
+     - Read borrow ss
+     - Slack behind the latch ss
+     - Read address setup ss
+     - Write setup ss
+     - Write hold ff
+   * - 0
+     - 1.539
+     - 0.567
+     - 1.555
+     - 0.647
+     - 0.275
+     - 4.269
+     - 1.033
+   * - 1
+     - 0.963
+     - 0.348
+     - 1.162
+     - 0.505
+     - 0.385
+     - 5.896
+     - 0.660
+   * - 2
+     - 1.069
+     - 0.387
+     - 1.083
+     - 0.397
+     - 0.286
+     - 5.352
+     - 0.630
+   * - 3
+     - 1.071
+     - 0.393
+     - 1.154
+     - 0.607
+     - 0.406
+     - 5.725
+     - 0.697
+   * - 4
+     - 1.143
+     - 0.410
+     - 1.053
+     - 0.728
+     - 0.372
+     - 5.664
+     - 0.651
+
+The read's worst side is now the read address of lane 0 (0.275 ns), where
+it was the path behind lane 0's latches (0.250 ns) before. Lane 0's lead
+came out at 1.54 ns, past its balance point, and lanes 1 to 4 at 0.96 to
+1.14 ns. With whole trunk levels and a lead that moves by up to 0.5 ns
+between the clock step and the routed layout, the lanes were not balanced
+one by one (*Bullace-ACQ floorplan*, Clock tree).
