@@ -190,3 +190,13 @@ names its record.
      - 0 (router, sign-off routing and DRC)
      - 3.64
      - ``signoff_final.rst``
+   * - ECO on the signed-off layout, whole sign-off (recorded)
+     - e1c04c5
+     - ECO sign-off, SIGNOFF FAIL (slack, frozen)
+     - -0.101 (sign-off, +15% capacitance)
+     - -0.927
+     - +0.055 (sign-off)
+     - not rerun
+     - 0 (sign-off routing and DRC)
+     - 3.64
+     - ``eco_final.rst``
