@@ -334,8 +334,8 @@ Timing budgets
        derate) - 0.3 - 0.48 (scan flop setup) leaves 3.65 ns before derates
        and skew, against about 4.0 ns for a prefix adder, saturation and
        select. Each SRAM's clocks are built to lead its lane's registers by
-       about 1 ns, which the latches make safe and the full-cycle address
-       path pays for.
+       1.0 to 1.5 ns (target 1.2 ns), which the latches make safe and the
+       full-cycle address path pays for.
    * - Pre-summer entry
      - one-hot select of five samples and a 6-bit add in one cycle from a
        replicated register
@@ -344,7 +344,9 @@ Timing budgets
 
 A scan flop costs about 0.18 ns on each path. With 5% OCV on both sides we
 keep 5% of the period in reserve at placement, which is also the room that
-the late kit update's 15% higher met1 to met3 capacitance will take.
+the late kit update's 15% higher met1 to met3 capacitance will take. On the
+signed-off layout that room fell short on the code tree: 8 of its paths miss
+by up to 0.052 ns under the raised capacitance.
 
 Sizing
 ------
