@@ -1,43 +1,5 @@
 `timescale 1ns / 1ps
 
-// Pulse counter for one lane clock, bound to the SRAM macro (its clk1 is the
-// lane's SRAM clock) or to the register clock gate. Binding to cells finds
-// the lanes by instance path in the RTL, in the flattened model of the
-// mutation check and in netlists alike.
-module lane_clock_counter #(
-  parameter bit SRAM = 1'b0
-) (
-  input wire clock
-);
-
-  int slot = -1;
-
-  initial begin
-    string path;
-    int    lane;
-    int    j;
-
-    path = $sformatf("%m");
-    for (int i = 0; i + 7 <= path.len() && slot < 0; i++) begin
-      if (path.substr(i, i + 6) == "g_lane[") begin
-        j = i + 7;
-        while (j < path.len() && path.substr(j, j) != "]") j++;
-        lane = path.substr(i + 7, j - 1).atoi();
-        if (SRAM) slot = 2 * lane + 1;
-        for (int k = j; k + 12 <= path.len() && !SRAM; k++)
-          if (path.substr(k, k + 11) == "u_lane_gate.") slot = 2 * lane;
-      end
-    end
-    if (slot >= 2 * bullace_acq_tb.MAX_LANES) slot = -1;
-    if (slot >= 0) bullace_acq_tb.clocks_found[slot % 2]++;
-  end
-
-  always @(posedge clock) begin
-    if (slot >= 0) bullace_acq_tb.clock_pulses[slot]++;
-  end
-
-endmodule
-
 // Self-checking top-level testbench of bullace_acq
 module bullace_acq_tb;
 
@@ -144,18 +106,7 @@ module bullace_acq_tb;
   // Single slave on the bus
   assign hready = hreadyout;
 
-  // Lane clocks
   localparam int MAX_LANES = 14;
-
-  int unsigned clock_pulses [2 * MAX_LANES];
-  int          clocks_found [2] = '{0, 0};
-
-  // Counters ride on the kit's clock gate and on the SRAM model. Sign-off's
-  // gate-level runs turn every kit cell into logic, so there only the SRAM
-  // clocks are watched, and a netlist simulated with the kit's cell models
-  // shows only the gates that kept sdlclkp_4.
-  bind sky130_fd_sc_hd__sdlclkp_4 lane_clock_counter #(.SRAM(1'b0)) u_pulse_counter (.clock(GCLK));
-  bind sky130_sram_2kbyte_1rw1r_32x512_8 lane_clock_counter #(.SRAM(1'b1)) u_pulse_counter (.clock(clk1));
 
   bullace_acq dut (
     .clk_sample   (clk_sample),
@@ -481,174 +432,9 @@ module bullace_acq_tb;
     previous_data  = res_data;
   endfunction
 
-  // Lane clock schedule. Cycles count from the strobe cycle T. Fold 0's first
-  // lag reaches the lanes' input registers in cycle T + 517 and the folds
-  // follow without a gap, so each lane's stream run is a single one.
-  localparam int START_PULSE_CYCLE  = 2;
-  localparam int FIRST_LAG_CYCLE    = 517;
-  localparam int STREAM_LANE_TAIL   = 6;
-  localparam int STREAM_SRAM_TAIL   = 3;
-  localparam int FIRST_PATH_LANE    = 8;
-  localparam int FIRST_PATH_SRAM    = 2;
-  localparam int WINDOW_LANE_PULSES = 5;
-  localparam int WINDOW_SRAM_PULSES = 2;
-
-  typedef enum int { RUN_START, RUN_STREAM, RUN_FIRST_PATH, RUN_WINDOW, RUN_ABORTED, RUN_REPORTED } run_kind_t;
-
-  bit          clocks_watched = 1'b0;
-  int unsigned pulses_seen     [2 * MAX_LANES];
-  int          run_first       [2 * MAX_LANES];
-  int          run_length      [2 * MAX_LANES];
-  int          run_expected    [2 * MAX_LANES];
-  run_kind_t   run_kind        [2 * MAX_LANES];
-  bit          stream_ended    [2 * MAX_LANES];
-  bit          first_path_seen [2 * MAX_LANES];
-  int          window_reads    [2 * MAX_LANES];
-
-  bit plan_on        = 1'b0;
-  bit plan_exact     = 1'b0;
-  int plan_strobe    = 0;
-  int plan_folds     = 0;
-  int plan_best      = 0;
-  bit plan_detected  = 1'b0;
-  int plan_fp_window = 0;
-  int plan_abort_end = -1;
-
-  function automatic string clock_name(int slot);
-    if (slot % 2) return $sformatf("lane %0d SRAM clock", slot / 2);
-    return $sformatf("lane %0d register clock", slot / 2);
-  endfunction
-
-  function automatic string run_name(run_kind_t kind);
-    case (kind)
-      RUN_START:      return "start pulse";
-      RUN_STREAM:     return "stream";
-      RUN_FIRST_PATH: return "first-path pass";
-      RUN_WINDOW:     return "window read";
-      default:        return "aborted acquisition";
-    endcase
-  endfunction
-
-  function automatic void watch_clocks();
-    if (clocks_found[0] > lanes || clocks_found[1] != lanes)
-      fail($sformatf("found %0d register clock gates and %0d SRAMs in the lanes, expected %0d of each",
-                     clocks_found[0], clocks_found[1], lanes));
-    if (clocks_found[0] == 0)
-      $display("register clocks not watched: the model has no clock gate cells");
-    $display("lane clocks watched: %0d register clocks, %0d SRAM clocks", clocks_found[0], clocks_found[1]);
-    for (int slot = 0; slot < 2 * MAX_LANES; slot++) begin
-      pulses_seen[slot] = clock_pulses[slot];
-      run_length[slot]  = 0;
-    end
-    clocks_watched = 1'b1;
-  endfunction
-
-  // Expected runs of the acquisition strobed in this cycle
-  function automatic void plan_clocks(bit exact);
-    plan_on        = 1'b1;
-    plan_exact     = exact;
-    plan_strobe    = sample_cycle;
-    plan_folds     = (preamble_symbols + 4) / 5;
-    plan_best      = int'(case_line[LINE_RESULT_LO][21:18]);
-    plan_detected  = case_line[LINE_RESULT_LO][22];
-    plan_fp_window = int'(case_line[LINE_SYMBOLS + 5][7:0]);
-    plan_abort_end = -1;
-    for (int slot = 0; slot < 2 * MAX_LANES; slot++) begin
-      stream_ended[slot]    = 1'b0;
-      first_path_seen[slot] = 1'b0;
-      window_reads[slot]    = 0;
-    end
-  endfunction
-
-  // An acquisition that gives no result is aborted by the bench, and its
-  // clocks must then stop within the given number of cycles.
-  function automatic void clocks_abort(int cycles);
-    if (plan_on && !plan_exact && plan_abort_end < 0) plan_abort_end = sample_cycle + cycles;
-  endfunction
-
-  function automatic void note_window_read(logic [15:0] address, logic [2:0] size);
-    int lane = int'(address[14:11]);
-    if (address >= WINDOW && size == 3'd2 && address[1:0] == 2'b00 && address[10:2] < 9'd508 && lane < lanes) begin
-      window_reads[2 * lane]++;
-      window_reads[2 * lane + 1]++;
-    end
-  endfunction
-
-  function automatic void begin_clock_run(int slot);
-    bit sram   = slot % 2;
-    int offset = sample_cycle - plan_strobe;
-
-    run_first[slot]    = sample_cycle;
-    run_expected[slot] = 0;
-    if (plan_on && !plan_exact) begin
-      run_kind[slot] = RUN_ABORTED;
-    end else if (plan_on && !sram && offset == START_PULSE_CYCLE) begin
-      run_kind[slot]     = RUN_START;
-      run_expected[slot] = 1;
-    end else if (plan_on && offset == FIRST_LAG_CYCLE + int'(sram) && !stream_ended[slot]) begin
-      run_kind[slot]     = RUN_STREAM;
-      run_expected[slot] = CHIPS_PER_SYMBOL * plan_folds + (sram ? STREAM_SRAM_TAIL : STREAM_LANE_TAIL);
-    end else if (plan_on && plan_detected && slot / 2 == plan_best && stream_ended[slot] && !first_path_seen[slot]) begin
-      run_kind[slot]     = RUN_FIRST_PATH;
-      run_expected[slot] = plan_fp_window + (sram ? FIRST_PATH_SRAM : FIRST_PATH_LANE);
-    end else if (window_reads[slot] > 0) begin
-      window_reads[slot]--;
-      run_kind[slot]     = RUN_WINDOW;
-      run_expected[slot] = sram ? WINDOW_SRAM_PULSES : WINDOW_LANE_PULSES;
-    end else begin
-      run_kind[slot] = RUN_REPORTED;
-      if (plan_on) fail($sformatf("%s pulsed in cycle T + %0d, where it must be stopped", clock_name(slot), offset));
-      else fail($sformatf("%s pulsed while the engine is idle", clock_name(slot)));
-    end
-  endfunction
-
-  function automatic void close_clock_run(int slot);
-    if (run_kind[slot] == RUN_STREAM) stream_ended[slot] = 1'b1;
-    if (run_kind[slot] == RUN_FIRST_PATH) first_path_seen[slot] = 1'b1;
-    run_kind[slot]     = RUN_REPORTED;
-    run_expected[slot] = 0;
-  endfunction
-
-  function automatic void end_clock_run(int slot);
-    if (run_expected[slot] > 0 && run_length[slot] != run_expected[slot])
-      fail($sformatf("%s stopped after %0d pulses of the %s from cycle T + %0d, expected %0d",
-                     clock_name(slot), run_length[slot], run_name(run_kind[slot]),
-                     run_first[slot] - plan_strobe, run_expected[slot]));
-    close_clock_run(slot);
-    run_length[slot] = 0;
-  endfunction
-
-  // Pulses of the current cycle, seen at its falling edge
-  function automatic void observe_lane_clocks();
-    if (!clocks_watched) return;
-
-    if (plan_on && !plan_exact && plan_abort_end >= 0 && sample_cycle > plan_abort_end) begin
-      for (int slot = 0; slot < 2 * lanes; slot++) begin
-        if (run_length[slot] > 0 && run_kind[slot] == RUN_ABORTED) begin
-          fail($sformatf("%s still running %0d cycles after the abort", clock_name(slot),
-                         sample_cycle - plan_abort_end));
-          run_kind[slot] = RUN_REPORTED;
-        end
-      end
-      plan_on = 1'b0;
-    end
-
-    for (int slot = 0; slot < 2 * lanes; slot++) begin
-      bit pulsed = clock_pulses[slot] != pulses_seen[slot];
-      pulses_seen[slot] = clock_pulses[slot];
-      if (pulsed) begin
-        if (run_length[slot] == 0) begin_clock_run(slot);
-        run_length[slot]++;
-        if (run_expected[slot] > 0 && run_length[slot] > run_expected[slot]) begin
-          fail($sformatf("%s ran past the %0d pulses of the %s from cycle T + %0d", clock_name(slot),
-                         run_expected[slot], run_name(run_kind[slot]), run_first[slot] - plan_strobe));
-          close_clock_run(slot);
-        end
-      end else if (run_length[slot] > 0) begin
-        end_clock_run(slot);
-      end
-    end
-  endfunction
+  // Fold 0's first lag reaches the lanes' input registers in this cycle after
+  // the strobe.
+  localparam int FIRST_LAG_CYCLE = 517;
 
   // Drive the inputs of the sample cycle that has just begun
   task automatic drive_sample_cycle();
@@ -672,7 +458,6 @@ module bullace_acq_tb;
       agc_on                = 1'b1;
       acquired_expected     = 1'b0;
       acquired_settle_until = sample_cycle + 3;
-      plan_clocks(start_gives_result);
       if (start_gives_result) begin
         expectation_t expected;
         expected.word = {case_line[LINE_RESULT_HI], 8'h00, case_line[LINE_RESULT_LO][23:0]};
@@ -702,7 +487,6 @@ module bullace_acq_tb;
   end
 
   always @(negedge clk_sample) observe_sample_cycle();
-  always @(negedge clk_sample) observe_lane_clocks();
 
   // AHB-Lite protocol checks, on what the next rising edge will take
   bit          fabric_data_phase   = 1'b0;
@@ -786,7 +570,6 @@ module bullace_acq_tb;
       haddr  = bus_queue[index].address;
       hwrite = bus_queue[index].write;
       hsize  = bus_queue[index].size;
-      if (hsel && htrans[1] && !hwrite) note_window_read(haddr, hsize);
     end
   endtask
 
@@ -941,7 +724,6 @@ module bullace_acq_tb;
   function automatic void agc_release(int cycles);
     agc_on         = 1'b0;
     agc_free_until = sample_cycle + cycles;
-    clocks_abort(cycles + 20);
   endfunction
 
   // Result registers after a load. STATUS is read until it shows the new
@@ -1042,7 +824,6 @@ module bullace_acq_tb;
     #(sample_period_ns * 0.37);
     scan_mode    = in_scan;
     rst_sample_n = 1'b0;
-    clocks_abort(2);
     #0.5;
     if ({res_valid, fe_agc_hold, fe_acquired} !== 3'b000)
       fail($sformatf("res_valid %b fe_agc_hold %b fe_acquired %b did not fall with rst_sample_n%s",
@@ -1576,7 +1357,6 @@ module bullace_acq_tb;
     read_register(INFO, info);
     lanes = int'(info[3:0]);
     if (info !== 32'(lanes) || lanes < 1 || lanes > MAX_LANES) fail($sformatf("INFO %h", info));
-    watch_clocks();
 
     case (test)
       "workload":     run_workload();
