@@ -354,8 +354,6 @@ These checks run throughout every run:
   and between transfers. The interface defines ``hrdata`` only in the last
   cycle of a transfer, so this check holds the slave to the RTL's own
   behaviour, which keeps the bus quiet while a window read waits.
-- Each lane's register clock and SRAM clock must follow the schedule in
-  *Lane clocks* below.
 - After the resets have acted, ``res_valid``, ``fe_agc_hold``,
   ``fe_acquired``, ``hreadyout`` and ``hresp`` must never be unknown, and
   neither may ``res_data`` while valid or a register read. This matters in
@@ -367,64 +365,14 @@ Lane clocks
 
 Every lane gates its own registers and its SRAM (``acq_lane``, *Bullace-ACQ
 units*), and a gate that runs when it should not costs power without
-changing any result. The bench therefore counts the pulses of both clocks of
-every lane and compares each run of consecutive pulses with the schedule
-below. Cycles count from the strobe cycle T, and a pulse belongs to the
-cycle that its rising edge starts. F is the number of folds, SYMBOLS / 5
-rounded up.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Activity
-     - Lanes
-     - Register clock
-     - SRAM clock
-   * - Start
-     - every lane
-     - 1 pulse in T + 2
-     - none
-   * - Stream of all folds
-     - every lane
-     - 508 F + 6 pulses from T + 517
-     - 508 F + 3 pulses from T + 518
-   * - First-path pass
-     - the best lane, when a preamble is detected
-     - FP_WINDOW + 8 pulses
-     - FP_WINDOW + 2 pulses
-   * - Window read
-     - the lane read
-     - 5 pulses
-     - 2 pulses
-
-At every other time both clocks must be stopped. After the bench aborts an
-acquisition, the clocks must stop within 2 cycles of a sample reset and
-within 60 cycles of the point where the bench clears ENABLE or asserts
-the fabric reset.
-
-The stream numbers follow from the pipeline timing of the units. Fold 0's
-last word reaches the pre-summer in T + 509, the ring is loaded in T + 510
-and presents lag 0 in T + 511, and the code tree (4 stages), the broadcast
-register and the lane's input register bring it to the lane in T + 517. The
-folds follow each other without a gap, even when a short last fold has
-waited. The register clock takes one pulse earlier for the broadcast valid,
-and after the last lag it carries the read, the sum and the three stages of
-the magnitude pipeline. The SRAM clock covers the read and the write of
-every lag, and after the write of the last lag it takes one more pulse,
-while the lane still holds the older of its two pending sums. The
-specification does not need that pulse, but the bench keeps it in the
-schedule so that a change of the gating shows up. A window read is the
-5-cycle answer of *Bullace-ACQ units* on the register clock, and on the
-SRAM clock the read and the edge that closes the read latches.
-
-The bench binds a pulse counter to the SRAM macro (its ``clk1``) and to the
-clock gate cell ``sky130_fd_sc_hd__sdlclkp_4``, and finds the lane in the
-instance path. This works in the RTL, in the flattened model of the mutation
-check and in netlists. Every SRAM and at least one register clock gate
-must be found, or the run fails. The layout resizes some gates to other
-drive strengths, and Verilator refuses a bind to a kit cell that the design
-does not use, so in a routed netlist only the register clocks whose gates
-keep the 4x cell are checked. Every SRAM clock is checked in every form.
+changing any result. The gated clocks can only be seen inside the design,
+at the clock gate cells and the SRAMs' clock pins, and the sign-off
+command's bench rules do not let a bench reach inside it. The bench
+therefore does not check them. A schedule of the lane clocks, counted by
+counters bound to the clock gate cell and the SRAM model, was tried and
+caught a lane gate forced on and a dropped SRAM clock pulse, but sign-off's
+``design`` check failed it for the binds, and it was taken out. The
+gating itself is checked by structure (``make gating``) and by power.
 
 The runs
 ~~~~~~~~
@@ -614,16 +562,17 @@ are CPU time. No run was timed on an idle machine.
 ``workload`` prints a sample rate of 499.2 Msps, and the window read in
 ``bus`` timed out after 67 wait states. To show that the bench fails on a
 wrong answer, ``workload`` was run with PEAK_MAG in its case raised by one.
-It failed on the result word and on RESULT_HI. The clock and bus checks were
-each seen to fail on a spoiled design (*Mutants* in the run records).
+It failed on the result word and on RESULT_HI. The bus checks were each
+seen to fail on a mutant (*Mutants* in the run records).
 
-The seven runs simulate 7.16 ms together and took 59.9 s of CPU time, of
-which 5.8 s is the lane clock bookkeeping (54.1 s for the bench before it,
-timed in the same session). Sign-off allows 40 s for all runs together, so
-the bench is about 20 s (50%) over, and it already was by 14 s without the
-clock checks. No single run reaches 40 s, but ``long`` alone takes 35.8 s.
-The sign-off bench check reported 56 s for the seven runs at about the same
-load.
+The seven runs simulate 7.16 ms together. With the lane clock counters
+they took 59.9 s of CPU time, and 54.1 s without them, timed one run at a
+time in the same session on a machine loaded with layout and sign-off jobs
+(load average 8 to 9 on 15 cores), with wall time equal to CPU time. The
+sign-off bench check of the bench as it stands reported 47 s for the seven
+runs. Sign-off allows 40 s for all runs together, so the bench is about
+7 to 14 s over. No single run reaches 40 s, but ``long`` alone takes about
+35 s. No figure was taken on an idle machine.
 
 The runs do not cover a SEQUENCE wrap past 255, strobes in the second and
 third cycles after a sample reset, a window read cut by a sample reset while

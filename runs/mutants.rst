@@ -24,17 +24,9 @@ The second run (commit 35d28f2) left five survivors: a lane's register
 clock gate forced on (mutant 20), a fold boundary taken with the lag at 0
 while the lane is not streaming (90), the window answer captured in every
 cycle of the read (93), ``hrdata`` loaded during the wait states of a window
-read (100) and one SRAM clock pulse dropped after a stream ends (102). Four of them change
-something that the bench can see, at a port or on a lane clock, and now
-have checks of their own:
+read (100) and one SRAM clock pulse dropped after a stream ends (102). Two
+of them change something at the ports and now have checks of their own:
 
-- The lane clock schedule (*Bullace-ACQ verification*, *Lane clocks*). A
-  counter bound to every SRAM macro and to the clock gate cells counts each
-  lane's pulses, and every run of pulses must be a start pulse, the stream,
-  the first-path pass or a window read, of exactly its length. Mutant 20
-  fails at once, because lane 2's register clock runs from reset on, and
-  mutant 102 fails at the end of the first acquisition, because lane 3's
-  SRAM clock stops one pulse early.
 - ``hrdata`` must hold through wait states and between transfers. Mutant
   100 loads the old window word in every wait state of a window read.
 - A sample reset in ``drift_up`` in the cycle in which fold 1's first lag
@@ -50,11 +42,6 @@ have checks of their own:
      - Change
      - Caught by
      - First failure
-   * - 20
-     - ``rtl/acq_lane.sv:514``, lane 2's ``lane_enable`` with ``start``
-       stuck at 1
-     - ``bus`` (and every run)
-     - ``lane 2 register clock pulsed while the engine is idle``
    * - 90
      - ``rtl/acq_lane.sv:169``, lane 3's ``boundary`` with ``in_stream``
        stuck at 1
@@ -66,12 +53,6 @@ have checks of their own:
        ``hrdata``
      - ``bus``
      - ``hrdata changed from 00000000 to ffffffff outside a response``
-   * - 102
-     - ``rtl/acq_lane.sv:346``, lane 3's ``held_stream`` with ``~abort``
-       inverted
-     - ``bus``
-     - ``lane 3 SRAM clock stopped after 2034 pulses of the stream from
-       cycle T + 518, expected 2035``
 
 Mutant 93 (``rtl/acq_cdc.sv:279``, ``rd_valid`` stuck at 1 in ``reading &&
 rd_valid``, the enable of ``answer_data``) survives, and no test can see it.
@@ -87,41 +68,24 @@ overwritten before anything reads the register, and no port, register or
 clock differs. The proof in the mutation check does not finish within its
 minute on a design of this size, so the mutant stays listed as a survivor.
 
-Two of the new checks go beyond what the specification demands, and we keep
-them on purpose. The interface defines ``hrdata`` only in the last cycle of
-a transfer, so the hold check pins down the RTL's own quiet bus. The SRAM
-clock's last pulse of a stream comes after the last write, while the lane
-still holds its older pending sum. No access needs it, so mutant 102 costs
-nothing but one pulse. The bench keeps it in the schedule so that any change
-to the gating shows. A change of either behaviour in the RTL needs the
-bench's rule changed with it.
+Mutants 20 and 102 survive. Mutant 20 runs lane 2's register clock from
+reset on, and mutant 102 drops the SRAM clock's last pulse of a stream,
+which comes after the last write, while the lane still holds its older
+pending sum. Neither changes a port or a register, only the gated clocks.
+A lane clock schedule in the bench, with pulse counters bound to the clock
+gate cell and to the SRAM model, caught both (commit d4ea4f6: ``lane 2
+register clock pulsed while the engine is idle`` and ``lane 3 SRAM clock
+stopped after 2034 pulses of the stream from cycle T + 518, expected
+2035``). Sign-off's ``design`` check then failed the bench for reaching
+inside the design (``bench/inside: 2 places where the bench reaches inside
+the design``), which CI runs, so the schedule was taken out again at
+commit d6911a0. No test at the ports or registers can see the two
+mutants, and they stay listed.
 
-The checks that no mutant of this draw reaches were seen to fail on a copy
-of the bench that forces a lane's clock gate enable (a spoiled design), each
-on ``workload`` or ``resets``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spoiled
-     - First failure
-   * - Lane 0's SRAM enable held 3 cycles past the first-path pass
-     - ``lane 0 SRAM clock ran past the 66 pulses of the first-path pass
-       from cycle T + 7138``
-   * - Lane 0's register enable dropped for 2 cycles of a window read
-     - ``lane 0 register clock stopped after 2 pulses of the window read
-       from cycle T + 7299, expected 5``
-   * - Lane 1's register enable held on after the bench aborts an
-       acquisition
-     - ``lane 1 register clock still running 1 cycles after the abort``
-   * - Lane 4's register enable dropped in the cycle before its first lag
-     - ``lane 4 register clock pulsed in cycle T + 518, where it must be
-       stopped``
-   * - The counters find no lane (their path match spoiled)
-     - ``found 0 register clock gates and 0 SRAMs in the lanes, expected 5
-       of each``
-
-The same copy without a force passes.
+The ``hrdata`` hold check goes beyond what the specification demands, and
+we keep it on purpose. The interface defines ``hrdata`` only in the last
+cycle of a transfer, so the check pins down the RTL's own quiet bus. A
+change of that behaviour in the RTL needs the bench's rule changed with it.
 
 Counts and coverage
 -------------------
@@ -153,6 +117,12 @@ Counts and coverage
      - 855 of 860
      - 321 of 326
      - d4ea4f6
+   * - ``hrdata`` and window-after-reset checks, lane clocks taken out
+     - 29 of 30
+     - 18 of 20
+     - 855 of 860
+     - 321 of 326
+     - d6911a0
 
 The last row is ``signoff run signoff/bullace_acq.toml --only
 bench,mutants,coverage`` on the committed bench. Coverage is 99.4% of lines
@@ -163,33 +133,24 @@ proved equivalent and replaced.
 Gate-level runs and the bench rules
 -----------------------------------
 
-The lane clock counters are bound to the kit's clock gate cell and to the
-SRAM model. Sign-off's gate-level check flattens the netlist and turns every
-kit cell into logic, so at commit d4ea4f6 it found no register clock gate
-and failed all 14 of its items with ``found 0 register clock gates and 5
-SRAMs in the lanes``. From commit ada19a2 the bench accepts a model with no
-clock gate cells, prints ``register clocks not watched: the model has no
-clock gate cells`` and checks the schedule on the SRAM clocks alone. With
-it the bench and gate-level checks pass on the signed-off layout (11 of 11
-and 14 of 14 items).
-
-The sign-off command's notes on benches say that a bench does not reach
-inside the design. The binds attach counters to cells inside it, which the
-command's checks accepted, but which that rule does not allow for. This is
-a weakness of the new checks and stays listed here. Without the binds the
-lane clocks cannot be seen at the ports, and mutants 20 and 102 would
-survive again.
+At commit d4ea4f6 the lane clock counters also failed sign-off's gate-level
+check, which turns every kit cell into logic and so left no clock gate to
+count (``found 0 register clock gates and 5 SRAMs in the lanes``). Commit
+ada19a2 let the bench go on with the SRAM clocks alone there, and then the
+``design`` check failed on the binds themselves, as above. Without them the
+bench passes sign-off's ``design``, ``bench`` (11 of 11) and ``gatesim``
+(14 of 14, on the signed-off layout) checks.
 
 Bench time
 ----------
 
 Every run passes in Verilator and in the four-state simulator. Timed alone
 with ``/usr/bin/time`` on sign-off's ``-O1`` build, the seven runs took 59.9
-s of CPU time together (wall time the same within 0.05 s), against 54.1 s
-for the bench before this change in the same session. The machine was
-shared with layout and sign-off jobs at a load average of 8 to 9 on 15
-cores, and no idle figure was measured. The sign-off bench check itself
-reported 56 s at about the same load.
+s of CPU time together with the lane clock counters (wall time the same
+within 0.05 s), against 54.1 s for the bench before them in the same
+session. The machine was shared with layout and sign-off jobs at a load
+average of 8 to 9 on 15 cores, and no idle figure was measured. The
+sign-off bench check of the bench without the counters reported 47 s.
 
 .. list-table::
    :header-rows: 1
@@ -219,16 +180,8 @@ reported 56 s at about the same load.
      - 0.2 s
      - 0.2 s
 
-No run alone reaches 40 s, but ``long`` comes within 4.2 s of it. The seven
-runs together are about 20 s (50%) over the 40 s that sign-off allows for
+No run alone reaches 40 s, but ``long`` comes within about 5 s of it. The
+seven runs together are 7 to 14 s over the 40 s that sign-off allows for
 all of them, which slows the mutation and gate-level checks that repeat
 them. The earlier estimate of about 38 s on an idle machine was not
 measured and is withdrawn.
-
-Not checked
------------
-
-The gate-level runs of sign-off were not run with the new bench. On the
-routed netlist the layout has resized some register clock gates to cells
-that the RTL does not use, and those lanes' register clocks go unwatched
-there, while every SRAM clock is still checked.

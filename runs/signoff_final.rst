@@ -60,10 +60,12 @@ rest on the macro's typical-only model and are estimates. The DRC and LVS
 decks treat the SRAM as a black box, and density was not checked.
 
 The bench and mutation figures are those of the bench at commit e1c04c5.
-The lane clock checks came after this run. With them, at commit ada19a2,
-sign-off's bench and gate-level checks pass on this layout (11 of 11 and 14
-of 14 items), the mutation check catches 30 of 30 and 19 of 20 mutants and
-coverage is unchanged (``--only`` runs, not a whole run; *Mutants*).
+Two bench checks came after this run, on ``hrdata`` and on the window
+after a sample reset. With them, at commit d6911a0, sign-off's design and
+bench checks pass (11 of 11 items), the gate-level check passes on this
+layout (14 of 14), the mutation check catches 29 of 30 and 18 of 20
+mutants and coverage is unchanged (``--only`` runs, not a whole run;
+*Mutants*).
 
 Own checks
 ----------
