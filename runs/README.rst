@@ -200,3 +200,13 @@ names its record.
      - 0 (sign-off routing and DRC)
      - 3.64
      - ``eco_final.rst``
+   * - Release run of the frozen design (``--release``)
+     - e1c04c5
+     - sign-off, SIGNOFF PASS with ``record`` 18 of 18
+     - 0.000 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 155 tracks on 154 edges
+     - 0 (sign-off routing and DRC)
+     - 3.64
+     - ``signoff_final.rst``

@@ -94,3 +94,15 @@ routing with 0 violations.
 The hand-off views (GDS, LEF, netlist, Liberty at ss, tt and ff, SPEF of
 the three corners, SDC) were written by ``make handoff`` in the same run.
 The slow Liberty's ``minimum_period`` for ``clk_sample`` reads 9.931 ns.
+
+Release run
+-----------
+
+``signoff run signoff/bullace_acq.toml --release`` ran afterwards on the
+same layout, with the recorded ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2820 s
+   SIGNOFF PASS bullace_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
