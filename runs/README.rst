@@ -210,3 +210,13 @@ names its record.
      - 0 (sign-off routing and DRC)
      - 3.64
      - ``signoff_final.rst``
+   * - Release run of the ECO (``--release``)
+     - ee287be
+     - ECO sign-off, SIGNOFF FAIL (slack only)
+     - -0.101 (sign-off, +15% capacitance)
+     - -0.927
+     - +0.055 (sign-off)
+     - not rerun
+     - 0 (sign-off routing and DRC)
+     - 3.64
+     - ``eco_final.rst``

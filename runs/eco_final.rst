@@ -145,3 +145,19 @@ The miss stays in the pending list. A layout whose clock tree balances the
 ring against the pre-summer as the layout of aca1579 did keeps the margin
 that the ECO needs, so the next step is in the frozen flow's clock step,
 not in the ECO.
+
+Release run
+-----------
+
+``signoff run signoff/bullace_acq_eco.toml --release`` on the same ECO
+layout, with the corrected exceptions and the bench of commit d6911a0:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 453 s
+         fail setup/func/ss_100C_1v60: -0.10131 ns (at least 0), ...; 22 of 42550 endpoints miss, by 0.9273 ns in all [open: ...]
+   PASS  frozen       5 of 5 items passed, 717 s
+   PASS  drc          3 of 3 items passed, 2596 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL bullace_acq_eco (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+

@@ -13,44 +13,70 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit d722eab
-(`runs/signoff_first.rst`). The whole sign-off run on the layout built from
-it (commit 68790ec) gave SIGNOFF FAIL with 28 checks passed, DRC and LVS
-among them, and two failed: `electrical` (23 pins over the slew limit at the
-slow corner) and `record` (`runs/signoff.csv` holds only the figures of a
-partial recording run). With
-the repair after global route switched on (commit c5b963a, the flow as it
-stands) the slew misses fell to 17 pins, worst 1.12 ns, which stands in
-`signoff/pending` with the project's own open item, global route overflow
-against the router's adjusted capacity. The ECO to the late kit update has
-not started.
+**Status: the frozen design is signed off; the ECO to the late kit update
+is not.** The RTL is frozen at commit d722eab. `make signoff` from a clean
+checkout of commit e1c04c5 rebuilt the layout, and the whole sign-off gave
+**SIGNOFF PASS** for `bullace_acq` with 29 checks passed, the recording run
+whose main figures stand in `runs/signoff.csv` (`runs/signoff_final.rst`).
+Every own check of that run passed: floorplan, scan shift through every
+chain, four-state reset, clock gating, straps, skew, insertion delay and
+SRAM lead, and the layout slack. Global route overflow against the router's
+adjusted capacity (155 tracks on 154 edges, detailed route clean) stays on
+the project's own pending list.
+
+The ECO on the updated kit (banned mux4, a2111oi, o2111ai, clkbuf_1 and
+clkinv_1, met1 to met3 capacitance +15%) replaced every banned instance and
+touched 0.1% of the other instances, but its whole sign-off failed `slack`
+at ss under the raised capacitance (-0.101 ns on 22 code tree endpoints)
+and `frozen` on two stale exceptions (`runs/eco_final.rst`). The exceptions
+are corrected, and `frozen` passes with them on the same layout (release
+run below). The setup
+miss stands in `signoff/pending` with its figure and cause. The block is
+therefore not released.
 
 ## Targets
 
-Figures come from the second whole sign-off run, on the frozen RTL's layout
-(`runs/signoff_first.rst`, layout of commit 68790ec), unless the run column
-says otherwise.
+Figures come from the whole sign-off of commit e1c04c5 on the frozen
+design (`runs/signoff_final.rst`) and, in the last column, from the ECO's
+whole sign-off on the same layout (`runs/eco_final.rst`), unless the row
+names another run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen design | ECO on the updated kit |
 |---|---|---|---|
-| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, on the latch-borrowing SRAM read) | sign-off `slack` |
-| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.129 ns (ff) | sign-off `slack` |
-| Fabric clock | 20 ns, 0.6 ns setup uncertainty | met | sign-off `slack` |
-| Scan shift mode | both clocks at 40 ns | met | sign-off `slack` |
-| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.22 ns | sign-off `slack`, `clocks` |
-| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 1,013 (4,096 symbols, FP_WINDOW 64); 1,204 at FP_WINDOW 255 by the latency table | bench `long`, sign-off `goals` |
-| Sample rate | 499.2 MS/s | 499.2 MS/s | bench `workload` |
-| Outline | 1.5:1, 55% starting utilization, under 7 mm2 | 2,337.72 x 1,558.56 um (3.64 mm2), aspect 1.4999, 55.05% | `make check`, sign-off `goals` |
-| Cells | about 90,000 | 90,066 synthesized at LANES = 5 | `runs/synthesis_lanes.rst` |
-| Routing layers | signals on met1 to met4, grid on met4 and met5, met5 straps on the chip's pitch | as specified; met5 straps 3.2 um, each net every 180 um | sign-off `routing`, `make straps` |
-| Static IR drop | 3% per rail, 8 mW a SRAM | 0.25% (VPWR), 0.14% (VGND), fed from the block's met5 straps | sign-off `ir` |
-| DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Slew, capacitance, fanout | within limits | 23 pins over the slew limit at ss (17, worst 1.12 ns, with the repair after global route, commit c5b963a) | sign-off `electrical`, open |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 16 of 20; 99.4% lines, 98.5% branches | `runs/mutants.rst` |
+| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read) | missed at ss: -0.101 ns, 22 of 42,550 endpoints, on code tree paths |
+| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.078 ns (ff) | met, worst +0.055 ns (tt), +0.058 ns (ff) |
+| Fabric clock | 20 ns, 0.6 ns setup uncertainty | met | met |
+| Scan shift mode | both clocks at 40 ns | met | met |
+| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.385 ns at ss (at most 0.5) | met |
+| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 1,013 (4,096 symbols, FP_WINDOW 64) | same RTL |
+| Sample rate | 499.2 MS/s | 499.2 MS/s | same RTL |
+| Outline | 1.5:1, 55% starting utilization, 3.60 to 3.68 mm2 | 2,337.72 x 1,558.56 um (3.643 mm2), aspect 1.4999, 54.95% | same outline (frozen) |
+| Cells | about 90,000 | 90,108 synthesized at LANES = 5 | same netlist, 7,321 banned instances replaced |
+| Routing layers | signals on met1 to met4, met5 straps on the chip's pitch | as specified; met5 straps 3.2 um, each net every 180 um | as specified |
+| Static IR drop | 3% per rail, 8 mW a SRAM | 0.247% (VPWR), 0.144% (VGND) | 0.247% (VPWR), 0.144% (VGND) |
+| Power on the workload (tt) | not limited | 194.5 mW | 199.0 mW |
+| Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner | 0 pins over |
+| DRC, LVS, antennas | clean | clean | clean |
+| Banned cells after the ECO | none | not applicable | 0 of 7,321 |
+| Instances touched by the ECO | under 5% | not applicable | 138 of 142,189 (0.10%), besides 7,339 for the banned cells (`make eco-checks`) |
+| Bench time, seven runs | under 40 s | 54 s in the recorded run's bench check, 47 s for the bench at d6911a0, on a loaded machine (over) | same bench |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 16 of 20 in the recorded run; 29 of 30, 18 of 20 with the `hrdata` and window-after-reset checks of d6911a0 (`runs/mutants.rst`); 99.4% lines, 98.5% branches | same bench |
 
-SRAM timing and power rest on the macro's typical-only model (derated by
-10%), so every SRAM figure above is an estimate. The design is one flat
+SRAM timing, power and drop rest on the macro's typical-only model (derated
+by 10%), so every SRAM figure above is an estimate. The design is one flat
 level, so sign-off's timing is already flat.
+
+## Release 1.0
+
+Release 1.0 is not made. The frozen design passes the release bars:
+`signoff run signoff/bullace_acq.toml --release` on the signed-off layout of
+commit e1c04c5 gave SIGNOFF PASS with 30 checks passed, `record` among them
+(18 of 18 figures within 2% of `runs/signoff.csv`). The ECO does not:
+`signoff run signoff/bullace_acq_eco.toml --release` on its layout gave
+SIGNOFF FAIL with 30 checks passed, `frozen` and `record` among them, and
+`slack` failed at ss (-0.101 ns on 22 endpoints, listed as open, which a
+release does not allow). A release needs both, so the block is handed off as the frozen
+design on the original kit, with the ECO's miss open.
 
 ## Running
 
@@ -97,8 +123,16 @@ shift through every chain, the four-state reset simulation, clock-gating
 coverage, the met5 strap pitch, clock skew, insertion delay and SRAM clock
 lead at the slow and fast corners, and the layout slack), and writes the
 hand-off views (`make handoff`: GDS, LEF, Liberty for each corner, netlist,
-SPEF and SDC). Stage targets are `make synth`, `floorplan`, `place`, `cts`,
-`grt` and `route`; `make cases` regenerates the model's test cases.
+SPEF and SDC of both modes). It then does the same for the ECO on the
+updated kit: `make eco` writes the updated kit into `build/kit` and runs the
+ECO on the routed database to GDS as a flow variant of its own, the ECO's
+whole sign-off runs with `signoff/bullace_acq_eco.toml`, `make eco-checks`
+counts banned instances and the share of instances touched and proves the
+ECO's routed netlist equal to the RTL, and `make handoff-eco` writes its
+views under the raised capacitance. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. Stage targets are `make synth`, `floorplan`, `place`,
+`cts`, `grt` and `route`; `make sram-paths` reports the SRAM read and write
+margins per lane, and `make cases` regenerates the model's test cases.
 
 ## Tools
 
