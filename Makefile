@@ -283,6 +283,9 @@ ECO_WORK ?= build/eco
 ECO_RESULTS := $(ECO_WORK)/results/sky130hd/bullace_acq/eco
 ECO_LOGS := $(ECO_WORK)/logs/sky130hd/bullace_acq/eco
 ECO_THREADS ?= 4
+ECO_TREE_CLOCK_DELAY = sky130_fd_sc_hd__clkbuf_2
+ECO_SETUP_MARGIN = 0.08
+ECO_HOLD_MARGIN = 0.1
 ECO_RULES_slow := $(abspath $(KIT_DIR))/rcx/rules.openrcx.sky130A.max.calibre
 ECO_RULES_fast := $(abspath $(KIT_DIR))/rcx/rules.openrcx.sky130A.min.calibre
 
@@ -304,12 +307,14 @@ $(KIT_DIR)/dont_use.txt: eco/kit_update.py
 	  --platform $(FLOW_HOME)/platforms/sky130hd --lib-dir $(KIT_LIB_DIR) --rules-dir $(KIT_RULES_DIR)
 
 $(ECO_RESULTS)/5_route.odb: $(wildcard $(RESULTS)/6_final.odb) $(KIT_DIR)/dont_use.txt \
-    eco/eco.tcl flow/route/incremental.tcl eco/replace_banned.tcl
+    eco/eco.tcl flow/route/incremental.tcl eco/replace_banned.tcl eco/size_in_place.tcl
 	test -f $(RESULTS)/6_final.odb || $(MAKE) route
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/repair
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_START_DB=$(abspath $(RESULTS))/6_final.odb ECO_SDC=$(abspath $(SDC)) \
+	  ECO_TREE_CLOCK_DELAY=$(ECO_TREE_CLOCK_DELAY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_BANNED=$(abspath $(KIT_DIR))/dont_use.txt ECO_WORK=$(abspath $(ECO_WORK))/repair \
 	  ECO_RULES_SLOW=$(ECO_RULES_slow) ECO_RULES_FAST=$(ECO_RULES_fast) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set eco_dir [file dirname [file normalize [info script]]]
 source $::env(FLOW_SOURCE)/route/incremental.tcl
 source $eco_dir/replace_banned.tcl
+source $eco_dir/size_in_place.tcl
 
 set work $::env(ECO_WORK)
 file mkdir $work
@@ -39,6 +40,21 @@ dict for {master count} $replaced {
 }
 eco_report_timing "banned cells replaced"
 
+# Code tree clock delay
+# The tree's gated branch reaches its registers about 1 ns at ss before the
+# free branch reaches the group code copies, and under the new capacitance
+# the code-to-quad paths missed setup by 0.10 ns. A clock buffer after the
+# tree's gate delays the whole gated branch (0.14 ns at ss, 0.05 ns at ff),
+# so the tree's own paths keep their balance. The scan entries into the tree
+# lose that delay in hold at ff, and the hold repair below pads them.
+set tree_gate [[ord::get_db_block] findInst u_tree.u_gate.u_cell]
+set tree_clock [[$tree_gate findITerm GCLK] getNet]
+set tree_root [get_pins -of_objects [get_nets [$tree_clock getName]] -filter direction==input]
+insert_buffer -buffer_cell $::env(ECO_TREE_CLOCK_DELAY) -net [get_nets [$tree_clock getName]] \
+  -load_pins $tree_root -location [lmap coordinate [$tree_gate getLocation] {ord::dbu_to_microns $coordinate}] \
+  -buffer_name eco_tree_clock_delay -net_name eco_tree_clock
+eco_report_timing "code tree clock delayed"
+
 # Repair under the new capacitance. Unchanged cells stay locked until the
 # route is done, because repair_design made room for one buffer by moving 27
 # of them, and the router moves neighbours as well.
@@ -46,10 +62,20 @@ set locked [eco_lock $snapshot]
 repair_design
 repair_timing -setup -skip_cell_moves -skip_placing_again -skip_pin_swap
 
+# Buffering alone left the pre-summer's paths from ps_valid 0.04 ns short at
+# ss, and sizing that pushed neighbours aside broke the frozen placement. So
+# a cell is sized up only where its larger drive fits at the same origin.
+set sized [eco_size_in_place $::env(ECO_SETUP_MARGIN) [split [string trim $::env(DONT_USE_CELLS)]]]
+puts "eco: [llength $sized] cells sized up in place"
+eco_report_timing "sized in place"
+
 # The flow's hold margin of 0.15 ns stands for wires still to be routed. Here
-# the wires are extracted, and padding every end to it took 4,200 buffers on
-# a layout that meets hold at the fast corner by 0.13 ns.
-repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_placing_again
+# most wires are extracted, and padding every end to it took 4,200 buffers on
+# a layout that meets hold at the fast corner by 0.13 ns. At 0.05 ns, with a
+# longer delay cell in the tree's clock, one scan entry of the tree missed
+# hold at ff by 0.022 ns in sign-off once its clock nets were routed again,
+# so the margin is 0.1 ns.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 eco_report_timing "repaired, wires estimated where changed"
 
 # A cell put back at its place can push a larger neighbour off its own, so

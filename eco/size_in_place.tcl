@@ -1,0 +1,166 @@
+# Setup repair by sizing up cells only where the larger cell fits at the same
+# origin, in space that the fillers left, so that no frozen cell moves
+
+# Occupied spans of each row, keyed by the row's y
+proc eco_row_spans {} {
+  set spans [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  return $spans
+}
+
+proc eco_row_ends {} {
+  set ends [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict set ends [$box yMin] [$box xMax]
+  }
+  return $ends
+}
+
+proc eco_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Next larger drive of the same cell that the updated kit allows
+proc eco_larger_master {master dont_use} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1000
+  foreach cell [get_lib_cells ${base}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other]} {
+      continue
+    }
+    set banned 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {$banned} {
+      continue
+    }
+    if {$other > $drive && $other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc eco_fits {inst width spans ends} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set left [$box xMin]
+  set right [expr {$left + $width}]
+  if {$right > [dict get $ends $y]} {
+    return 0
+  }
+  foreach span [dict get $spans $y] {
+    lassign $span x0 x1 name
+    if {$name ne [$inst getName] && $x0 < $right && $x1 > $left} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cells driving the data path of a path end, from the endpoint back to the
+# output of the launching register
+proc eco_path_cells {path_end} {
+  set start_inst [[get_property $path_end startpoint] instance]
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[sta::pin_direction $pin] ne "output"} {
+      continue
+    }
+    set inst [$pin instance]
+    if {$inst eq "NULL"} {
+      break
+    }
+    if {$inst eq $start_inst} {
+      break
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc eco_size_in_place {margin dont_use {rounds 3}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set spans [eco_row_spans]
+  set ends [eco_row_ends]
+  set sized {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set tried 0
+    set kept 0
+    set ends_done [dict create]
+    set work {}
+    # Path ends go stale with the first change, so the cells come first
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {![dict exists $ends_done $endpoint]} {
+        dict set ends_done $endpoint 1
+        lappend work $endpoint [lmap cell [eco_path_cells $path_end] {get_full_name $cell}]
+      }
+    }
+    foreach {endpoint names} $work {
+      set endpin [get_pins [eco_escape $endpoint]]
+      foreach name $names {
+        set inst [$block findInst $name]
+        set cell [get_cells [eco_escape $name]]
+        set master [[$inst getMaster] getName]
+        if {[$inst isBlock] || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        set larger [eco_larger_master $master $dont_use]
+        if {$larger eq ""} {
+          continue
+        }
+        set width [[$db findMaster $larger] getWidth]
+        if {![eco_fits $inst $width $spans $ends]} {
+          continue
+        }
+        incr tried
+        set before_setup [sta::worst_slack -max]
+        set before_hold [sta::worst_slack -min]
+        set before_end [get_property $endpin slack_max]
+        replace_cell $cell [get_lib_cells $larger]
+        set after_end [get_property $endpin slack_max]
+        # kept for a gain of 1 ps at its endpoint, with no loss elsewhere
+        # and no new hold miss, which the hold repair would pay for
+        if {$after_end > $before_end + 0.001 && [sta::worst_slack -max] >= $before_setup
+            && [sta::worst_slack -min] >= min($before_hold, 0.0)} {
+          incr kept
+          lappend sized $name
+          set box [$inst getBBox]
+          set y [$box yMin]
+          set row {}
+          foreach span [dict get $spans $y] {
+            if {[lindex $span 2] eq $name} {
+              set span [list [$box xMin] [$box xMax] $name]
+            }
+            lappend row $span
+          }
+          dict set spans $y $row
+        } else {
+          replace_cell $cell [get_lib_cells $master]
+        }
+      }
+    }
+    puts "eco: sizing round $round, [dict size $ends_done] endpoints, $kept of $tried cells sized up"
+    if {$kept == 0} {
+      break
+    }
+  }
+  return [lsort -unique $sized]
+}
