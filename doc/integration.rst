@@ -498,6 +498,16 @@ set of views into ``build/eco/handoff``, with these differences:
   new capacitance, and the Liberty views are written from those files.
 * The SDC of the shift mode (``shift.sdc``) is included.
 
+The ECO changes the block's inside in three ways that a chip team may meet
+in its views. A clock buffer (``eco_tree_clock_delay*``) after the code
+tree's clock gate delays the tree's gated branch by about 0.14 ns at ss and
+0.05 ns at ff. The branch clocks only the tree's registers, and the one of
+them that takes a port is the first flop of the chain from ``scan_in[9]``,
+whose capture moves by the same delay within that port's budget. No other
+port register is on that branch. Cells on paths that missed setup under the
+new capacitance are sized up where the larger drive fits at the same origin,
+and hold buffers pad the paths that the clock buffer made shorter in hold.
+
 ``make signoff-eco`` runs the whole sign-off on the ECO's layout with its
 own configuration, which gives the three corners the scaled extraction rules
 and holds the pins, their order, the outline and the placement to the frozen
@@ -525,12 +535,15 @@ takes the frozen design's. The sign-off figures of both:
      - ECO
    * - Worst setup slack, both modes, every corner
      - 0.000 ns (the read latches borrowing)
-     - -0.101 ns at ss, not signed off
+     - 0.000 ns (the read latches borrowing)
    * - Worst hold slack
      - +0.078 ns
-     - +0.055 ns
+     - +0.054 ns
+   * - Port skew of ``clk_sample`` at ss (at most 0.5 ns)
+     - 0.385 ns
+     - 0.482 ns
 
 The frozen design's figures come from the whole sign-off of commit e1c04c5,
-the ECO's from its whole sign-off on the same layout (*ECO on the signed-off
-layout*). The ECO misses setup at ss on 22 code tree endpoints under the
-raised capacitance, so its views describe a block that is not signed off.
+which the run of commit da1bcc8 repeated on the same layout. The ECO's come
+from its whole sign-off in the run of commit da1bcc8 (*Closing the ECO's
+setup miss*). Both configurations gave SIGNOFF PASS.

@@ -346,7 +346,10 @@ A scan flop costs about 0.18 ns on each path. With 5% OCV on both sides we
 keep 5% of the period in reserve at placement, which is also the room that
 the late kit update's 15% higher met1 to met3 capacitance will take. On the
 signed-off layout that room fell short on the code tree: 8 of its paths miss
-by up to 0.052 ns under the raised capacitance.
+by up to 0.052 ns under the raised capacitance, because the tree's gated
+clock reaches the quads about 1 ns before the free clock reaches the code
+copies. The ECO delays the tree's gated branch by one clock buffer and sizes
+up cells in place (*Closing the ECO's setup miss*).
 
 Sizing
 ------

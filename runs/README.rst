@@ -220,3 +220,43 @@ names its record.
      - 0 (sign-off routing and DRC)
      - 3.64
      - ``eco_final.rst``
+   * - ECO run A: clock buffer clkdlybuf4s15_1 on the code tree's gated branch
+     - ee287be + change
+     - ECO to GDS, sign-off slack, electrical and frozen
+     - -0.043 (sign-off, +15% capacitance)
+     - -0.091
+     - -0.022 (sign-off)
+     - 46 tracks on 35 edges in the incremental route
+     - not checked
+     - 3.64
+     - ``eco_closure.rst``
+   * - ECO run B: run A with sizing in place and a hold margin of 0.1 ns
+     - ee287be + changes
+     - ECO to GDS, sign-off slack, electrical and frozen
+     - 0.000 (sign-off, +15% capacitance)
+     - 0
+     - +0.004 (sign-off)
+     - 54 tracks on 42 edges in the incremental route
+     - not checked
+     - 3.64
+     - ``eco_closure.rst``
+   * - ECO run C: run B with clkbuf_2 as the clock buffer
+     - da1bcc8
+     - ECO to GDS, sign-off slack, electrical and frozen
+     - 0.000 (sign-off, +15% capacitance)
+     - 0
+     - +0.054 (sign-off)
+     - 57 tracks on 45 edges in the incremental route
+     - not checked
+     - 3.64
+     - ``eco_closure.rst``
+   * - Whole sign-off of both configurations (``make signoff``, recorded)
+     - da1bcc8
+     - sign-off, SIGNOFF PASS for the frozen design and for the ECO
+     - 0.000 (sign-off; ECO at +15% capacitance)
+     - 0
+     - +0.078 frozen, +0.054 ECO (sign-off)
+     - 155 tracks on 154 edges (frozen)
+     - 0 (sign-off routing and DRC, both)
+     - 3.64
+     - ``signoff_final.rst``, ``eco_closure.rst``

@@ -161,3 +161,6 @@ layout, with the corrected exceptions and the bench of commit d6911a0:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF FAIL bullace_acq_eco (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
 
+
+The miss was later closed in the ECO itself, by a clock buffer on the code
+tree's gated branch and sizing in place (*Closing the ECO's setup miss*).

@@ -13,54 +13,51 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 ![Routed layout](runs/routed.png)
 
-**Status: the frozen design is signed off; the ECO to the late kit update
-is not.** The RTL is frozen at commit d722eab. `make signoff` from a clean
-checkout of commit e1c04c5 rebuilt the layout, and the whole sign-off gave
-**SIGNOFF PASS** for `bullace_acq` with 29 checks passed, the recording run
-whose main figures stand in `runs/signoff.csv` (`runs/signoff_final.rst`).
+**Status: the frozen design and the ECO to the late kit update are both
+signed off.** The RTL is frozen at commit d722eab. `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit da1bcc8 rebuilt the
+frozen layout (the same DEF, byte for byte, as the one signed off at commit
+e1c04c5) and gave **SIGNOFF PASS** for `bullace_acq` with 29 checks passed.
 Every own check of that run passed: floorplan, scan shift through every
 chain, four-state reset, clock gating, straps, skew, insertion delay and
-SRAM lead, and the layout slack. Global route overflow against the router's
+SRAM lead, and the layout slack. The same run then made the ECO on the
+updated kit (banned mux4, a2111oi, o2111ai, clkbuf_1 and clkinv_1, met1 to
+met3 capacitance +15%) and gave **SIGNOFF PASS with 30 checks passed** for
+`bullace_acq_eco`; `make eco-checks` found no banned instance, 3,327 of
+142,189 instances touched (2.34%) besides the banned cells' replacements,
+and proved the ECO's routed netlist equal to the RTL
+(`runs/eco_closure.rst`). Global route overflow against the router's
 adjusted capacity (155 tracks on 154 edges, detailed route clean) stays on
 the project's own pending list.
 
-The ECO on the updated kit (banned mux4, a2111oi, o2111ai, clkbuf_1 and
-clkinv_1, met1 to met3 capacitance +15%) replaced every banned instance and
-touched 0.1% of the other instances, but its whole sign-off failed `slack`
-at ss under the raised capacitance (-0.101 ns on 22 code tree endpoints)
-and `frozen` on two stale exceptions (`runs/eco_final.rst`). The exceptions
-are corrected, and `frozen` passes with them on the same layout (release
-run below). The setup
-miss stands in `signoff/pending` with its figure and cause. The block is
-therefore not released.
-
 ## Targets
 
-Figures come from the whole sign-off of commit e1c04c5 on the frozen
-design (`runs/signoff_final.rst`) and, in the last column, from the ECO's
-whole sign-off on the same layout (`runs/eco_final.rst`), unless the row
-names another run.
+Figures of the frozen design come from the whole sign-off of commit
+e1c04c5 (`runs/signoff_final.rst`), which the run of commit da1bcc8 repeated
+on the same layout with the same figures. Figures of the ECO come from its
+whole sign-off in the run of commit da1bcc8 (`runs/eco_closure.rst`).
+A row that names another run takes its figure from there.
 
 | Target | Specification | Frozen design | ECO on the updated kit |
 |---|---|---|---|
-| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read) | missed at ss: -0.101 ns, 22 of 42,550 endpoints, on code tree paths |
-| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.078 ns (ff) | met, worst +0.055 ns (tt), +0.058 ns (ff) |
+| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read) | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read; +0.029 ns elsewhere, at an SRAM's `csb1`, an estimate) |
+| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.078 ns (ff) | met, worst +0.054 ns (ff) |
 | Fabric clock | 20 ns, 0.6 ns setup uncertainty | met | met |
 | Scan shift mode | both clocks at 40 ns | met | met |
-| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.385 ns at ss (at most 0.5) | met |
+| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.385 ns at ss (at most 0.5) | met, port skew 0.482 ns at ss |
 | Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 1,013 (4,096 symbols, FP_WINDOW 64) | same RTL |
 | Sample rate | 499.2 MS/s | 499.2 MS/s | same RTL |
 | Outline | 1.5:1, 55% starting utilization, 3.60 to 3.68 mm2 | 2,337.72 x 1,558.56 um (3.643 mm2), aspect 1.4999, 54.95% | same outline (frozen) |
-| Cells | about 90,000 | 90,108 synthesized at LANES = 5 | same netlist, 7,321 banned instances replaced |
+| Cells | about 90,000 | 90,108 synthesized at LANES = 5 | same netlist with 7,321 banned instances replaced, 476 cells sized in place, one clock buffer and 2,847 hold buffers |
 | Routing layers | signals on met1 to met4, met5 straps on the chip's pitch | as specified; met5 straps 3.2 um, each net every 180 um | as specified |
 | Static IR drop | 3% per rail, 8 mW a SRAM | 0.247% (VPWR), 0.144% (VGND) | 0.247% (VPWR), 0.144% (VGND) |
-| Power on the workload (tt) | not limited | 194.5 mW | 199.0 mW |
+| Power on the workload (tt) | not limited | 194.5 mW | 200.1 mW |
 | Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner | 0 pins over |
 | DRC, LVS, antennas | clean | clean | clean |
-| Banned cells after the ECO | none | not applicable | 0 of 7,321 |
-| Instances touched by the ECO | under 5% | not applicable | 138 of 142,189 (0.10%), besides 7,339 for the banned cells (`make eco-checks`) |
-| Bench time, seven runs | under 40 s | 54 s in the recorded run's bench check, 47 s for the bench at d6911a0, on a loaded machine (over) | same bench |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 16 of 20 in the recorded run; 29 of 30, 18 of 20 with the `hrdata` and window-after-reset checks of d6911a0 (`runs/mutants.rst`); 99.4% lines, 98.5% branches | same bench |
+| Banned cells after the ECO | none | not applicable | 0 of 7,321 (`make eco-checks`) |
+| Instances touched by the ECO | under 5% | not applicable | 3,327 of 142,189 (2.34%), besides 7,339 for the banned cells (`make eco-checks`) |
+| Bench time, seven runs | under 40 s | 67 s in the bench check of the da1bcc8 run, with CI running beside it, and 47 s for the bench at d6911a0 on a loaded machine (over) | same bench |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 18 of 20 in the run of da1bcc8 (`runs/mutants.rst`); 99.4% lines, 98.5% branches | same bench |
 
 SRAM timing, power and drop rest on the macro's typical-only model (derated
 by 10%), so every SRAM figure above is an estimate. The design is one flat
@@ -68,15 +65,11 @@ level, so sign-off's timing is already flat.
 
 ## Release 1.0
 
-Release 1.0 is not made. The frozen design passes the release bars:
-`signoff run signoff/bullace_acq.toml --release` on the signed-off layout of
-commit e1c04c5 gave SIGNOFF PASS with 30 checks passed, `record` among them
-(18 of 18 figures within 2% of `runs/signoff.csv`). The ECO does not:
-`signoff run signoff/bullace_acq_eco.toml --release` on its layout gave
-SIGNOFF FAIL with 30 checks passed, `frozen` and `record` among them, and
-`slack` failed at ss (-0.101 ns on 22 endpoints, listed as open, which a
-release does not allow). A release needs both, so the block is handed off as the frozen
-design on the original kit, with the ECO's miss open.
+Release 1.0 is not made yet. The frozen design passed the release bars on
+its signed-off layout, the one that the run of commit da1bcc8 rebuilt:
+`signoff run signoff/bullace_acq.toml --release` at commit cea70aa gave
+SIGNOFF PASS with 30 checks passed, `record` among them. The ECO's release
+run follows the recording of its figures in `runs/signoff.csv`.
 
 ## Running
 
