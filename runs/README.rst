@@ -260,3 +260,13 @@ names its record.
      - 0 (sign-off routing and DRC, both)
      - 3.64
      - ``signoff_final.rst``, ``eco_closure.rst``
+   * - Release runs of both configurations (``--release``)
+     - 51dec77, on the layouts of da1bcc8
+     - sign-off, SIGNOFF PASS for both, ``record`` 18 of 18 each
+     - 0.000 (sign-off; ECO at +15% capacitance)
+     - 0
+     - +0.078 frozen, +0.054 ECO (sign-off)
+     - 155 tracks on 154 edges (frozen)
+     - 0 (sign-off routing and DRC, both)
+     - 3.64
+     - ``signoff_final.rst``, ``eco_closure.rst``

@@ -195,3 +195,18 @@ after the mean of the port registers at ss in the ECO (4.904 against
 4.422 ns), and 0.385 ns after it in the frozen layout on the kit's rules.
 The rise was not split between the raised capacitance and the replaced
 clkbuf_1 cells of the clock tree.
+
+Release run
+-----------
+
+``signoff run signoff/bullace_acq_eco.toml --release`` ran afterwards on
+the same ECO layout, from a checkout of commit 51dec77 with the recorded
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 331 s
+   PASS  frozen       5 of 5 items passed, 560 s
+   PASS  drc          3 of 3 items passed, 2075 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bullace_acq_eco: 31 passed; not applicable: rebuilt, levels, faults

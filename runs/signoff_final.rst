@@ -125,3 +125,12 @@ verdict and main figures:
 Every own check passed again, with the same lines as above. The bench of
 commit d6911a0 killed 29 of 30 mutants and 18 of 20 control mutants, and
 its seven runs took 67 s in the bench check while CI ran beside it.
+
+The release run was repeated from a checkout of commit 51dec77 on the same
+layout, with the figures that the run of da1bcc8 recorded:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2111 s
+   SIGNOFF PASS bullace_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults

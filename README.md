@@ -65,11 +65,19 @@ level, so sign-off's timing is already flat.
 
 ## Release 1.0
 
-Release 1.0 is not made yet. The frozen design passed the release bars on
-its signed-off layout, the one that the run of commit da1bcc8 rebuilt:
-`signoff run signoff/bullace_acq.toml --release` at commit cea70aa gave
-SIGNOFF PASS with 30 checks passed, `record` among them. The ECO's release
-run follows the recording of its figures in `runs/signoff.csv`.
+Release 1.0 is commit 51dec77. It records in `runs/signoff.csv` the figures
+of the whole sign-off of commit da1bcc8, and differs from that commit in
+records and documents only. From a checkout of 51dec77, on the layouts that
+the run of da1bcc8 built, both release runs passed:
+
+| Configuration | Command | Result |
+|---|---|---|
+| Frozen design | `signoff run signoff/bullace_acq.toml --release` | SIGNOFF PASS, 30 checks passed, `record` 18 of 18 |
+| ECO on the updated kit | `signoff run signoff/bullace_acq_eco.toml --release` | SIGNOFF PASS, 31 checks passed, `record` 18 of 18 |
+
+The hand-off views of both (`make handoff`, `make handoff-eco`) are built
+in `build/handoff` and `build/eco/handoff` and are not committed
+(`doc/integration.rst`).
 
 ## Running
 
