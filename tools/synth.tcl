@@ -1,9 +1,18 @@
-# gatesyn script: gatesyn tools/synth.tcl OUT_DIR TOP LANES THREADS SDC
-lassign $argv out_dir top lanes threads sdc
+# gatesyn script: gatesyn tools/synth.tcl OUT_DIR TOP LANES THREADS SDC [PLATFORM_DIR [NAME=VALUE ...]]
+# A platform folder (the updated kit's) also brings its wire RC. Further
+# words set parameters of the top.
+lassign $argv out_dir top lanes threads sdc kit_platform
+set parameters [list -parameter LANES=$lanes]
+foreach word [lrange $argv 6 end] {
+  lappend parameters -parameter $word
+}
 file mkdir $out_dir
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
+if { $kit_platform ne "" } {
+  set platform $kit_platform
+}
 
 set_thread_count $threads
 
@@ -15,13 +24,19 @@ read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p
 read_lef -tech $platform/lef/sky130_fd_sc_hd.tlef
 read_lef -library $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef -library $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+if { $kit_platform ne "" } {
+  flow_source $platform/setRC.tcl
+}
 
-# Cells the platform bars
+# Cells the platform bars, from every assignment of its list
 set platform_config [open $platform/config.mk]
 set text [read $platform_config]
 close $platform_config
-regexp {DONT_USE_CELLS\s*\+?=((?:[^\n]*\\\n)*[^\n]*)} $text -> dont_use
-set_dont_use [string map {\\ { }} $dont_use]
+set dont_use {}
+foreach {- cells} [regexp -all -inline {DONT_USE_CELLS\s*\+?=((?:[^\n]*\\\n)*[^\n]*)} $text] {
+  lappend dont_use {*}[string map {\\ { }} $cells]
+}
+set_dont_use $dont_use
 
 # Registers as written
 # Each lane and the broadcast stage hold replicated and equal registers on purpose,
@@ -31,7 +46,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-read_rtl -top $top -parameter LANES=$lanes [lsort [glob rtl/*.sv]]
+# A derivative's top stands in a folder of its own under rtl/
+read_rtl -top $top {*}$parameters [lsort [glob rtl/*.sv]] {*}[glob -nocomplain rtl/*/$top.sv]
 link_design $top
 
 # Instantiated clock gates and read latches stay, the always-open ones too

@@ -7,6 +7,7 @@ KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB := $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDES := $(wildcard rtl/*.svh)
 
 # Synthesis
 SYNTH_DIR := build/synth
@@ -16,13 +17,35 @@ SYNTH_SDC := constraints/flow.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(RTL_INCLUDES) $(wildcard constraints/*.sdc)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	gatesyn tools/synth.tcl $(SYNTH_DIR) bullace_acq $(LANES) $(THREADS) $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_counts.txt
+
+# The twelve-lane derivative, on the updated kit's platform: its whole
+# dont-use list and its wire RC
+KIT_DIR ?= build/kit
+L12_SOURCES := $(RTL_FILES) rtl/l12/bullace_acq_l12.sv
+L12_RTL := $(L12_SOURCES) $(RTL_INCLUDES)
+# Parameters of the top for trials of other arrangements, e.g. GROUP_LANES=0
+L12_PARAMETERS ?=
+L12_SYNTH_DIR ?= build/l12/synth
+L12_SYNTH_NETLIST = $(L12_SYNTH_DIR)/bullace_acq_l12.v
+
+.PHONY: l12-synth
+l12-synth: $(L12_SYNTH_NETLIST)
+
+$(L12_SYNTH_NETLIST): tools/synth.tcl $(L12_RTL) $(wildcard constraints/*.sdc) $(KIT_DIR)/dont_use.txt
+	mkdir -p $(L12_SYNTH_DIR)
+	rm -f $@
+	gatesyn tools/synth.tcl $(L12_SYNTH_DIR) bullace_acq_l12 12 $(THREADS) $(SYNTH_SDC) \
+	  $(abspath $(KIT_DIR))/platform $(L12_PARAMETERS) > $(L12_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(L12_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(L12_SYNTH_DIR)/synth.log
+	cat $(L12_SYNTH_DIR)/cell_counts.txt
 
 # Simulation, RTL and synthesized netlist, with the kit's cell models
 SIM_TOP ?= bullace_acq_tb
@@ -45,13 +68,18 @@ sim-gate: $(SYNTH_NETLIST)
 EQ_DIR := build/eqcheck
 EQ_CONSTANTS ?=
 EQ_REMOVED_PORTS ?=
+EQ_TOP ?= bullace_acq
+EQ_LANES ?= $(LANES)
+EQ_RTL ?= $(RTL_FILES)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_NETLIST ?= $(SYNTH_NETLIST)
 
 define EQ_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/bullace_acq.v', 'in/ref.v.boxes']
-verilog_design1_top: 'bullace_acq'
-verilog_design2_top: 'bullace_acq'
+  - ['in/$(EQ_TOP).v', 'in/ref.v.boxes']
+verilog_design1_top: '$(EQ_TOP)'
+verilog_design2_top: '$(EQ_TOP)'
 liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']
 mode: replace
 golden_x: free
@@ -69,17 +97,17 @@ export EQ_JOB
 define EQ_PREPARE
 rm -rf $(EQ_DIR)
 mkdir -p $(EQ_DIR)/in
-gatesyn ref --top bullace_acq -G LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+gatesyn ref --top $(EQ_TOP) -G LANES=$(EQ_LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
   $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
-  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
-cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(EQ_RTL)
+cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 endef
 
 .PHONY: equivalence equivalence-routed
-equivalence: $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST)
 	$(EQ_PREPARE)
-	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/$(EQ_TOP).v
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 
 # The routed netlist is written from the DEF that sign-off reads, without tap
@@ -98,7 +126,7 @@ equivalence-routed:
 	NETLIST_LEFS="$(ROUTED_LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_OUT=$(EQ_DIR)/routed.v \
 	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	  || { tail -n 20 $(EQ_DIR)/netlist.log; exit 1; }
-	python3 scripts/remove_ports.py $(EQ_DIR)/routed.v $(EQ_DIR)/in/bullace_acq.v $(EQ_REMOVED_PORTS)
+	python3 scripts/remove_ports.py $(EQ_DIR)/routed.v $(EQ_DIR)/in/$(EQ_TOP).v $(EQ_REMOVED_PORTS)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 
 # Four-state runs in which no control output may be unknown after reset
@@ -131,3 +159,31 @@ scan-shift:
 	@poppy sim -nospecify $(KIT_MODELS) -f $(CHECK_DIR)/scan_shift/files.f --top scan_shift_tb --seed $(SIM_SEED) \
 	  --threads $(THREADS) --build-threads $(THREADS) > $(CHECK_DIR)/scan_shift/sim.log 2>&1; \
 	python3 scripts/scan_shift.py verdict $(CHECK_DIR)/scan_shift/sim.log --status $$?
+
+# Equivalence of the derivative's netlists, synthesized and routed
+L12_EQ = EQ_TOP=bullace_acq_l12 EQ_LANES=12 EQ_RTL="$(L12_SOURCES)" EQ_STAGES=$(L12_SYNTH_DIR)/stages
+
+.PHONY: l12-equivalence l12-equivalence-routed
+l12-equivalence: $(L12_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equivalence $(L12_EQ) EQ_NETLIST=$(L12_SYNTH_NETLIST) EQ_DIR=build/l12/eqcheck
+
+l12-equivalence-routed:
+	$(MAKE) --no-print-directory equivalence-routed $(L12_EQ) EQ_DIR=build/l12/eqcheck_routed \
+	  FINAL_DEF=$(L12_WORK)/flow/results/sky130hd/bullace_acq_l12/base/6_final.def
+
+# The derivative's 4,096-symbol run, which is longer than the sign-off
+# bench's time allows, in the four-state simulator
+L12_LONG_LOG = build/l12/bench_long.log
+
+.PHONY: l12-bench-long
+l12-bench-long:
+	@mkdir -p build/l12
+	@poppy sim $(KIT_MODELS) $(L12_SOURCES) tb/sram_model.sv tb/l12/bullace_acq_l12_tb.sv \
+	  --top bullace_acq_l12_tb --seed $(SIM_SEED) --threads $(THREADS) --build-threads $(THREADS) \
+	  +test=long > $(L12_LONG_LOG) 2>&1; \
+	code=$$?; \
+	grep -E 'latency|BENCH' $(L12_LONG_LOG) | tail -n 5; \
+	if [ $$code -ne 0 ] || ! grep -qx 'BENCH PASS' $(L12_LONG_LOG) || grep -q 'BENCH FAIL' $(L12_LONG_LOG); then \
+	  echo "l12-bench-long: FAIL, exit $$code, log $(L12_LONG_LOG)"; exit 1; \
+	fi; \
+	echo "l12-bench-long: pass"
