@@ -10,6 +10,7 @@
     "rtl/acq_ring.sv",
     "rtl/acq_code_tree.sv",
     "rtl/acq_lane.sv",
+    "rtl/acq_channel.sv",
     "rtl/acq_detect.sv",
     "rtl/acq_control.sv",
     "rtl/acq_config.sv",
@@ -19,7 +20,9 @@
     "rtl/acq_ahb.sv",
     "rtl/bullace_acq.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_sample",

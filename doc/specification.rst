@@ -168,6 +168,42 @@ FP_WINDOW at its reset value of 64, and 1,204 - 191 = 1,013 agrees with the
 table (*Bullace-ACQ verification*, *Runs*). When SYMBOLS is a multiple of
 five the wait disappears and the worst case is 798 cycles.
 
+Twelve-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``bullace_acq_l12`` has the same body with twelve lanes in
+three SRAM rows of four. Each row's lanes report through a compare stage of
+their own (*Bullace-ACQ units*, *acq_channel*), so the detector compares
+three words instead of twelve lanes. The stage delays the detector's start
+by its depth, the detector's tree is one level shorter than in the
+five-lane block, and the first-path answer passes one more register in the
+stage. The rows below replace the detector row of the table above, and every
+other step is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Compare stage: capture and two compare levels, by which the rows'
+       done flags are delayed
+     - 3
+   * - Detector over three words: best lane, threshold product, first-path
+       command
+     - 8
+   * - First-path answer, registered in the stage
+     - 1
+   * - Total
+     - 1,207, against 1,600
+
+The result thus comes three cycles later than in the five-lane block, for
+whichever lane wins. In RTL simulation the twelve-lane testbench's latency
+run (16 symbols, FP_WINDOW 255) measures 1,207 cycles, the worst case
+itself, and its 4,096-symbol run at FP_WINDOW 64 measures 1,016 cycles,
+which agrees with 1,207 - 191. Other groupings change only the first two
+rows. The stage is 1 + ceil(log2 g) cycles deep for groups of g lanes, and
+the detector takes 6 + ceil(log2 n) cycles for n words.
+
 Memories
 --------
 

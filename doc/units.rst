@@ -157,7 +157,9 @@ elements on the free clock.
        *Correlation*)
 
 The top adds one register stage after the tree (``bc_*``), one copy for
-each row of four lanes, and each lane registers its inputs again.
+each SRAM row, and each lane registers its inputs again. The top's parameter
+``LANES_PER_ROW`` sets how many lanes a copy feeds (3 in the five-lane block,
+4 in the derivative), and lane k takes copy k / ``LANES_PER_ROW``.
 
 acq_lane
 --------
@@ -217,10 +219,95 @@ Parameters: ``INDEX`` (k), ``LANES``.
 ``acq_lane`` instantiates ``acq_sram`` and two clock gates, one for its
 registers and one for the macro's clocks and read latches.
 
+acq_channel
+-----------
+
+Parameters: ``LANES``, the number of lanes in its group, and ``FIRST_LANE``,
+the index of the first of them.
+
+The top's parameter ``GROUP_LANES`` splits the lanes into groups of that
+many, lanes 0 to ``GROUP_LANES`` - 1 forming group 0 and so on, and gives
+group j its own compare stage ``g_channel[j].u_channel``. The detector then
+compares one word per group instead of one per lane.
+
+In the twelve-lane derivative ``bullace_acq_l12`` ``GROUP_LANES`` is 4, so
+the groups are the SRAM rows S, M and N, the same lanes that the broadcast
+copies ``g_row[0]`` to ``g_row[2]`` feed. Stage j is placed in the middle of
+row j and takes its four lanes' results there, and only its word travels on
+to the detector.
+
+The stage registers its lanes' results and compares them in a tree of
+registered levels that follows the detector's rule. Every node passes on the
+whole word of its winner together with the winner's lane index, and the
+right input, which holds the higher lanes, wins only on a strictly larger
+peak. With one capture level and ceil(log2 ``LANES``) compare levels the
+stage is D cycles deep, 3 for a group of four.
+
+The group's done flags are ANDed and pass a chain of D registers that
+``start`` and ``abort`` clear. The top gives the chain's output to
+``acq_control`` in place of the flag of every lane in the group, so the
+control sees the group done in the same cycle as the group's word reaches
+the output, and never starts the detector on a word that is still in the
+tree. The group's first-path and window answers are ORed and registered, so
+they reach the detector and ``acq_cdc`` one cycle later than in the
+five-lane block. ``lane_offset`` bypasses the stage.
+
+The stage has one clock gate, open on ``start`` and ``abort``, while the
+group is done and the chain is still filling, and while answers pass. The
+chain and the answer flags are reset, and the data registers are not.
+
+When ``LANES`` is not a multiple of ``GROUP_LANES`` the last group takes the
+lanes that remain. Its tree may then be shallower and its flag come earlier,
+which does no harm because the control waits for every flag. With
+``GROUP_LANES`` 0 (the five-lane block) no stage is built and the detector
+reads the lanes directly. Elaboration stops with an error when the lanes
+would form fewer than two groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``start``, ``abort``
+     - in
+     - from ``acq_control``, clear the chain
+   * - ``lane_done``, ``peak_mag``, ``peak_lag``, ``noise_floor``,
+       ``saturated``, ``fp_done``, ``fp_lag``, ``rd_valid``, ``rd_data``
+     - in
+     - the outputs of the group's lanes, packed ``[LANES-1:0]``, lane
+       ``FIRST_LANE`` first
+   * - ``channel_done``
+     - out
+     - level, 1 from D cycles after the last lane of the group is done until
+       ``start`` or ``abort``, while the word below is final
+   * - ``channel_peak[31:0]``, ``channel_lag[8:0]``, ``channel_floor[31:0]``,
+       ``channel_saturated``, ``channel_lane[3:0]``
+     - out
+     - the best lane's results and its index in the top (``FIRST_LANE`` to
+       ``FIRST_LANE + LANES - 1``), held while ``channel_done``
+   * - ``channel_fp_done``, ``channel_fp_lag[8:0]``
+     - out
+     - the commanded lane's first-path answer, one cycle after the lane gave
+       it, 0 otherwise
+   * - ``channel_rd_valid``, ``channel_rd_data[31:0]``
+     - out
+     - the read lane's window answer, one cycle after the lane gave it (5
+       cycles after ``rd_req``), 0 otherwise
+
 acq_detect
 ----------
 
-Parameter: ``LANES``.
+Parameters: ``LANES``, the number of words compared, and ``GROUP_WORDS``.
+The five-lane block compares its five lanes, and a word's position is its
+lane. Behind compare stages the words are the groups' words in order, so
+``LANES`` is the number of groups and ``GROUP_WORDS`` is 1. Each word then
+brings its lane in ``word_lane``, and the winning word's lane gives
+``fp_lane`` and the result's LANE field. Every lane of a group has a lower
+index than the lanes of the next group, so the detector's own tie rule
+still gives the lowest lane of the largest peak. For example, when lanes 6
+and 9 tie with the largest peak, stage 1 passes lane 6, stage 2 passes lane
+9, and the detector keeps word 1, which names lane 6.
 
 .. list-table::
    :header-rows: 1
@@ -237,16 +324,21 @@ Parameter: ``LANES``.
    * - ``detect_min[31:0]``, ``threshold_scale[7:0]``, ``fp_window[7:0]``
      - in
      - from ``acq_config``
-   * - per-lane ``peak_mag``, ``peak_lag``, ``noise_floor``, ``saturated``
+   * - per-word ``peak_mag``, ``peak_lag``, ``noise_floor``, ``saturated``
      - in
-     - from the lanes, packed ``[LANES-1:0]``
+     - from the lanes or the compare stages, packed ``[LANES-1:0]``
+   * - ``word_lane[LANES-1:0][3:0]``
+     - in
+     - the lane of each word, captured with it. Unused without
+       ``GROUP_WORDS`` (the five-lane top ties it to 0).
    * - ``fp_*`` command
      - out
      - to the lanes, ``fp_count`` = FP_WINDOW + 1, ``fp_first_lag`` =
        (Lp - FP_WINDOW) mod 508
    * - ``fp_done[LANES-1:0]``, ``fp_lag[LANES-1:0][8:0]``
      - in
-     - from the lanes, one per lane; the detector ORs them
+     - from the lanes or the compare stages, one per word, ORed in the
+       detector
    * - ``result_valid``, ``result_ready``, ``result_data[63:0]``,
        ``result_noise[31:0]``
      - out, in, out, out

@@ -1,9 +1,11 @@
-// On start we register every lane's results, and a pipelined tree picks the
-// largest peak with the lowest lane index winning a tie. The winner's floor
-// gives the threshold and DETECTED. A detected peak sends the first-path
-// command to that lane, and the result is offered once the lane has answered.
+// On start we register every lane's results (or one word for each group of
+// lanes, from its compare stage), and a pipelined tree picks the largest peak
+// with the lowest index winning a tie. The winner's floor gives the threshold
+// and DETECTED. A detected peak sends the first-path command to that lane,
+// and the result is offered once the lane has answered.
 module acq_detect #(
-  parameter int LANES = 12
+  parameter int LANES = 12,
+  parameter bit GROUP_WORDS = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -17,6 +19,7 @@ module acq_detect #(
   input  logic [LANES-1:0][8:0]  peak_lag,
   input  logic [LANES-1:0][31:0] noise_floor,
   input  logic [LANES-1:0]       saturated,
+  input  logic [LANES-1:0][3:0]  word_lane,
   output logic                   fp_start,
   output logic [3:0]             fp_lane,
   output logic [8:0]             fp_first_lag,
@@ -31,27 +34,7 @@ module acq_detect #(
   output logic                   holding
 );
 
-  function automatic int tree_levels(input int count);
-    int levels;
-    levels = 0;
-    while ((1 << levels) < count) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  function automatic int level_nodes(input int level);
-    return (LANES + (1 << level) - 1) >> level;
-  endfunction
-
-  function automatic int level_base(input int level);
-    int base;
-    base = 0;
-    for (int below = 0; below < level; below++) begin
-      base += level_nodes(below);
-    end
-    return base;
-  endfunction
+  `include "acq_tree_levels.svh"
 
   localparam int LEVELS = tree_levels(LANES);
   localparam int NODES = level_base(LEVELS + 1);
@@ -146,6 +129,31 @@ module acq_detect #(
     end
   end
 
+  // Words from the compare stages carry the lane that won in their group,
+  // and the winning word's lane goes into the result.
+  logic [3:0] winner_lane;
+
+  if (GROUP_WORDS) begin : g_group_lanes
+    logic [3:0] captured_lane [LANES];
+
+    always_ff @(posedge detect_clk) begin
+      for (int word = 0; word < LANES; word++) begin
+        captured_lane[word] <= word_lane[word];
+      end
+    end
+
+    always_comb begin
+      winner_lane = captured_lane[0];
+      for (int word = 1; word < LANES; word++) begin
+        if (node_index[NODES-1] == 4'(word)) begin
+          winner_lane = captured_lane[word];
+        end
+      end
+    end
+  end else begin : g_lanes
+    assign winner_lane = node_index[NODES-1];
+  end
+
   // Best lane
   logic [3:0]  best_index;
   logic [31:0] best_peak;
@@ -155,7 +163,7 @@ module acq_detect #(
 
   always_ff @(posedge detect_clk) begin
     if (tree_valid[LEVELS]) begin
-      best_index     <= node_index[NODES-1];
+      best_index     <= winner_lane;
       best_peak      <= node_peak[NODES-1];
       for (int lane = 0; lane < LANES; lane++) begin
         if (node_index[NODES-1] == 4'(lane)) begin
