@@ -212,6 +212,15 @@ lanes.
      - 311
      - 311
      - 0
+   * - ``latency``
+     - The worst latency, with the first path at the far end of the search
+     - 16 symbols, m-sequence, paths (145, 4, 3), (400, 20, -14), D = 40,000,
+       NA = 32, ``nb_offset`` = 31,448, SPACING 255, FP_WINDOW 255
+     - 1
+     - 0
+     - 402
+     - 147
+     - 0
 
 A path is given as (d, aI, aQ), and ``nb_offset`` is 0 unless listed. The
 reset value of THRESHOLD_SCALE is 12.0, because at 4.0 the minimum-block
@@ -251,6 +260,15 @@ Some results need a word of explanation:
   the peak would no longer pass (the generator checks this).
 - ``nodetect`` fails the threshold test, not DETECT_MIN, and reports
   FIRST_PATH equal to PEAK_LAG.
+- ``latency`` has 5n + 1 symbols and FP_WINDOW at 255, which is the worst
+  case of the latency table (*Bullace-ACQ specification*, *Latency*). The
+  path sits one chip later in each fold (three by the last one). At five
+  lanes every lane slips at the first two fold boundaries only, so all tie,
+  lane 0 wins and the peak ends at 400 + 2 = 402. The early path ends at
+  147, exactly PEAK_LAG - 255 and the first lag of the search. A search
+  that started one lag late would miss it and report a lag next to the
+  peak. The drift is there for the twelve-lane derivative, where lane 11
+  alone follows it and wins (*Twelve-lane derivative* below).
 
 Case file
 ~~~~~~~~~
@@ -307,7 +325,8 @@ the model against small examples worked by hand.
 Runs
 ----
 
-The testbench (``tb/bullace_acq_tb.sv``) stands in for the narrowband modem,
+The testbench (``tb/bullace_acq_tb.sv``, with its body in
+``tb/acq_bench.svh``) stands in for the narrowband modem,
 the front end, the result sink and an AHB-Lite master around one
 ``bullace_acq``. For a case it reads the file with ``$readmemh``, writes and
 reads back the registers, sets ENABLE, strobes, generates the preamble words
@@ -390,6 +409,14 @@ The runs
    * - ``long``
      - ``long``
      - The same for 4,096 symbols. Prints the latency.
+   * - ``latency``
+     - ``latency``
+     - The same for the worst latency. The case must have 5n + 1 symbols and
+       FP_WINDOW at 255. Prints the latency.
+   * - ``aborts``
+     - ``short16``
+     - One acquisition, then a second one aborted in fold 0 by clearing
+       ENABLE. Every lane must read alike at the lags around the cut.
    * - ``cases_a``
      - ``short16``, ``drift_up``, ``drift_down``, ``lane2``, ``nodetect``
      - The same for each case in turn, and SEQUENCE must count 1 to 5.
@@ -486,15 +513,31 @@ SEQUENCE still 1, a strobe is ignored and a window read gets ERROR. When
 loaded at most two cycles after the first was taken. A third acquisition runs
 with ``res_ready`` at random.
 
+In ``aborts`` the first acquisition of ``short16`` leaves every bank alike,
+because no lane slips. ENABLE is then cleared in the second acquisition
+about 200 cycles into fold 0, where every lane writes the same sums at the
+same addresses. The abort reaches the lanes a cycle or two after the write
+ends, and the bench reads every lane at the two lags before and the eight
+lags after the lag that was in the lanes' input registers at that moment.
+They must all read alike, so a lane that lets one more sum through after
+the abort fails the run.
+
 Figures
 ~~~~~~~
 
-``workload`` and ``long`` print ``FIGURE latency_cycles N`` with the latency
-defined above. ``workload`` also prints ``FIGURE sample_rate_msps X``, which
-is the number of samples in the whole folds (2,540 for each fold, 30,480 for
-64 symbols) over the cycles from the strobe word to the word that holds the
-last of them, times 99.84 MHz. The engine never stalls the front end, so the
-figure is 499.2 whenever the result is right.
+``workload``, ``long`` and ``latency`` print ``FIGURE latency_cycles N`` with
+the latency defined above. ``workload`` also prints ``FIGURE
+sample_rate_msps X``, which is the number of samples in the whole folds
+(2,540 for each fold, 30,480 for 64 symbols) over the cycles from the strobe
+word to the word that holds the last of them, times 99.84 MHz. The engine
+never stalls the front end, so the figure is 499.2 whenever the result is
+right.
+
+The design description of the five-lane block keeps its seven runs, because
+its release records hold the figures of exactly those runs. ``latency`` and
+``aborts`` are run by hand there. At five lanes ``latency`` measures 1,204
+cycles, the total of the latency table (``+test=latency`` on the Verilator
+build that sign-off's bench check makes, and in the four-state simulator).
 
 Results
 ~~~~~~~
@@ -578,3 +621,302 @@ The runs do not cover a SEQUENCE wrap past 255, strobes in the second and
 third cycles after a sample reset, a window read cut by a sample reset while
 it waits, or a master that drops its next transfer after the first ERROR
 cycle.
+
+Twelve-lane derivative
+----------------------
+
+``bullace_acq_l12`` is the engine with twelve lanes (INFO reads 12) and the
+ports and registers of ``bullace_acq``. Its lanes reach the detector in
+groups of four, each through a compare stage of its own, which adds cycles
+to the latency and changes no result. The model and the testbench body
+therefore serve both builds.
+
+Testbench
+~~~~~~~~~
+
+Sign-off runs the bench top that a design description names and does not
+override parameters, so the derivative has a top of its own. Each top holds
+only its case folder and the design instance, and includes the shared body
+``tb/acq_bench.svh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Design
+     - Cases
+     - Design description
+   * - ``bullace_acq_tb`` (``tb/bullace_acq_tb.sv``)
+     - ``bullace_acq``
+     - ``tests/cases``
+     - ``design.json``
+   * - ``bullace_acq_l12_tb`` (``tb/l12/bullace_acq_l12_tb.sv``)
+     - ``bullace_acq_l12``
+     - ``tests/cases_l12``
+     - ``design_l12.json``
+
+The body takes the lane count from INFO, so every check above runs at twelve
+lanes as it does at five. The bench reads twelve lane offsets, expects lanes
+12 to 15 to be refused, and compares all twelve lanes in the window after a
+sample reset and in ``aborts``. Only the case lists of ``cases_a`` and
+``cases_b`` depend on the lane count.
+
+Cases
+~~~~~
+
+``python3 model/make_cases.py --lanes 12`` writes the 23 cases of
+``tests/cases_l12`` in about 6 seconds. The ten cases that both builds share
+are computed for twelve lanes, ``drift_up`` is written with its own
+``nb_offset``, ``lane2`` and ``lane3`` are left out, and twelve cases of its
+own are added. The generator checks them as it checks the five-lane ones,
+and also which lane wins and which lanes tie with it.
+
+Every lane should be the best lane in some run, because only the best lane
+reports its SATURATED flag, its noise floor and its first-path pass. With
+SPACING 255 the lanes sit 2.55 ppm apart, lane k at ``nb_offset`` + (2k -
+11) x 1.275 ppm. As in ``lane2`` and ``lane3``, a channel at 207 ppm is
+followed equally well by three neighbouring lanes, and ``nb_offset`` moves
+that band across the lanes. Where the band ends at lane 0 or lane 11, so
+that the next lane inward falls outside it, that lane wins alone.
+The ``fan`` cases do the same on 16 symbols. From a doubled rate of 59,056
+up (295.28 ppm) a lane slips at the first two of the three fold boundaries,
+which follows a 350 ppm channel best, and ``nb_offset`` makes lane N the
+first lane of that band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Exercises
+     - Settings
+     - LANE
+     - PEAK_LAG
+     - FIRST_PATH
+     - Tied with
+   * - ``drift_up``
+     - As at five lanes, with a slip pending in every lane but lane 0 when
+       fold 1 begins
+     - As at five lanes, ``nb_offset`` = 20,900
+     - 1
+     - 263
+     - 262
+     - 2, 3
+   * - ``lane0``
+     - Drift up followed by the bottom lane alone
+     - 128 symbols, ternary code, path (88, 15, -9), D = 20,700, NA = 40,
+       ``nb_offset`` = 21,785, SPACING 255
+     - 0
+     - 101
+     - 100
+     -
+   * - ``lane7``
+     - Lane 7, the last of lanes 4 to 7, tied with lanes 8 and 9 of the
+       next group
+     - 128 symbols, m-sequence, path (75, 14, 14), D = 20,700, NA = 40,
+       ``nb_offset`` = 19,490, SPACING 255
+     - 7
+     - 88
+     - 87
+     - 8, 9
+   * - ``lane10``
+     - A lane above 9, a weak first path 6 chips before the peak
+     - 128 symbols, negated code, paths (300, 5, 4), (306, -18, 12),
+       D = 20,700, NA = 40, ``nb_offset`` = 18,725, SPACING 255, FP_WINDOW 32
+     - 10
+     - 319
+     - 312
+     - 11
+   * - ``lane11``
+     - Drift down followed by the top lane alone, a weak first path 6 chips
+       before the peak and a tail
+     - 128 symbols, m-sequence, paths (481, 6, 3), (487, -10, 18),
+       (490, 8, 6), D = -20,700, NA = 36, ``nb_offset`` = -21,785,
+       SPACING 255
+     - 11
+     - 473
+     - 467
+     -
+   * - ``clean127``
+     - ``clean`` on 127 symbols, whose last fold has two symbols
+     - As ``clean``, 127 symbols
+     - 0
+     - 211
+     - 211
+     - all
+   * - ``fan2`` to ``fan9``
+     - Lane N (2 to 6, 8, 9) as the best lane, with a first path 20 chips
+       before the peak
+     - 16 symbols, m-sequence, paths (380, 5, 4), (400, 20, -14),
+       D = 35,000, NA = 32, ``nb_offset`` = 30,421 - 255 (N - 2),
+       SPACING 255
+     - N
+     - 402
+     - 382
+     - N + 1 to 11
+
+In ``lane0``, ``lane10`` and ``lane11`` the window checks read the best lane
+at PEAK_LAG, FIRST_PATH, PEAK_LAG + 1, 0 and 507, and every twelve-lane case
+reads lane 11 at lag 31. Of the shared cases, ``long`` is won by lane 8
+(1.0 ppm), ``drift_down`` by lane 4 (ties with 5 and 6) and ``clean`` by
+lane 4 (ties with 5 to 7), because the outer lanes slip once in 1,024
+symbols. ``latency`` is won by lane 11 alone, the only lane fast enough to
+slip at all three boundaries, and its peak ends at 400 + 3 = 403 with
+FIRST_PATH 148. The others are won by lane 0 as at five lanes.
+
+Runs
+~~~~
+
+``design_l12.json`` lists eight runs. ``long`` is left out, because it
+alone takes longer than sign-off allows for all runs together. For the same
+reason ``clean127`` stands in for the 1,024-symbol ``clean``, and ``fan4``
+for ``drift_down``, whose slips to higher offsets ``lane11`` also shows.
+All three are still written to ``tests/cases_l12`` and run alone with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases at twelve lanes
+     - Best lanes
+   * - ``workload``
+     - ``workload``
+     - 0
+   * - ``latency``
+     - ``latency``
+     - 11
+   * - ``cases_a``
+     - ``short16``, ``drift_up``, ``lane0``, ``lane10``, ``nodetect``,
+       ``fan2``, ``fan3``, ``fan4``, ``fan5``
+     - 0, 1, 0, 10, 0, 2, 3, 4, 5
+   * - ``cases_b``
+     - ``multipath``, ``saturate``, ``clean127``, ``dc_offset``, ``lane7``,
+       ``lane11``, ``fan6``, ``fan8``, ``fan9``
+     - 0, 0, 0, 0, 7, 11, 6, 8, 9
+   * - ``resets``
+     - ``short16``, ``saturate``, ``drift_up``
+     - 0
+   * - ``bus``
+     - ``short16``
+     - 0
+   * - ``backpressure``
+     - ``short16``, ``nodetect``
+     - 0
+   * - ``aborts``
+     - ``short16``
+     - 0
+
+Results
+~~~~~~~
+
+Every run passes at twelve lanes, in sign-off's bench check and in the
+four-state simulator. The table gives the CPU time of each run in the bench
+check of ``signoff run signoff/bullace_acq_l12.toml --only
+bench,mutants,coverage``, on a machine shared with layout jobs (load average
+10 to 13 on 15 cores). ``long`` was timed alone on the same build
+(``obj/bench +test=long`` under ``/usr/bin/time``, load average 2 to 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - CPU time
+     - Latency (cycles)
+   * - ``workload``
+     - 79 us
+     - 1.1 s
+     - 711
+   * - ``latency``
+     - 35 us
+     - 0.4 s
+     - 1,207
+   * - ``cases_a``
+     - 679 us
+     - 9.7 s
+     - 1,016, 813, 813, 781, 637, 1,016, 1,016, 1,016, 1,016
+   * - ``cases_b``
+     - 972 us
+     - 14.6 s
+     - 813, 813, 1,105, 813, 813, 813, 1,016, 1,016, 1,016
+   * - ``resets``
+     - 480 us
+     - 5.3 s
+     -
+   * - ``bus``
+     - 51 us
+     - 0.6 s
+     -
+   * - ``backpressure``
+     - 193 us
+     - 2.8 s
+     -
+   * - ``aborts``
+     - 81 us
+     - 0.8 s
+     -
+   * - ``long`` (not in the runs)
+     - 4.2 ms
+     - 86.5 s
+     - 1,016
+
+The eight runs took 35.4 s together, within the 40 s. The same check gave
+31.7 s and 48 s for earlier versions of the runs (with ``drift_down`` where
+``fan4`` is now) as the load on the machine changed, so a figure can move by
+half with the load. With ``long`` the runs would take about 120 s.
+Sign-off's Verilator build takes its cell models from sign-off and is about
+three times slower than one with plain latch models. ``long`` takes
+86.5 s on it against 28.0 s for the five-lane bench timed the same way, so
+twelve lanes cost about three times the five-lane time rather than a third
+more. The five-lane bench check still reports 46 s for its seven runs. In
+the four-state simulator ``long`` passes in 26 s of wall time.
+
+Every latency is 3 cycles above the five-lane one for the same preamble
+(708, 1,013, 810 and 1,204 there), so the compare stage adds 3 cycles. The
+worst case is ``latency`` at 1,204 + 3 = 1,207 cycles, which sign-off
+reports as ``bench_max_latency_cycles``.
+
+The same sign-off run gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Bench
+     - 8 runs pass, 35.4 s
+     - 40 s
+   * - Mutants, all modules
+     - 29 of 30 caught (1 proved equivalent)
+     - 26
+   * - Mutants, control
+     - 19 of 20 caught
+     - 14
+   * - Lines
+     - 913 of 916 (99.7%)
+     - 90%
+   * - Branches
+     - 335 of 338 (99.1%)
+     - 90%
+
+An earlier run, before ``drift_up`` had its own ``nb_offset`` and before the
+``fan`` cases and ``aborts`` were added, caught 28 of 30 and 16 of 20. Four
+of its six survivors were in lanes that no case put first or that no run
+read after an abort, and a test can see them. Lane 2's SATURATED flag set on
+every stream and lane 3's minimum block taken before the block was complete
+are now caught by ``fan2`` and ``fan3``. Lane 3's fold boundary taken while
+not streaming is caught by the window after a sample reset, now that
+``drift_up`` leaves a slip pending in lane 3 at twelve lanes. Lane 7 writing
+one more sum after an abort is caught by ``aborts``. The two survivors left
+cannot be seen at the ports. Lane 2's register clock gate held on changes
+only the gated clock, and the window answer captured in every cycle of a
+read is always overwritten before it is used (*Mutants* in the run records).
+
+To show that the new checks fail on a wrong answer, ``lane10`` was run with
+PEAK_MAG raised by one (it failed on the result word and RESULT_HI),
+``latency`` with FP_WINDOW at 64 (it failed the worst-case check as well as
+the result), and the five-lane ``nodetect`` was put into the twelve-lane
+folder (``case nodetect was made for 5 lanes``). The generator failed its
+own checks when ``fan3`` or ``drift_up`` had ``nb_offset`` moved, or
+``clean127`` a lower CORR_SHIFT.

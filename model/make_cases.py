@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench cases in tests/cases from the stimulus and the reference model."""
+"""Write the testbench cases from the stimulus and the reference model."""
 
 import argparse
 import os
@@ -56,6 +56,7 @@ class Case:
     early_path: int = None
     first_spread: int = 0
     checks: list = field(default_factory=list)
+    lanes: tuple = None
 
 
 def case(name, purpose, symbols, seed, code, paths, drift=0, noise=0, dc=(0, 0),
@@ -70,6 +71,10 @@ def floor_unclamped(result):
     return int(lane.magnitude[:BLOCK * BLOCKS].reshape(BLOCKS, BLOCK).sum(axis=1).min()) >> 5
 
 
+def floor_at_zero(case, result, codes):
+    return floor_unclamped(result) == 0
+
+
 def undetected_without_half_step(case, result, codes):
     lanes = len(result.lanes)
     other = acquire(case.registers, case.nb_offset, lanes, *codes, half_step=False)
@@ -79,6 +84,37 @@ def undetected_without_half_step(case, result, codes):
 SENSIBLE = Registers()
 WIDE = replace(SENSIBLE, spacing=255)
 NARROW_SEARCH = replace(WIDE, fp_window=16)
+
+
+def wins(lane, ties=()):
+    def check(case, result, codes):
+        mags = [other.peak_mag for other in result.lanes]
+        return (result.lane == lane and all(mags[k] == mags[lane] for k in ties)
+                and all(mags[k] < mags[lane] for k in range(lane + 1, len(mags)) if k not in ties))
+    return check
+
+
+def worst_latency(case, result, codes):
+    regs = case.registers
+    return (regs.symbols % 5 == 1 and regs.fp_window == 255
+            and result.first_path == (result.peak_lag - regs.fp_window) % LAGS)
+
+
+def slips_first_but_lane_0(case, result, codes):
+    rates = lane_rates(case.nb_offset, case.registers.spacing, len(result.lanes))
+    return [lane_offsets(rate, 2)[1] == 0 for rate in rates] == [True] + [False] * (len(rates) - 1)
+
+
+def fan(lane, lanes=12):
+    # From a doubled rate of 59,056 up, a lane slips at the first two of the
+    # three fold boundaries of 16 symbols, which follows a 350 ppm channel
+    # best. nb_offset puts this lane first in that band.
+    nb_offset = -(-(59056 - (2 * lane - (lanes - 1)) * 255) // 2)
+    return case(f"fan{lane}", f"lane {lane} first of the lanes that follow a 350 ppm channel",
+                16, 0xFA00 + lane, "mseq", [(380, 5, 4), (400, 20, -14)], drift=35000, noise=32,
+                nb_offset=nb_offset, registers=WIDE, early_path=380,
+                checks=[(f"lane {lane} wins, tied with every lane above it",
+                         wins(lane, ties=range(lane + 1, lanes)))], lanes=(lanes,))
 
 
 def slips_at_ends(step):
@@ -102,7 +138,16 @@ CASES = [
     case("drift_up", "slips to lower offsets at the first and the last boundary",
          128, 0xD21F7, "mseq", [(250, 20, 8)], drift=20700, noise=40, nb_offset=20000,
          registers=WIDE, first_spread=1,
-         checks=[("best lane slips down at both ends", slips_at_ends(LAGS - 1))]),
+         checks=[("best lane slips down at both ends", slips_at_ends(LAGS - 1))], lanes=(5,)),
+    # The twelve lanes span more, so nb_offset moves up to keep a slip pending in
+    # every lane but lane 0 when fold 1 begins, which the testbench's window
+    # check after a sample reset relies on.
+    case("drift_up", "slips to lower offsets at the first and the last boundary",
+         128, 0xD21F7, "mseq", [(250, 20, 8)], drift=20700, noise=40, nb_offset=20900,
+         registers=WIDE, first_spread=1,
+         checks=[("best lane slips down at both ends", slips_at_ends(LAGS - 1)),
+                 ("every lane but lane 0 slips at the first boundary", slips_first_but_lane_0)],
+         lanes=(12,)),
     case("drift_down", "slips to higher offsets at the first and the last boundary",
          128, 0xD0A1F, "mseq", [(20, -8, 11)], drift=-20700, noise=48, nb_offset=-20000,
          registers=WIDE, first_spread=1,
@@ -110,12 +155,28 @@ CASES = [
     case("lane2", "centre lane best, negated code, weak first path 8 chips before the peak",
          128, 0x2C3A, "negated", [(150, 5, -3), (158, 20, 8)], drift=20700, noise=40,
          nb_offset=19745, registers=NARROW_SEARCH, early_path=150, first_spread=1,
-         checks=[("lane 2 wins", lambda case, result, codes: result.lane == 2)]),
+         checks=[("lane 2 wins", lambda case, result, codes: result.lane == 2)], lanes=(5,)),
     case("lane3", "lane 3 best, noise floor above NOISE_MIN",
          128, 0x2C3A, "mseq", [(420, -12, 17)], drift=20700, noise=44, nb_offset=19490,
          registers=WIDE, first_spread=1,
          checks=[("lane 3 wins", lambda case, result, codes: result.lane == 3),
-                 ("floor above the clamp", lambda case, result, codes: floor_unclamped(result) > 1)]),
+                 ("floor above the clamp", lambda case, result, codes: floor_unclamped(result) > 1)],
+         lanes=(5,)),
+    case("lane0", "drift at the bottom lane, which wins alone",
+         128, 0x10E0, "ternary", [(88, 15, -9)], drift=20700, noise=40, nb_offset=21785,
+         registers=WIDE, first_spread=1, checks=[("lane 0 wins alone", wins(0))], lanes=(12,)),
+    case("lane7", "lane 7 best, the last of its group of four, tied with lanes 8 and 9",
+         128, 0x7A0, "mseq", [(75, 14, 14)], drift=20700, noise=40, nb_offset=19490,
+         registers=WIDE, first_spread=1,
+         checks=[("lane 7 wins, tied with lanes 8 and 9", wins(7, ties=(8, 9)))], lanes=(12,)),
+    case("lane10", "lane 10 best, tied with lane 11, weak first path 6 chips before the peak",
+         128, 0x10A0, "negated", [(300, 5, 4), (306, -18, 12)], drift=20700, noise=40,
+         nb_offset=18725, registers=replace(WIDE, fp_window=32), early_path=300, first_spread=1,
+         checks=[("lane 10 wins, tied with lane 11", wins(10, ties=(11,)))], lanes=(12,)),
+    case("lane11", "drift down at the top lane, which wins alone, with a weak first path",
+         128, 0x11E0, "mseq", [(481, 6, 3), (487, -10, 18), (490, 8, 6)], drift=-20700,
+         noise=36, nb_offset=-21785, registers=WIDE, early_path=481, first_spread=1,
+         checks=[("lane 11 wins alone", wins(11))], lanes=(12,)),
     case("multipath", "weak first path 8 chips before the peak, strong tail after it",
          128, 0x3A1F, "mseq", [(392, 4, 3), (400, 22, -8), (403, 12, 14), (406, -9, 11)],
          noise=16, early_path=392, registers=SENSIBLE),
@@ -125,13 +186,24 @@ CASES = [
     case("clean", "no noise, every other lag exactly zero, floor raised to 1",
          1024, 0xC1EA, "mseq", [(211, 24, -24)],
          registers=Registers(corr_shift=5, fp_window=255, noise_min=0),
-         checks=[("floor below the clamp is 0",
-                  lambda case, result, codes: floor_unclamped(result) == 0)]),
+         checks=[("floor below the clamp is 0", floor_at_zero)]),
+    case("clean127", "clean on 127 symbols, with a last fold of two symbols",
+         127, 0xC1EA, "mseq", [(211, 24, -24)],
+         registers=Registers(corr_shift=5, fp_window=255, noise_min=0),
+         checks=[("floor below the clamp is 0", floor_at_zero)], lanes=(12,)),
     case("dc_offset", "weak path, code sum 21, found only with the half step added back",
          128, 0xDC0, "biased", [(333, 5, 3)], noise=42, registers=SENSIBLE,
          checks=[("lost without the half step", undetected_without_half_step)]),
     case("nodetect", "noise only",
          64, 0x0DE7, "mseq", [(100, 0, 0)], noise=32, registers=SENSIBLE, detected=False),
+    *[fan(lane) for lane in (2, 3, 4, 5, 6, 8, 9)],
+    # At twelve lanes only lane 11 slips at all three fold boundaries and wins
+    case("latency", "worst latency: 5n + 1 symbols, first path at the far end of a 255-lag window",
+         16, 0x1A7E, "mseq", [(145, 4, 3), (400, 20, -14)], drift=40000, noise=32,
+         nb_offset=31448, registers=replace(WIDE, fp_window=255), early_path=145,
+         checks=[("first path at PEAK_LAG - 255 of 16 symbols", worst_latency),
+                 ("lane 11 wins alone at twelve lanes",
+                  lambda case, result, codes: len(result.lanes) != 12 or wins(11)(case, result, codes))]),
 ]
 
 
@@ -236,8 +308,9 @@ def case_lines(case, result, lanes):
 
 
 def write_case(path, case, result, lanes):
+    option = "" if lanes == 5 else f" --lanes {lanes}"
     with open(path, "w") as out:
-        out.write("// Generated by model/make_cases.py, do not edit by hand.\n")
+        out.write(f"// Generated by model/make_cases.py{option}, do not edit by hand.\n")
         out.write(f"// {case.name}: {case.purpose}\n")
         for value, label in case_lines(case, result, lanes):
             out.write(f"{value & 0xFFFFFFFF:08x} // {label}\n")
@@ -246,22 +319,25 @@ def write_case(path, case, result, lanes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=5)
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--out", help="tests/cases at five lanes, else tests/cases_lN")
+    parser.add_argument("names", nargs="*", help="cases to write, all of the lane count by default")
     args = parser.parse_args()
 
-    unknown = set(args.names) - {c.name for c in CASES}
+    cases = [c for c in CASES if c.lanes is None or args.lanes in c.lanes]
+    unknown = set(args.names) - {c.name for c in cases}
     if unknown or not 1 <= args.lanes <= LANE_SLOTS:
-        parser.error(f"unknown case {sorted(unknown)}" if unknown else "LANES must be 1 to 14")
-    os.makedirs(args.out, exist_ok=True)
+        parser.error(f"no case {sorted(unknown)} at {args.lanes} lanes" if unknown
+                     else "LANES must be 1 to 14")
+    out = args.out or ("tests/cases" if args.lanes == 5 else f"tests/cases_l{args.lanes}")
+    os.makedirs(out, exist_ok=True)
 
     failed = 0
-    for case in CASES:
+    for case in cases:
         if args.names and case.name not in args.names:
             continue
         codes = chips(case.channel, LAGS * case.registers.symbols)
         result = acquire(case.registers, case.nb_offset, args.lanes, *codes)
-        write_case(os.path.join(args.out, case.name + ".txt"), case, result, args.lanes)
+        write_case(os.path.join(out, case.name + ".txt"), case, result, args.lanes)
 
         found = problems(case, result, args.lanes, codes)
         failed += bool(found)
