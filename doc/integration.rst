@@ -227,7 +227,7 @@ and asks nothing of the chip's clock.
 
 The lead of a lane is the mean clock arrival at its registers less the
 latest arrival at its SRAM's clock pins (``make skew`` counts the read
-latches' ``GATE_N`` with them). It is measured in two places:
+latches' ``GATE_N`` with them). It is measured in three places:
 
 * ``make skew``, one of the project's own checks, on the layout after the
   clock tree with estimated wires, at ss and ff. It fails when a lane's lead
@@ -239,27 +239,50 @@ latches' ``GATE_N`` with them). It is measured in two places:
   latches, the read address setup and the write setup and hold, and it fails
   on a negative slack behind the latches or at either full-cycle port. It is
   run by hand, since ``make signoff`` does not call it.
+* ``make skew-routed``, the check of ``make skew`` on a routed layout with
+  the parasitics of a sign-off run (``SKEW_ROUTED_DEF``,
+  ``SKEW_ROUTED_SPEF_DIR``), at ss and ff. It also fails when the SPEF is
+  missing or cannot be parsed, or leaves a net with a load without wires.
+  Routed, ``clk0`` can arrive up to 0.09 ns after ``clk1``, so it prints
+  the lead to ``clk1`` alone as well. It is run by hand too.
 
 Sign-off's worst setup slack reads 0 on the SRAM read into the latches,
 because a borrowing latch reports its own check at zero and hands
 the borrowed time on. The read's real margin is the slack behind the
-latches. On the frozen design's routed layout:
+latches. On the routed layouts, with the parasitics that sign-off
+extracted:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Frozen design
+     - ECO
    * - Lead at ss, lanes 0 to 4
      - 0.96 to 1.54 ns (lane 1 to lane 0)
+     - 0.96 to 1.71 ns (lane 1 to lane 0)
    * - Lead at ff, lanes 0 to 4
      - 0.35 to 0.57 ns
+     - 0.34 to 0.63 ns
    * - Worst slack behind the read latches at ss
-     - 0.397 ns (lane 2); the read address of lane 0 keeps 0.275 ns
+     - 0.397 ns (lane 2)
+     - 0.393 ns (lane 2)
+   * - Worst read address setup at ss
+     - 0.275 ns (lane 0)
+     - 0.029 ns (lane 0)
 
-No make target measures the lead of the ECO's layout. ``make sram-paths``
-measures it with ``SRAM_PATHS_DEF`` set to the ECO's DEF and
-``SRAM_PATHS_SPEF_DIR`` to the parasitics of the ECO's sign-off run.
+On the ECO's layout the higher wire capacitance delays lane 0's registers
+by 0.39 ns at ss, but its SRAM clock, which lies on a shorter branch, by
+only 0.25 ns. Lane 0's lead therefore grows to 1.71 ns, and its read
+address keeps 0.029 ns, the thinnest SRAM margin of either layout and an
+estimate like every figure through the macro. The other lanes' leads move
+by 0.04 ns at most. ``make skew-routed`` and ``make sram-paths`` measured
+the ECO with its DEF (``SKEW_ROUTED_DEF``, ``SRAM_PATHS_DEF``), the
+parasitics of its sign-off run (``SKEW_ROUTED_SPEF_DIR``,
+``SRAM_PATHS_SPEF_DIR``) and the updated kit's platform
+(``SKEW_ROUTED_PLATFORM``). Both layouts pass ``make skew-routed`` at ss
+and ff, with a ``clk_sample`` skew of 0.644 ns (frozen) and 0.786 ns (ECO)
+at ss (*Clock skew and SRAM clock lead on the routed layouts*).
 
 Typical-only SRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~

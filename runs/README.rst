@@ -270,3 +270,14 @@ names its record.
      - 0 (sign-off routing and DRC, both)
      - 3.64
      - ``signoff_final.rst``, ``eco_closure.rst``
+   * - Skew and SRAM clock lead of both signed-off layouts with sign-off's
+       SPEF (``make skew-routed``, ``make sram-paths``)
+     - layouts of da1bcc8
+     - routed, skew check passes for both at ss and ff
+     - 0.029 (ECO's lane 0 read address, ``make sram-paths``)
+     -
+     -
+     -
+     -
+     - 3.64
+     - ``clock_routed.rst``

@@ -1,4 +1,4 @@
-# Clock skew, insertion delay and SRAM clock lead of a layout after the clock tree, one corner a session
+# Clock skew, insertion delay and SRAM clock lead of a layout after the clock tree or after routing, one corner a session
 
 proc fail_to_read { message } {
   puts "check_skew: cannot check: $message"
@@ -14,11 +14,12 @@ proc env_or { name default } {
 
 set corner [env_or SKEW_CORNER slow]
 set def_file [env_or SKEW_DEF ""]
+set spef_file [env_or SKEW_SPEF ""]
 set sdc_file [env_or SKEW_SDC constraints/flow.sdc]
 # No skew budget is planned, so the default limit is a tenth of the sample period
 set max_skew [env_or SKEW_MAX 1.0]
 set min_lead [env_or SKEW_MIN_LEAD 0.0]
-set platform [env_or FLOW_HOME /opt/orfs/flow]/platforms/sky130hd
+set platform [env_or SKEW_PLATFORM [env_or FLOW_HOME /opt/orfs/flow]/platforms/sky130hd]
 set kit [env_or PDK_ROOT /opt/pdk]/sky130A/libs.ref
 set cell_libs [dict create \
   slow $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -38,7 +39,11 @@ proc read_constraints { file } {
 
 # Views, layout and clocks
 set memory_master sky130_sram_2kbyte_1rw1r_32x512_8
-foreach file [list $def_file $sdc_file] {
+set inputs [list $def_file $sdc_file]
+if { $spef_file != "" } {
+  lappend inputs $spef_file
+}
+foreach file $inputs {
   if { ![file readable $file] } {
     fail_to_read "cannot read '$file'"
   }
@@ -53,10 +58,67 @@ if { [catch {
   set ::clock_tree_built 1
   read_constraints $sdc_file
   set_propagated_clock [all_clocks]
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
+  if { $spef_file == "" } {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+  }
 } message] } {
   fail_to_read $message
+}
+
+# Routed wires
+# A SPEF of another layout, or one cut short, leaves nets with no wire at
+# all, and their sinks would then pass as early. So every unannotated driver
+# must be one that drives nothing.
+if { $spef_file != "" } {
+  if { [catch { read_spef $spef_file } message] } {
+    fail_to_read "cannot read '$spef_file': $message"
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+         $annotation -> unannotated drivers partial] } {
+    fail_to_read "no annotation report for '$spef_file'"
+  }
+  set block [ord::get_db_block]
+  set loaded {}
+  foreach name [split [string trim $drivers] "\n"] {
+    set name [string trim $name]
+    set slash [string last / $name]
+    if { $slash < 0 } {
+      set pin [$block findBTerm $name]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+      set pin [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $name [expr { $slash + 1 }] end]] }]
+    }
+    if { $pin == "NULL" } {
+      fail_to_read "unannotated driver '$name' is not in $def_file"
+    }
+    set net [$pin getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" } {
+        incr loads
+      }
+    }
+    if { $loads } {
+      lappend loaded $name
+    }
+  }
+  if { $loaded != {} || $partial } {
+    fail_to_read "loaded nets without wires in '$spef_file': [llength $loaded] ([lrange $loaded 0 2]),\
+      in part: $partial"
+  }
+  set parasitics [format "Parasitics from %s, %d unannotated drivers, none with a load" $spef_file $unannotated]
 }
 
 proc spread { values } {
@@ -111,6 +173,9 @@ proc gate_above { iterm } {
 # Test mode: one lane's clk1 moves onto the net of its latest register
 set late_lane [env_or SKEW_LATE_LANE ""]
 if { $late_lane != "" } {
+  if { $spef_file != "" } {
+    fail_to_read "SKEW_LATE_LANE estimates the wires again, so it takes no SPEF"
+  }
   set latest ""
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -158,6 +223,7 @@ set memory_side {}
 set lane_memory [dict create]
 set lane_registers [dict create]
 set lane_macro [dict create]
+set lane_read_clock [dict create]
 set unclocked 0
 foreach pin $sinks {
   set iterm [sta::sta_to_db_pin $pin]
@@ -180,6 +246,9 @@ foreach pin $sinks {
     if { [string match "*.u_macro/*" $name] } {
       dict lappend lane_macro $lane $value
     }
+    if { [string match "*.u_macro/clk1" $name] } {
+      dict set lane_read_clock $lane $value
+    }
   }
   set gate [gate_above $iterm]
   if { $gate != "" } {
@@ -187,6 +256,9 @@ foreach pin $sinks {
   }
 }
 puts [format "Clocks in %s at the %s corner" $def_file $corner]
+if { $spef_file != "" } {
+  puts $parasitics
+}
 if { $unclocked } {
   puts "MISS  $unclocked clock sinks with no clock or more than one"
   incr misses
@@ -256,6 +328,14 @@ foreach lane $lanes {
   puts [format "%s  lane %2d SRAM clock lead %.3f ns (over %.3f), macro pins alone %.3f, earliest register %.3f, SRAM side %.3f to %.3f ns" \
     [expr { $ok ? "ok  " : "MISS" }] $lane $lead $min_lead $macro_lead $worst \
     [tcl::mathfunc::min {*}$memory] [tcl::mathfunc::max {*}$memory]]
+
+  # On routed wires clk0 can arrive up to 0.09 ns after clk1, and the read
+  # launches on clk1, so its lead is printed as well
+  if { $spef_file != "" } {
+    set read_clock [dict get $lane_read_clock $lane]
+    puts [format "      lane %2d lead to clk1 alone %.3f ns, clk1 at %.3f ns" \
+      $lane [expr { [mean $register] - $read_clock }] $read_clock]
+  }
 }
 
 lassign [spread $leads] low high
