@@ -8,14 +8,22 @@ SYNTH_NETLIST ?= build/synth/bullace_acq.v
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/flow.sdc
 FLOW_WORK ?= build/flow
-RESULTS := $(FLOW_WORK)/results/sky130hd/bullace_acq/base
+
+# The derivative sets these (see the derivative's targets below): its design
+# name, its own settings on top of the shared ones, and the updated kit
+DESIGN ?= bullace_acq
+FLOW_CONFIG ?= flow/config.mk
+FLOW_OWN_SETTINGS ?=
+FLOW_PLATFORM ?=
+RESULTS := $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(SDC)) \
-  SRAM_VIEW_DIR=$(abspath $(FLOW_WORK))/sram
+  SRAM_VIEW_DIR=$(abspath $(FLOW_WORK))/sram \
+  $(if $(FLOW_PLATFORM),PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)))
 
 .PHONY: floorplan place cts grt route check check-cases
 
@@ -34,30 +42,32 @@ $(SRAM_VIEWS): scripts/sram_views.py
 
 # The SDC sources its neighbours, so the flow gets a file that sources it
 # where it lies
-$(RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk $(SRAM_VIEWS)
+$(RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk $(FLOW_CONFIG) \
+    $(FLOW_OWN_SETTINGS) $(SRAM_VIEWS)
 	mkdir -p $(RESULTS)
 	cp $(LAYOUT_NETLIST) $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/settings/floorplan.mk \
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/settings/floorplan.mk $(FLOW_OWN_SETTINGS) \
     $(wildcard flow/floorplan/*.tcl)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/settings/place.mk \
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/settings/place.mk $(FLOW_OWN_SETTINGS) \
     $(wildcard flow/place/*.tcl)
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/settings/cts.mk $(wildcard flow/cts/*.tcl)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/settings/cts.mk $(FLOW_OWN_SETTINGS) \
+    $(wildcard flow/cts/*.tcl)
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/settings/route.mk \
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/settings/route.mk $(FLOW_OWN_SETTINGS) \
     $(wildcard flow/route/*.tcl)
 	$(ORFS) do-grt
 
 # Detailed route, then a repair of the routed block with extracted wires
 # (flow/route/post_route_repair.tcl), then fill
-REPAIR_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+REPAIR_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 REPAIR_SETUP_MARGIN ?= 0.05
 REPAIR_HOLD_MARGIN ?= 0.05
 
@@ -99,9 +109,11 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(ORFS) $*.odb.def
 	mv $(RESULTS)/$*.odb.def $@
 
+FLOOR_SETTINGS ?= flow
+
 check: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def \
-	  --placed $(RESULTS)/3_place.def --settings flow
+	  --placed $(RESULTS)/3_place.def $(addprefix --settings ,$(FLOOR_SETTINGS))
 
 check-cases: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	tests/cases/check_floorplan/run.sh $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
@@ -139,7 +151,7 @@ scan-shift-cases: $(SCAN_DEF)
 sim-reset-cases:
 	rm -rf $(CHECK_DIR)/spoiled/rtl
 	mkdir -p $(CHECK_DIR)/spoiled/rtl
-	cp $(RTL_FILES) $(CHECK_DIR)/spoiled/rtl/
+	cp $(RTL_FILES) $(RTL_INCLUDES) $(CHECK_DIR)/spoiled/rtl/
 	sed -i -f tests/cases/sim_reset/acquired_reset.sed $(CHECK_DIR)/spoiled/rtl/acq_control.sv
 	! cmp -s rtl/acq_control.sv $(CHECK_DIR)/spoiled/rtl/acq_control.sv
 	$(EXPECT) acquired_reset 2 'fe_acquired x' \
@@ -185,6 +197,49 @@ skew-cases: $(SKEW_DEF)
 	$(EXPECT) late_sram_clock 1 'MISS  lane  2 ' env SKEW_CORNER=slow SKEW_LATE_LANE=2 $(SKEW)
 	$(EXPECT) missing_def 2 'cannot read' env SKEW_CORNER=slow SKEW_DEF=$(CHECK_DIR)/missing.def \
 	  $(OPENROAD_EXE) -no_init -exit scripts/check_skew.tcl
+
+# Skew and lead of a routed layout with the parasitics of a sign-off run, one
+# corner a session. As for sram-paths, the DEF is no prerequisite. The ECO's
+# layout takes SKEW_ROUTED_PLATFORM=$(KIT_DIR)/platform.
+SKEW_ROUTED_DEF ?= $(RESULTS)/6_final.def
+SKEW_ROUTED_SPEF_DIR ?= build/signoff/bullace_acq/parasitics
+SKEW_ROUTED_SDC ?= constraints/flow.sdc
+SKEW_ROUTED_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
+SKEW_ROUTED_DIR ?= $(CHECK_DIR)/skew_routed
+SKEW_ROUTED = SKEW_SDC=$(SKEW_ROUTED_SDC) SKEW_PLATFORM=$(SKEW_ROUTED_PLATFORM) \
+  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/check_skew.tcl
+SKEW_ROUTED_SPOILED := $(SKEW_ROUTED_DIR)/spoiled
+
+.PHONY: skew-routed skew-routed-cases
+
+skew-routed:
+	@mkdir -p $(SKEW_ROUTED_DIR)
+	@failed=; \
+	for view in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  corner=$${view%%:*}; log=$(SKEW_ROUTED_DIR)/$$corner.log; \
+	  SKEW_CORNER=$$corner SKEW_DEF=$(SKEW_ROUTED_DEF) SKEW_SPEF=$(SKEW_ROUTED_SPEF_DIR)/$${view#*:}.spef \
+	    $(SKEW_ROUTED) > $$log 2>&1; \
+	  grep -E '^(Parasitics|ok|MISS|      )' $$log; \
+	  grep '^check_skew' $$log || echo "check_skew: no verdict at the $$corner corner"; \
+	  grep -q '^check_skew: pass' $$log || failed="$$failed $$corner"; \
+	done; \
+	test -z "$$failed"
+
+skew-routed-cases:
+	mkdir -p $(SKEW_ROUTED_SPOILED)
+	$(EXPECT) missing_spef 2 'cannot read .*missing.spef' env SKEW_CORNER=slow SKEW_DEF=$(SKEW_ROUTED_DEF) \
+	  SKEW_SPEF=$(SKEW_ROUTED_SPOILED)/missing.spef $(SKEW_ROUTED)
+	sed -f tests/cases/skew_routed/unparsed_line.sed $(SKEW_ROUTED_SPEF_DIR)/ss_100C_1v60.spef \
+	  > $(SKEW_ROUTED_SPOILED)/unparsed_line.spef
+	! cmp -s $(SKEW_ROUTED_SPEF_DIR)/ss_100C_1v60.spef $(SKEW_ROUTED_SPOILED)/unparsed_line.spef
+	$(EXPECT) unparsed_line 2 'cannot read .*unparsed_line.spef' env SKEW_CORNER=slow SKEW_DEF=$(SKEW_ROUTED_DEF) \
+	  SKEW_SPEF=$(SKEW_ROUTED_SPOILED)/unparsed_line.spef $(SKEW_ROUTED)
+	sed -f tests/cases/skew_routed/dropped_net.sed $(SKEW_ROUTED_SPEF_DIR)/ss_100C_1v60.spef \
+	  > $(SKEW_ROUTED_SPOILED)/dropped_net.spef
+	! cmp -s $(SKEW_ROUTED_SPEF_DIR)/ss_100C_1v60.spef $(SKEW_ROUTED_SPOILED)/dropped_net.spef
+	$(EXPECT) dropped_net 2 'loaded nets without wires in .*: 1 ' env SKEW_CORNER=slow SKEW_DEF=$(SKEW_ROUTED_DEF) \
+	  SKEW_SPEF=$(SKEW_ROUTED_SPOILED)/dropped_net.spef $(SKEW_ROUTED)
+	rm -f $(SKEW_ROUTED_SPOILED)/unparsed_line.spef $(SKEW_ROUTED_SPOILED)/dropped_net.spef
 
 # SRAM read and write margins per lane, one corner a session. A sign-off run's
 # SPEF is read when it is newer than the DEF, else the layout is extracted.
@@ -241,6 +296,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) l12-signoff || status=1; \
 	exit $$status
 
 own-checks: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/4_cts.def
@@ -390,22 +446,27 @@ ECO_HANDOFF_DIR ?= build/eco/handoff
 
 .PHONY: handoff-eco signoff-eco
 
+ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP ?= bullace_acq
+HANDOFF_SRAM_DIR ?= $(FLOW_WORK)/sram
+
 handoff-eco: $(ECO_DEF) $(ECO_GDS) $(ECO_BANNED)
 	rm -rf $(ECO_HANDOFF_DIR)
 	mkdir -p $(ECO_HANDOFF_DIR)
-	cp $(ECO_GDS) $(ECO_HANDOFF_DIR)/bullace_acq.gds
+	cp $(ECO_GDS) $(ECO_HANDOFF_DIR)/$(HANDOFF_TOP).gds
 	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc constraints/block.sdc \
 	  constraints/ports_*.sdc constraints/derates.sdc constraints/macros.sdc \
 	  constraints/crossings.sdc $(ECO_HANDOFF_DIR)/
 	for view in slow:ss_100C_1v60:max typical:tt_025C_1v80:nom fast:ff_n40C_1v95:min; do \
 	  corner=$${view%%:*}; rest=$${view#*:}; name=$${rest%%:*}; rules=$${rest#*:}; \
-	  EXTRACT_DB=$(ECO_RESULTS)/6_final.odb EXTRACT_SPEF=$(ECO_HANDOFF_DIR)/$$name.spef \
+	  EXTRACT_DB=$(ECO_ODB) EXTRACT_SPEF=$(ECO_HANDOFF_DIR)/$$name.spef \
 	  EXTRACT_RULES=$(KIT_DIR)/rcx/rules.openrcx.sky130A.$$rules.calibre \
 	  $(OPENROAD_EXE) -no_init -threads $(ECO_THREADS) -exit eco/extract_spef.tcl || exit 1; \
 	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_DEF=$(ECO_DEF) \
 	  HANDOFF_CELL_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
-	  HANDOFF_SPEF=$(ECO_HANDOFF_DIR)/$$name.spef \
-	  SRAM_LEF=$(SRAM_VIEWS) SRAM_LIB=$(FLOW_WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  HANDOFF_SPEF=$(ECO_HANDOFF_DIR)/$$name.spef HANDOFF_TOP=$(HANDOFF_TOP) \
+	  SRAM_LEF=$(HANDOFF_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  SRAM_LIB=$(HANDOFF_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	  PLATFORM_DIR=$(KIT_DIR)/platform \
 	  $(OPENROAD_EXE) -no_init -exit scripts/handoff_views.tcl || exit 1; \
 	done
@@ -417,3 +478,79 @@ signoff-eco: $(ECO_DEF) $(ECO_GDS)
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) handoff-eco || status=1; \
 	exit $$status
+
+# Twelve-lane derivative on the updated kit
+#
+# The block's own targets run with the derivative's design, settings,
+# folders and kit: make l12-route, l12-check, l12-skew and so on. Synthesis,
+# every stage and every repair read the updated kit's platform, and the
+# repair after routing extracts with its rules.
+L12_WORK ?= build/l12
+L12_NETLIST ?= $(L12_SYNTH_NETLIST)
+L12_VARS = DESIGN=bullace_acq_l12 FLOW_CONFIG=flow/l12/config.mk \
+  FLOW_OWN_SETTINGS="flow/l12/config.mk flow/l12/settings.mk" \
+  FLOW_WORK=$(L12_WORK)/flow LAYOUT_NETLIST=$(L12_NETLIST) GATING_NETLIST=$(L12_NETLIST) \
+  FLOW_PLATFORM=$(KIT_DIR)/platform REPAIR_RULES_DIR=$(abspath $(KIT_DIR))/rcx \
+  CHECK_DIR=$(L12_WORK)/checks FLOOR_SETTINGS="flow flow/l12"
+
+l12-%: $(KIT_DIR)/dont_use.txt
+	$(MAKE) --no-print-directory $(L12_VARS) $*
+
+L12_RESULTS = $(L12_WORK)/flow/results/sky130hd/bullace_acq_l12/base
+L12_DEF = $(L12_RESULTS)/6_final.def
+L12_SIGNOFF_OUT = build/signoff/bullace_acq_l12
+L12_SPOILED = $(L12_WORK)/spoiled
+
+# No banned cell in the synthesized netlist or in the final layout
+.PHONY: l12-banned l12-banned-cases l12-signoff l12-own-checks l12-handoff l12-layout
+
+l12-banned: $(L12_SYNTH_NETLIST) $(KIT_DIR)/dont_use.txt
+	status=0; \
+	python3 scripts/eco_banned.py --netlist $(L12_SYNTH_NETLIST) --banned $(KIT_DIR)/dont_use.txt || status=1; \
+	if [ -n "$(L12_BANNED_DEF)" ]; then \
+	  python3 scripts/eco_banned.py $(L12_BANNED_DEF) --banned $(KIT_DIR)/dont_use.txt || status=1; \
+	fi; \
+	exit $$status
+
+l12-banned-cases: $(L12_SYNTH_NETLIST) $(KIT_DIR)/dont_use.txt
+	mkdir -p $(L12_SPOILED)
+	sed '0,/sky130_fd_sc_hd__clkbuf_2 /s//sky130_fd_sc_hd__clkbuf_1 /' $(L12_SYNTH_NETLIST) > $(L12_SPOILED)/banned_cell.v
+	! cmp -s $(L12_SYNTH_NETLIST) $(L12_SPOILED)/banned_cell.v
+	$(EXPECT) banned_cell 1 'MISS       1 sky130_fd_sc_hd__clkbuf_1' \
+	  python3 scripts/eco_banned.py --netlist $(L12_SPOILED)/banned_cell.v --banned $(KIT_DIR)/dont_use.txt
+	$(EXPECT) missing_netlist 2 'cannot read' \
+	  python3 scripts/eco_banned.py --netlist $(L12_SPOILED)/missing.v --banned $(KIT_DIR)/dont_use.txt
+
+# The layout to GDS, the sign-off command, the own checks and the hand-off
+# views of the derivative
+l12-layout: $(KIT_DIR)/dont_use.txt
+	$(MAKE) --no-print-directory $(L12_VARS) route
+
+l12-signoff: l12-layout
+	status=0; \
+	signoff run signoff/bullace_acq_l12.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) l12-own-checks || status=1; \
+	$(MAKE) l12-handoff || status=1; \
+	exit $$status
+
+L12_SIM = SIM_TOP=bullace_acq_l12_tb SIM_BENCH="tb/sram_model.sv tb/l12/bullace_acq_l12_tb.sv" \
+  RESET_RTL="$(RTL_FILES) rtl/l12/bullace_acq_l12.sv"
+
+l12-own-checks: $(KIT_DIR)/dont_use.txt
+	status=0; \
+	for target in check scan-shift sim-reset gating straps skew; do \
+	  $(MAKE) --no-print-directory $(L12_VARS) $(L12_SIM) $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory l12-banned L12_BANNED_DEF=$(L12_DEF) || status=1; \
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_DEF=$(L12_DEF) SRAM_PATHS_DIR=$(L12_WORK)/sram_margin \
+	  SRAM_PATHS_SPEF_DIR=$(L12_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory skew-routed SKEW_ROUTED_DEF=$(L12_DEF) SKEW_ROUTED_DIR=$(L12_WORK)/skew_routed \
+	  SKEW_ROUTED_SPEF_DIR=$(L12_SIGNOFF_OUT)/parasitics SKEW_ROUTED_PLATFORM=$(KIT_DIR)/platform || status=1; \
+	python3 scripts/check_slack.py $(L12_WORK)/flow/logs/sky130hd/bullace_acq_l12/base || status=1; \
+	$(MAKE) --no-print-directory l12-bench-long || status=1; \
+	exit $$status
+
+l12-handoff: $(KIT_DIR)/dont_use.txt
+	$(MAKE) --no-print-directory handoff-eco ECO_DEF=$(L12_DEF) ECO_GDS=$(L12_RESULTS)/6_final.gds \
+	  ECO_ODB=$(L12_RESULTS)/6_final.odb ECO_HANDOFF_DIR=$(L12_WORK)/handoff HANDOFF_TOP=bullace_acq_l12 \
+	  HANDOFF_SRAM_DIR=$(L12_WORK)/flow/sram

@@ -563,7 +563,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before placement")
     parser.add_argument("--placed", required=True, help="DEF after placement, with the scan chains")
-    parser.add_argument("--settings", default="flow", help="folder of the flow's settings")
+    parser.add_argument("--settings", action="append",
+                        help="folder of the flow's settings, later folders overriding (default: flow)")
     parser.add_argument("--lef", action="append", help="cell LEF (default: the platform's and the SRAM's)")
     args = parser.parse_args()
 
@@ -577,10 +578,13 @@ def main():
             if not os.path.isfile(path):
                 raise Failure("cannot read %s" % path)
         masters = read_lefs(lefs)
-        settings = read_settings(args.settings)
+        folders = args.settings or ["flow"]
+        settings = {}
+        for folder in folders:
+            settings.update(read_settings(folder))
         for name in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_HALO", "FLOORPLAN_CORE_MARGIN"):
             if name not in settings:
-                raise Failure("%s is not set in %s" % (name, args.settings))
+                raise Failure("%s is not set in %s" % (name, " ".join(folders)))
         halo = tuple(float(v) for v in settings["FLOORPLAN_HALO"].split())
         rows = sram_rows(settings)
         margin = tuple(float(v) for v in settings["FLOORPLAN_CORE_MARGIN"].split())
@@ -601,7 +605,7 @@ def main():
     report.check(floorplan["die"] == placed["die"], "same die as the floorplan")
     check_keepouts(report, placed, masters, halo)
     check_pins(report, placed, placed_spans, halo, rows)
-    check_layers(report, placed, settings, args.settings)
+    check_layers(report, placed, settings, folders[0])
     check_scan(report, placed, masters)
     print("%d misses" % report.misses)
     return 1 if report.misses else 0

@@ -81,6 +81,16 @@ step floorplan-check-spoiled make check-cases
 step signoff-early signoff run $config --early $results/6_final.def --out $work/early
 background signoff-layout signoff run $config --only placement,macros,grid,routing --out $work/layout
 
+# The twelve-lane derivative on the updated kit: synthesis, its proof, the
+# banned-cell check on the netlist and the bench. Its layout and whole
+# sign-off are left to make signoff.
+l12_config=signoff/bullace_acq_l12.toml
+step l12-synthesis make l12-synth
+step l12-equivalence make l12-equivalence
+step l12-banned make l12-banned
+step l12-banned-spoiled make l12-banned-cases
+background l12-function signoff run $l12_config --only lock,design,bench --out $work/l12_function
+
 collect
 
 echo

@@ -1,4 +1,4 @@
-"""Instances of a DEF's COMPONENTS section, for the ECO's checks."""
+"""Instances of a DEF's COMPONENTS section or of a flat netlist, for the kit checks."""
 
 import re
 
@@ -12,13 +12,17 @@ COMPONENT = re.compile(
 )
 
 
-def read_components(path):
-    """Dict of instance name to (master, status, x, y, orientation)."""
+def read_text(path):
     try:
         with open(path) as handle:
-            text = handle.read()
+            return handle.read()
     except OSError as error:
         raise DefError(f"cannot read {path}: {error.strerror}")
+
+
+def read_components(path):
+    """Dict of instance name to (master, status, x, y, orientation)."""
+    text = read_text(path)
 
     header = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)
     end = text.find("END COMPONENTS")
@@ -53,3 +57,17 @@ def read_names(path):
     if not names:
         raise DefError(f"{path} lists nothing")
     return names
+
+
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+
+
+def read_netlist_cells(path):
+    """Dict of instance name to master, from a flat gate-level Verilog netlist."""
+    text = read_text(path)
+    if not re.search(r"^\s*module\s", text, re.M) or "endmodule" not in text:
+        raise DefError(f"cannot read {path}: no module")
+    cells = {name: master for master, name in INSTANCE.findall(text)}
+    if not cells:
+        raise DefError(f"{path}: no cell instances")
+    return cells

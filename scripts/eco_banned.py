@@ -1,22 +1,26 @@
 #!/usr/bin/env python3
-"""Instances of cells that the kit update bans, in a layout's DEF."""
+"""Instances of cells that the kit update bans, in a layout's DEF or a synthesized netlist."""
 
 import argparse
 import collections
 import sys
 
-from def_components import DefError, read_components, read_names
+from def_components import DefError, read_components, read_names, read_netlist_cells
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", help="the layout's DEF")
+    parser.add_argument("def_file", help="the layout's DEF, or with --netlist a flat netlist")
+    parser.add_argument("--netlist", action="store_true", help="read a gate-level Verilog netlist")
     parser.add_argument("--banned", required=True, help="banned cells, one a line")
     args = parser.parse_args()
 
     try:
         banned = set(read_names(args.banned))
-        components = read_components(args.def_file)
+        if args.netlist:
+            components = {name: (master,) for name, master in read_netlist_cells(args.def_file).items()}
+        else:
+            components = read_components(args.def_file)
     except DefError as error:
         print(f"eco_banned: {error}")
         return 2

@@ -17,9 +17,10 @@ set ::handoff_view 1
 read_sdc constraints/func.sdc
 read_spef $::env(HANDOFF_SPEF)
 
-write_timing_model -library_name bullace_acq_$corner $out/bullace_acq_$corner.lib
+set top [expr { [info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "bullace_acq" }]
+write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 
 if {$corner == "slow"} {
-  write_abstract_lef $out/bullace_acq.lef
-  write_verilog $out/bullace_acq.v
+  write_abstract_lef $out/$top.lef
+  write_verilog $out/$top.v
 }

@@ -8,5 +8,13 @@ source $::env(FLOW_SOURCE)/cts/sram_clocks.tcl
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# The derivative trims each lane's lead once the paths are repaired, and
+# repairs again for the clocks that moved
+if { [env_var_exists_and_non_empty SRAM_CLOCK_TRIM_CELLS] } {
+  source $::env(FLOW_SOURCE)/cts/sram_trim.tcl
+  estimate_parasitics -placement
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

@@ -45,6 +45,17 @@ proc trunk_above { pin } {
   return $trunk
 }
 
+# The gate's clock pin onto another net of the trunk
+proc move_gate { gate_clock net } {
+  set iterm [sta::sta_to_db_pin $gate_clock]
+  if { $net != [$iterm getNet] } {
+    $iterm disconnect
+    $iterm connect $net
+    return 1
+  }
+  return 0
+}
+
 set lanes {}
 foreach macro [get_cells {g_lane\[*\].u_lane.u_bank.u_macro}] {
   regexp {^g_lane\[(\d+)\]} [get_full_name $macro] -> lane
@@ -65,11 +76,7 @@ foreach lane [lsort -integer $lanes] {
       set best $candidate
     }
   }
-  set iterm [sta::sta_to_db_pin $gate_clock]
-  if { [lindex $best 0] != [$iterm getNet] } {
-    $iterm disconnect
-    $iterm connect [lindex $best 0]
-  }
+  move_gate $gate_clock [lindex $best 0]
   estimate_parasitics -placement
   puts [format "SRAM clock lane %2d: lead %.3f ns before, %.3f (slow) and %.3f (fast) after" \
     $lane $before [lane_lead $lane arrival_max_rise] [lane_lead $lane arrival_min_rise]]

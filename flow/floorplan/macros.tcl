@@ -173,13 +173,18 @@ proc members_of { units } {
   return $list
 }
 
-# Each channel holds the units that it was sized for
-if { "channels" in $kinds } {
+# Each channel holds the units that it was sized for. With "outer" only the
+# channels beyond C1 hold theirs, so that the far lanes stay against their
+# read edges while C1 is left to the placer.
+if { "channels" in $kinds || "outer" in $kinds } {
   set channel_members [dict create]
   dict for {unit insts} $members {
     dict lappend channel_members [channel_of $unit] {*}$insts
   }
   dict for {channel span} [dict get $plan channels] {
+    if { "channels" ni $kinds && $channel == "c1" } {
+      continue
+    }
     if { [dict exists $channel_members $channel] } {
       add_region $channel [list $core_x0 [lindex $span 0] $core_x1 [lindex $span 1]] \
         [dict get $channel_members $channel]
@@ -188,17 +193,41 @@ if { "channels" in $kinds } {
 }
 
 # Each lane against the read edge of its SRAM, across the macro and its
-# halos and the whole depth of the channel it reads into. A row's outer
-# lanes reach the core edge on the sides where the row stands against it,
-# so the free west part of an east row stays open to other logic.
+# halos and the whole depth of the channel it reads into, or only
+# FLOORPLAN_LANE_DEPTH of it from the read edge. A row's outer lanes reach
+# the core edge on the sides where the row stands against it, so the free
+# west part of an east row stays open to other logic. The row's broadcast
+# copy and compare stage join the lane nearest the middle of the core.
+set depth 0
+if { [info exists ::env(FLOORPLAN_LANE_DEPTH)] && $::env(FLOORPLAN_LANE_DEPTH) != "" } {
+  set depth $::env(FLOORPLAN_LANE_DEPTH)
+}
+set core_middle [expr { ($core_x0 + $core_x1) / 2 }]
 set row_index 0
 foreach row [sram_rows] {
   set lanes [dict get $row lanes]
   set place [dict get $row place]
-  set span [dict get $plan channels [read_channel $row_index]]
+  lassign [dict get $plan channels [read_channel $row_index]] y0 y1
+  set helpers [list row$row_index stage$row_index]
   incr row_index
-  if { "lanes" ni $kinds } {
+  if { "lanes" ni $kinds || ([info exists ::env(FLOORPLAN_LANE_ROWS)]
+                              && [dict get $row name] ni $::env(FLOORPLAN_LANE_ROWS)) } {
     continue
+  }
+  if { $depth > 0 } {
+    if { [dict get $row orient] == "R0" } {
+      set y1 [expr { min($y0 + $depth, $y1) }]
+    } else {
+      set y0 [expr { max($y1 - $depth, $y0) }]
+    }
+  }
+  set middle_lane [lindex $lanes 0]
+  foreach lane $lanes {
+    lassign $macro_box($lane) x0 - x1
+    lassign $macro_box($middle_lane) m0 - m1
+    if { abs(($x0 + $x1) / 2 - $core_middle) < abs(($m0 + $m1) / 2 - $core_middle) } {
+      set middle_lane $lane
+    }
   }
   foreach lane $lanes {
     lassign $macro_box($lane) x0 - x1
@@ -210,7 +239,11 @@ foreach row [sram_rows] {
     if { $lane == [lindex $lanes end] && $place != "west" } {
       set x1 $core_x1
     }
-    add_region lane$lane [list $x0 [lindex $span 0] $x1 [lindex $span 1]] [members_of lane$lane]
+    set units lane$lane
+    if { $lane == $middle_lane } {
+      lappend units {*}$helpers
+    }
+    add_region lane$lane [list $x0 $y0 $x1 $y1] [members_of $units]
   }
 }
 

@@ -20,6 +20,9 @@ proc unit_of { name } {
   if { [regexp {^g_row\[(\d+)\]\.} $name -> row] } {
     return "row$row"
   }
+  if { [regexp {^g_channel\[(\d+)\]\.} $name -> row] } {
+    return "stage$row"
+  }
   if { [regexp {^u_presum\.g_entry\[(\d+)\]\.} $name -> entry]
        || [regexp {^u_presum\.pointer\[(\d+)\]} $name -> entry]
        || [regexp {^u_ring\.g_position\[(\d+)\]\.} $name -> entry] } {
@@ -82,12 +85,13 @@ proc row_of_lane { lane } {
 }
 
 # Broadcast copy j feeds the lanes of SRAM row j, which is how the RTL
-# groups them. Everything else goes to c1.
+# groups them, and compare stage j takes their results. Everything else
+# goes to c1.
 proc channel_of { unit } {
   if { [regexp {^lane(\d+)$} $unit -> lane] } {
     return [read_channel [row_of_lane $lane]]
   }
-  if { [regexp {^row(\d+)$} $unit -> row] } {
+  if { [regexp {^(row|stage)(\d+)$} $unit -> - row] } {
     return [read_channel [expr { min($row, [llength [sram_rows]] - 1) }]]
   }
   return c1
@@ -312,23 +316,38 @@ proc make_plan { } {
     set height($channel) [expr { max($height($channel), $::env(FLOORPLAN_EDGE_CHANNEL)) }]
   }
 
-  # Rows stacked from the south, each on the 6.9 um grid, and the last one
-  # placed from the north edge so that the channel below it takes the rest
-  set core_top [lindex $core 3]
-  set y [expr { $margin_y + $height(south) + $::plan_halo_y }]
-  set row_y {}
-  for { set index 0 } { $index < [llength $rows] } { incr index } {
-    if { $index == [llength $rows] - 1 } {
-      set top [snap_top [expr { $core_top - $height(north) - $::plan_halo_y }]]
-      if { $top > $core_top - $::plan_halo_y } {
-        set top [expr { $top - 6.9 }]
+  # Lanes held in strips of FLOORPLAN_LANE_DEPTH need that much channel
+  if { [info exists ::env(FLOORPLAN_LANE_DEPTH)] && $::env(FLOORPLAN_LANE_DEPTH) != "" } {
+    dict for {unit area} $areas {
+      if { [regexp {^lane\d+$} $unit] } {
+        set channel [channel_of $unit]
+        set height($channel) [expr { max($height($channel), $::env(FLOORPLAN_LANE_DEPTH)) }]
       }
-    } else {
-      set top [snap_top [expr { $y + $::plan_macro_height }]]
     }
-    lappend row_y [expr { $top - $::plan_macro_height }]
-    set above [lindex [channel_names] [expr { $index + 1 }]]
-    set y [expr { $top + 2 * $::plan_halo_y + $height($above) }]
+  }
+
+  # Rows on the 6.9 um grid. The first row stands on the south channel, the
+  # others hang from the north edge with their channels between them, so
+  # that C1 takes the rest.
+  set core_top [lindex $core 3]
+  set count [llength $rows]
+  set top [snap_top [expr { $core_top - $height(north) - $::plan_halo_y }]]
+  if { $top > $core_top - $::plan_halo_y } {
+    set top [expr { $top - 6.9 }]
+  }
+  for { set index [expr { $count - 1 }] } { $index > 0 } { incr index -1 } {
+    set row_top($index) $top
+    set below [lindex [channel_names] $index]
+    set limit [expr { $top - $::plan_macro_height - 2 * $::plan_halo_y - $height($below) }]
+    set top [snap_top $limit]
+    if { $top > $limit } {
+      set top [expr { $top - 6.9 }]
+    }
+  }
+  set row_top(0) [snap_top [expr { $margin_y + $height(south) + $::plan_halo_y + $::plan_macro_height }]]
+  set row_y {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend row_y [expr { $row_top($index) - $::plan_macro_height }]
   }
 
   set macros {}

@@ -1,0 +1,94 @@
+include = "signoff/bullace_acq_l12.limits.toml"
+design = "design_l12.json"
+patience = 6
+
+# The twelve-lane derivative, built on the updated kit from synthesis on.
+# -D layout=FOLDER reads a kept copy of one run instead.
+[vars]
+layout = "build/l12/flow/results/sky130hd/bullace_acq_l12/base"
+views = "build/l12/flow/sram"
+kit = "build/kit"
+
+[files]
+synth = "build/l12/synth/bullace_acq_l12.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Extraction rules with met1 to met3 capacitance raised by the kit update
+[[corner]]
+name = "ss_100C_1v60"
+rcx = "$kit/rcx/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+rcx = "$kit/rcx/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
+
+# The layout is made with a run-time copy of the macro's LEF that gives its
+# input pins an antenna gate area, which the kit's LEF leaves out.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+[[timing.macro_pin]]
+name = ["g_lane*.u_bank.u_macro/addr0", "g_lane*.u_bank.u_macro/addr1", "g_lane*.u_bank.u_macro/wmask0"]
+reason = "the macro's Liberty limits these pins to a 0.04 ns slew that no cell drives; the SDC holds them to its own limit, and the macro's setup and hold tables do not change with slew"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_cdc.request", "u_cdc.running_sample", "u_cdc.busy_sample", "u_cdc.result_toggle", "u_cdc.acknowledge"]
+reason = "single-bit levels and toggles through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_*", "u_cdc.request_lane", "u_cdc.request_lag", "u_cdc.held_*", "u_cdc.answer_data", "u_cdc.answer_busy"]
+reason = "held words taken on an enable that follows from the synchronized enable, request, result toggle or acknowledge of their own domain; configuration writes are refused while the engine is enabled"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+modes = ["func"]
+reason = "asserted asynchronously in both domains and released in each through its own reset synchronizer"
+
+# rst_fabric_n is released in step with clk_fabric and resets the fabric
+# registers directly; only its way into the sample domain crosses.
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sample.*"]
+modes = ["func"]
+reason = "the fabric reset reaches the sample domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in test"
+
+[[allow]]
+what = "latch"
+names = ["g_lane*.u_lane.u_bank.g_hold*.u_latch"]
+reason = "each SRAM read word is held in latches transparent while the macro's clock is low, because the macro drops its read data shortly after the next rising edge, which its clock lead puts before the lane's capturing edge"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer starts"
