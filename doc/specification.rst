@@ -175,10 +175,11 @@ The derivative ``bullace_acq_l12`` has the same body with twelve lanes in
 three SRAM rows of four. Each row's lanes report through a compare stage of
 their own (*Bullace-ACQ units*, *acq_channel*), so the detector compares
 three words instead of twelve lanes. The stage delays the detector's start
-by its depth, the detector's tree is one level shorter than in the
-five-lane block, and the first-path answer passes one more register in the
-stage. The rows below replace the detector row of the table above, and every
-other step is unchanged.
+by its depth, and the detector's tree is one level shorter than in the
+five-lane block. The first-path command passes a register in the stage on
+its way to the lanes, because the detector sits about 2.5 mm from the far
+row, and the answer passes one on its way back. The rows below replace the
+detector row of the table above, and every other step is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +192,18 @@ other step is unchanged.
    * - Detector over three words: best lane, threshold product, first-path
        command
      - 8
+   * - First-path command, registered in the stage
+     - 1
    * - First-path answer, registered in the stage
      - 1
    * - Total
-     - 1,207, against 1,600
+     - 1,208, against 1,600
 
-The result thus comes three cycles later than in the five-lane block, for
+The result thus comes four cycles later than in the five-lane block, for
 whichever lane wins. In RTL simulation the twelve-lane testbench's latency
-run (16 symbols, FP_WINDOW 255) measures 1,207 cycles, the worst case
-itself, and its 4,096-symbol run at FP_WINDOW 64 measures 1,016 cycles,
-which agrees with 1,207 - 191. Other groupings change only the first two
+run (16 symbols, FP_WINDOW 255) measures 1,208 cycles, the worst case
+itself, and its 4,096-symbol run at FP_WINDOW 64 measures 1,017 cycles,
+which agrees with 1,208 - 191. Other groupings change only the first two
 rows. The stage is 1 + ceil(log2 g) cycles deep for groups of g lanes, and
 the detector takes 6 + ceil(log2 n) cycles for n words.
 

@@ -193,11 +193,12 @@ Parameters: ``INDEX`` (k), ``LANES``.
    * - ``fp_start``, ``fp_lane[3:0]``, ``fp_first_lag[8:0]``,
        ``fp_count[8:0]``, ``fp_threshold[39:0]``
      - in
-     - first-path command from ``acq_detect``; only lane ``fp_lane`` acts
+     - first-path command from ``acq_detect`` (behind compare stages, the
+       group's registered copy); only lane ``fp_lane`` acts
    * - ``rd_req``, ``rd_lane[3:0]``, ``rd_lag[8:0]``
      - in
-     - window read from ``acq_cdc``, only while idle; only lane ``rd_lane``
-       acts
+     - window read from ``acq_cdc`` (behind compare stages, the group's
+       registered copy), only while idle; only lane ``rd_lane`` acts
    * - ``done``
      - out
      - level: the last fold has passed the magnitude pipeline and the
@@ -249,12 +250,42 @@ The group's done flags are ANDed and pass a chain of D registers that
 control sees the group done in the same cycle as the group's word reaches
 the output, and never starts the detector on a word that is still in the
 tree. The group's first-path and window answers are ORed and registered, so
-they reach the detector and ``acq_cdc`` one cycle later than in the
-five-lane block. ``lane_offset`` bypasses the stage.
+they reach the detector and ``acq_cdc`` one cycle after the lane gave them.
+``lane_offset`` bypasses the stage.
 
-The stage has one clock gate, open on ``start`` and ``abort``, while the
-group is done and the chain is still filling, and while answers pass. The
-chain and the answer flags are reset, and the data registers are not.
+The commands to the lanes pass the stage as well. The detector sits at the
+east end of channel C1, and row N's lanes are about 2.5 mm away, so a
+command that went straight to the lanes would have to reach each lane's
+clock-gate enable within the cycle. The stage registers the first-path
+command and the window read once, and the group's lanes take these copies.
+The lanes then act one cycle late, so the first-path answer reaches the
+detector two cycles and the window answer reaches ``acq_cdc`` two cycles
+later than in the five-lane block. Neither unit counts cycles while it
+waits, and a read seen while idle still ends long before the first
+broadcast lag of an acquisition that starts in the same cycle. A first-path
+command in the cycle of ``abort`` is dropped, because the lanes see
+``abort`` one cycle ahead of the copy.
+
+The command registers run on the free clock, since a gate opened by
+``fp_start`` or ``rd_req`` would put the long wire back on a clock-gate
+enable. Only the two flags are reset. The fields are plain copies, which is
+enough because the detector holds its fields from before ``fp_start`` until
+the next acquisition and ``acq_cdc`` changes ``rd_lane`` and ``rd_lag`` only
+with ``rd_req``.
+
+``start`` and ``abort`` go to the lanes directly. A lane accepts the
+broadcast stream from the cycle after ``start`` until ``abort``, and the
+broadcast copy ``g_row[j]`` is not delayed, so a registered ``abort`` would
+let one more lag of an aborted stream into the lane (at a fold boundary it
+moves the offset that later window reads use). A registered ``start`` is
+harmless in a normal acquisition, whose first lag arrives more than 100
+cycles later, but when ``abort`` is followed within three cycles by a new
+``start`` it changes how many lags of the aborted stream the lane takes.
+
+Apart from the command registers the stage has one clock gate, open on
+``start`` and ``abort``, while the group is done and the chain is still
+filling, and while answers pass. The chain and the answer flags are reset,
+and the data registers are not.
 
 When ``LANES`` is not a multiple of ``GROUP_LANES`` the last group takes the
 lanes that remain. Its tree may then be shallower and its flag come earlier,
@@ -271,7 +302,8 @@ would form fewer than two groups.
      - Meaning
    * - ``start``, ``abort``
      - in
-     - from ``acq_control``, clear the chain
+     - from ``acq_control``, clear the chain, and ``abort`` drops a
+       first-path command in the same cycle
    * - ``lane_done``, ``peak_mag``, ``peak_lag``, ``noise_floor``,
        ``saturated``, ``fp_done``, ``fp_lag``, ``rd_valid``, ``rd_data``
      - in
@@ -292,8 +324,23 @@ would form fewer than two groups.
        it, 0 otherwise
    * - ``channel_rd_valid``, ``channel_rd_data[31:0]``
      - out
-     - the read lane's window answer, one cycle after the lane gave it (5
+     - the read lane's window answer, one cycle after the lane gave it (6
        cycles after ``rd_req``), 0 otherwise
+   * - ``fp_start``, ``fp_lane[3:0]``, ``fp_first_lag[8:0]``,
+       ``fp_count[8:0]``, ``fp_threshold[39:0]``
+     - in
+     - first-path command from ``acq_detect``
+   * - ``rd_req``, ``rd_lane[3:0]``, ``rd_lag[8:0]``
+     - in
+     - window read from ``acq_cdc``
+   * - ``lane_fp_start``, ``lane_fp_lane[3:0]``, ``lane_fp_first_lag[8:0]``,
+       ``lane_fp_count[8:0]``, ``lane_fp_threshold[39:0]``
+     - out
+     - the first-path command to the group's lanes, one cycle after
+       ``fp_start``
+   * - ``lane_rd_req``, ``lane_rd_lane[3:0]``, ``lane_rd_lag[8:0]``
+     - out
+     - the window read to the group's lanes, one cycle after ``rd_req``
 
 acq_detect
 ----------

@@ -4,7 +4,8 @@
 // detector does) in a pipelined tree, and pass on the winner's whole word
 // with its real lane index. The group's first-path and window answers leave
 // as one registered word each, and its done flag is delayed by the depth of
-// the tree.
+// the tree. The detector's first-path command and the crossings' window read
+// pass one register here on their way to the group's lanes.
 module acq_channel #(
   parameter int LANES = 4,
   parameter int FIRST_LANE = 0
@@ -23,6 +24,22 @@ module acq_channel #(
   input  logic [LANES-1:0][8:0]  fp_lag,
   input  logic [LANES-1:0]       rd_valid,
   input  logic [LANES-1:0][31:0] rd_data,
+  input  logic                   fp_start,
+  input  logic [3:0]             fp_lane,
+  input  logic [8:0]             fp_first_lag,
+  input  logic [8:0]             fp_count,
+  input  logic [39:0]            fp_threshold,
+  input  logic                   rd_req,
+  input  logic [3:0]             rd_lane,
+  input  logic [8:0]             rd_lag,
+  output logic                   lane_fp_start,
+  output logic [3:0]             lane_fp_lane,
+  output logic [8:0]             lane_fp_first_lag,
+  output logic [8:0]             lane_fp_count,
+  output logic [39:0]            lane_fp_threshold,
+  output logic                   lane_rd_req,
+  output logic [3:0]             lane_rd_lane,
+  output logic [8:0]             lane_rd_lag,
   output logic                   channel_done,
   output logic [31:0]            channel_peak,
   output logic [8:0]             channel_lag,
@@ -48,6 +65,39 @@ module acq_channel #(
   end
 
   logic channel_clk;
+
+  // Command stage
+  // These registers run on the free clock. A gate opened by fp_start or
+  // rd_req would bring the long wire from the detector or the crossings back
+  // onto a clock-gate enable, which is the path this stage removes.
+  //
+  // The lanes see both commands one cycle late. The detector and the
+  // crossings wait for the answer flags and count no cycles, and a window
+  // read seen while idle still ends long before the first broadcast lag of
+  // a strobe in the same cycle. A first-path command in the cycle of abort is
+  // dropped here. The lane sees abort a cycle before the copy and would
+  // otherwise start a pass after the abort.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_fp_start <= 1'b0;
+      lane_rd_req   <= 1'b0;
+    end else begin
+      lane_fp_start <= fp_start & ~abort;
+      lane_rd_req   <= rd_req;
+    end
+  end
+
+  // The detector holds its fields from before fp_start until the next
+  // acquisition, and the crossings change rd_lane and rd_lag only with
+  // rd_req, so plain copies are right whenever the flags are.
+  always_ff @(posedge clk) begin
+    lane_fp_lane      <= fp_lane;
+    lane_fp_first_lag <= fp_first_lag;
+    lane_fp_count     <= fp_count;
+    lane_fp_threshold <= fp_threshold;
+    lane_rd_lane      <= rd_lane;
+    lane_rd_lag       <= rd_lag;
+  end
 
   // Tree nodes, level 0 being the group's results registered here
   logic [31:0] node_peak [NODES];

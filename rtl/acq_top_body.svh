@@ -303,6 +303,17 @@
   logic [LANES-1:0]       lane_rd_valid;
   logic [LANES-1:0][31:0] lane_rd_data;
 
+  // Behind compare stages each lane takes both commands from its group's
+  // stage, and these stay unused in the five-lane block.
+  logic [LANES-1:0]       lane_fp_start;
+  logic [LANES-1:0][3:0]  lane_fp_lane;
+  logic [LANES-1:0][8:0]  lane_fp_first_lag;
+  logic [LANES-1:0][8:0]  lane_fp_count;
+  logic [LANES-1:0][39:0] lane_fp_threshold;
+  logic [LANES-1:0]       lane_rd_req;
+  logic [LANES-1:0][3:0]  lane_rd_lane;
+  logic [LANES-1:0][8:0]  lane_rd_lag;
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     acq_lane #(
       .INDEX (k),
@@ -324,14 +335,14 @@
       .bc_last      (bc_last[k / LANES_PER_ROW]),
       .bc_corr_i    (bc_corr_i[k / LANES_PER_ROW]),
       .bc_corr_q    (bc_corr_q[k / LANES_PER_ROW]),
-      .fp_start     (fp_start),
-      .fp_lane      (fp_lane),
-      .fp_first_lag (fp_first_lag),
-      .fp_count     (fp_count),
-      .fp_threshold (fp_threshold),
-      .rd_req       (rd_req),
-      .rd_lane      (rd_lane),
-      .rd_lag       (rd_lag),
+      .fp_start     ((GROUP_LANES > 0) ? lane_fp_start[k] : fp_start),
+      .fp_lane      ((GROUP_LANES > 0) ? lane_fp_lane[k] : fp_lane),
+      .fp_first_lag ((GROUP_LANES > 0) ? lane_fp_first_lag[k] : fp_first_lag),
+      .fp_count     ((GROUP_LANES > 0) ? lane_fp_count[k] : fp_count),
+      .fp_threshold ((GROUP_LANES > 0) ? lane_fp_threshold[k] : fp_threshold),
+      .rd_req       ((GROUP_LANES > 0) ? lane_rd_req[k] : rd_req),
+      .rd_lane      ((GROUP_LANES > 0) ? lane_rd_lane[k] : rd_lane),
+      .rd_lag       ((GROUP_LANES > 0) ? lane_rd_lag[k] : rd_lag),
       .done         (lane_done[k]),
       .peak_mag     (peak_mag[k]),
       .peak_lag     (peak_lag[k]),
@@ -362,6 +373,15 @@
     localparam int FIRST = j * GROUP_LANES;
     localparam int LAST = (FIRST + GROUP_LANES < LANES) ? FIRST + GROUP_LANES - 1 : LANES - 1;
 
+    logic        group_fp_start;
+    logic [3:0]  group_fp_lane;
+    logic [8:0]  group_fp_first_lag;
+    logic [8:0]  group_fp_count;
+    logic [39:0] group_fp_threshold;
+    logic        group_rd_req;
+    logic [3:0]  group_rd_lane;
+    logic [8:0]  group_rd_lag;
+
     acq_channel #(
       .LANES      (LAST - FIRST + 1),
       .FIRST_LANE (FIRST)
@@ -380,6 +400,22 @@
       .fp_lag            (fp_lag[LAST:FIRST]),
       .rd_valid          (lane_rd_valid[LAST:FIRST]),
       .rd_data           (lane_rd_data[LAST:FIRST]),
+      .fp_start          (fp_start),
+      .fp_lane           (fp_lane),
+      .fp_first_lag      (fp_first_lag),
+      .fp_count          (fp_count),
+      .fp_threshold      (fp_threshold),
+      .rd_req            (rd_req),
+      .rd_lane           (rd_lane),
+      .rd_lag            (rd_lag),
+      .lane_fp_start     (group_fp_start),
+      .lane_fp_lane      (group_fp_lane),
+      .lane_fp_first_lag (group_fp_first_lag),
+      .lane_fp_count     (group_fp_count),
+      .lane_fp_threshold (group_fp_threshold),
+      .lane_rd_req       (group_rd_req),
+      .lane_rd_lane      (group_rd_lane),
+      .lane_rd_lag       (group_rd_lag),
       .channel_done      (word_done[j]),
       .channel_peak      (word_peak[j]),
       .channel_lag       (word_lag[j]),
@@ -391,6 +427,17 @@
       .channel_rd_valid  (word_rd_valid[j]),
       .channel_rd_data   (word_rd_data[j])
     );
+
+    for (genvar k = FIRST; k <= LAST; k++) begin : g_command
+      assign lane_fp_start[k]     = group_fp_start;
+      assign lane_fp_lane[k]      = group_fp_lane;
+      assign lane_fp_first_lag[k] = group_fp_first_lag;
+      assign lane_fp_count[k]     = group_fp_count;
+      assign lane_fp_threshold[k] = group_fp_threshold;
+      assign lane_rd_req[k]       = group_rd_req;
+      assign lane_rd_lane[k]      = group_rd_lane;
+      assign lane_rd_lag[k]       = group_rd_lag;
+    end
   end
 
   // A lane's flag at the control is its group's, raised once the group's
