@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below
 came with a concrete failing case. A second reading of the plan added cases
 R1 to R5, and the changes that the first runs forced on the plan are listed
-as A1 and A2 with the runs that showed them. The table gives each case, its severity, the fix now in the
+as A1 and A2 with the runs that showed them. D1 to D5 are the findings on the
+plan of the twelve-lane derivative. The table gives each case, its severity, the fix now in the
 design (or the reason for none), and the test or run that covers it. Bench
 runs are listed in *Bullace-ACQ verification*, *Runs*, and physical runs in
 ``runs/``.
@@ -200,3 +201,62 @@ runs are listed in *Bullace-ACQ verification*, *Runs*, and physical runs in
        against them; the write edges are reached with full-cycle paths
        through the gaps.
      - Placement runs in *Bullace-ACQ floorplan* and ``runs/``.
+   * - D1
+     - The twelve-lane derivative cannot carry its lanes' results across
+       row M. Three rows of four are forced by the 7 mm2 outline, and in the
+       twelve-lane placement trial about 1,836 nets crossed row M, mostly
+       about 127 result bits a lane, against 1,334 tracks.
+     - serious
+     - Every row of four lanes reports through a compare stage beside it,
+       so three words reach the detector, and the stages also register the
+       first-path and window-read commands for their lanes. Row N's lanes,
+       stage and broadcast copy are held in C2 through placement, and
+       50 um halos widen the gaps through row M.
+     - ``runs/floorplan_twelve_lanes.rst`` (nine arrangements at global
+       route with their overflow and congestion pictures); the derivative's
+       routed layout, with global route overflow on its own pending key.
+   * - D2
+     - The updated kit reached neither synthesis nor the flow: synthesis
+       read only the stock platform's first dont-use assignment, the
+       routed repair extracted with stock rules, and the five-lane flow
+       left 7,321 banned instances.
+     - serious
+     - Synthesis reads every dont-use assignment of the updated kit's
+       platform and its wire RC; every stage and repair of the derivative
+       runs on that platform, and the routed repair and sign-off's corners
+       extract with the scaled rules.
+     - ``make l12-banned`` on the synthesized netlist (in CI) and on the
+       final DEF (in ``make signoff``), with its spoiled cases
+       (``make l12-banned-cases``).
+   * - D3
+     - No single SRAM clock lead serves twelve lanes: the read through the
+       latches needs about 0.76 ns of lead and the read address and
+       ``csb1`` allow at most about 1.26 ns at ss, while the trial's leads
+       spread from 0.53 to 1.14 ns.
+     - serious
+     - After the tree and its repair, each lane's window is measured at the
+       slow corner, the SRAM gate moves up the trunk to the window's middle
+       and a delay cell in front of it takes off the excess
+       (``flow/cts/sram_trim.tcl``).
+     - ``make sram-paths`` and ``make skew-routed`` on the routed
+       derivative with sign-off's parasitics, in ``make l12-own-checks``.
+   * - D4
+     - The bench outgrows sign-off's time at twelve lanes, and no run
+       reached the worst latency at FP_WINDOW 255.
+     - serious
+     - A short run at 16 symbols and FP_WINDOW 255 (``latency``) measures
+       the worst case; the 4,096-symbol run left the derivative's bench
+       and runs as ``make l12-bench-long`` in ``make signoff``.
+     - The derivative's bench check (*Bullace-ACQ verification*,
+       *Twelve-lane derivative*).
+   * - D5
+     - The derivative would edit files that release 1.0 rebuilds, and
+       equal logic with renumbered cells fails the ECO's frozen check.
+     - serious
+     - The derivative has its own top, design description, sign-off
+       configuration, flow settings, build and case folders; the broadcast
+       grouping and the compare stages are parameters whose defaults keep
+       the five-lane elaboration.
+     - The five-lane netlist's MD5, and both released layouts rebuilt from a
+       clean checkout with their DEF MD5 sums, with the release runs
+       repeated (``runs/release_check.rst``).

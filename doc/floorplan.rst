@@ -318,3 +318,73 @@ target. The balance of the ring's branch against the pre-summer's still
 varies from run to run. In one run the ring's leaves came 0.3 ns after the
 pre-summer's, and 4,209 hold buffers went on the functional paths into the
 ring.
+
+Twelve-lane derivative
+----------------------
+
+The derivative ``bullace_acq_l12`` keeps the five-lane block's hooks and
+checks and sets its own values in ``flow/l12/settings.mk``. It is laid out
+on the updated kit from synthesis on, so its placement, tree and repairs
+never use a banned cell and its wires carry the raised met1 to met3
+capacitance.
+
+At 7 mm2 and 1.5:1 the die is at most 3,240 um wide, and five SRAMs with
+their gaps need 3,716 um, so the twelve SRAMs stand in three rows of four.
+Each row stands flush with the east edge, which leaves a column of about
+110 um at the west end of every band for logic beside the front-end pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Lanes
+     - Orientation
+     - Read edge faces
+   * - S
+     - 0 to 3
+     - N
+     - C1 (up)
+   * - M
+     - 4 to 7
+     - FS
+     - C1 (down)
+   * - N
+     - 8 to 11
+     - FS
+     - C2 (down)
+
+The data flow sets the rest. The pre-summer, the ring and the code tree
+take the west half of C1 beside the front-end pins, the detector and the
+result link sit at the east end by the result pins, and the lanes of rows S
+and M sit in C1 between them. Each row of four lanes reports through its
+own compare stage beside the row, which also registers the first-path and
+window-read commands for its lanes, so that only one word a row travels to
+the detector and no command crosses the die in one cycle. The broadcast
+from the code tree reaches each row through its registered copy
+``g_row[j]``. Row N's lanes, their stage and their copy are held in C2 by a
+placement region until the clock tree is built, and cells that the
+placer's repair adds inside the region join it. The two reset
+synchronizers of the fabric side are held at the north-west corner under
+the AHB pins, in the free west end of row N's band, so that
+``rst_fabric_n`` reaches its synchronizer in the sample domain within its
+port budget.
+
+The halos are 50 um beside each SRAM and 15 um above and below it. The
+100 um gaps carry row M's write nets, whose pins face C2, and the traffic
+between C1 and C2. Halos count as blocked area in the 55% rule, so the
+die comes out at about 3,215 x 2,143 um (6.89 mm2). The arrangements that
+were tried, and why these were chosen, are in
+``runs/floorplan_twelve_lanes.rst``.
+
+After the tree and its repair each lane's SRAM clock lead is trimmed to
+the middle of its own window (``flow/cts/sram_trim.tcl``). At the slow
+corner the read slack behind the latches grows with the lead and the read
+address and ``csb1`` slack shrinks with it. The SRAM gate moves up the
+trunk to the latest level that gives at least the middle, and the one of
+four delay cells in front of the gate that brings the lead nearest the
+middle is kept.
+
+The grid, the pins' sides, scan (16 chains) and the routed repair are the
+five-lane block's. ``make l12-route`` builds the layout, ``make l12-check``
+and the other ``l12-`` targets run the checks on it, and ``make
+l12-signoff`` runs the whole sign-off, the checks and the hand-off views.

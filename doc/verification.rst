@@ -810,71 +810,37 @@ Results
 ~~~~~~~
 
 Every run passes at twelve lanes, in sign-off's bench check and in the
-four-state simulator. The table gives the CPU time of each run in the bench
-check of ``signoff run signoff/bullace_acq_l12.toml --only
-bench,mutants,coverage``, on a machine shared with layout jobs (load average
-10 to 13 on 15 cores). ``long`` was timed alone on the same build
-(``obj/bench +test=long`` under ``/usr/bin/time``, load average 2 to 8).
+four-state simulator. The figures below come from ``signoff run
+signoff/bullace_acq_l12.toml --only bench,mutants,coverage`` at commit
+7ed2546, in which each lane group's stage also registers the first-path
+and window-read commands, on a machine shared with layout jobs.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Simulated
-     - CPU time
      - Latency (cycles)
    * - ``workload``
-     - 79 us
-     - 1.1 s
-     - 711
+     - 712
    * - ``latency``
-     - 35 us
-     - 0.4 s
-     - 1,207
-   * - ``cases_a``
-     - 679 us
-     - 9.7 s
-     - 1,016, 813, 813, 781, 637, 1,016, 1,016, 1,016, 1,016
-   * - ``cases_b``
-     - 972 us
-     - 14.6 s
-     - 813, 813, 1,105, 813, 813, 813, 1,016, 1,016, 1,016
-   * - ``resets``
-     - 480 us
-     - 5.3 s
-     -
-   * - ``bus``
-     - 51 us
-     - 0.6 s
-     -
-   * - ``backpressure``
-     - 193 us
-     - 2.8 s
-     -
-   * - ``aborts``
-     - 81 us
-     - 0.8 s
-     -
-   * - ``long`` (not in the runs)
-     - 4.2 ms
-     - 86.5 s
-     - 1,016
+     - 1,208
+   * - ``long`` (not in the runs, ``make l12-bench-long``)
+     - 1,017
 
-The eight runs took 35.4 s together, within the 40 s. The same check gave
-31.7 s and 48 s for earlier versions of the runs (with ``drift_down`` where
-``fan4`` is now) as the load on the machine changed, so a figure can move by
-half with the load. With ``long`` the runs would take about 120 s.
-Sign-off's Verilator build takes its cell models from sign-off and is about
-three times slower than one with plain latch models. ``long`` takes
-86.5 s on it against 28.0 s for the five-lane bench timed the same way, so
-twelve lanes cost about three times the five-lane time rather than a third
-more. The five-lane bench check still reports 46 s for its seven runs. In
-the four-state simulator ``long`` passes in 26 s of wall time.
+The eight runs took 43.6 s of simulation together, over the 40 s aim on
+the loaded machine; an earlier check of nearly the same runs gave 35.4 s
+and another 48 s as the load changed, so the figure moves by about half
+with the load. Sign-off's build takes its cell models from sign-off and is
+about three times slower than one with plain latch models: ``long`` takes
+86.5 s on it against 28.0 s for the five-lane bench timed the same way,
+and 18 s of wall time in the four-state simulator, where ``make
+l12-bench-long`` runs it.
 
-Every latency is 3 cycles above the five-lane one for the same preamble
-(708, 1,013, 810 and 1,204 there), so the compare stage adds 3 cycles. The
-worst case is ``latency`` at 1,204 + 3 = 1,207 cycles, which sign-off
-reports as ``bench_max_latency_cycles``.
+Every latency is 4 cycles above the five-lane one for the same preamble
+(708 and 1,204 there): the compare stage adds 3 cycles and the registered
+first-path command one more. The worst case is ``latency`` at 1,208
+cycles, which sign-off reports as ``bench_max_latency_cycles``, and ``long``
+agrees with 1,208 - 191 = 1,017.
 
 The same sign-off run gave these results:
 
@@ -885,7 +851,7 @@ The same sign-off run gave these results:
      - Result
      - Bar
    * - Bench
-     - 8 runs pass, 35.4 s
+     - 8 runs pass, 43.6 s
      - 40 s
    * - Mutants, all modules
      - 29 of 30 caught (1 proved equivalent)
@@ -894,10 +860,10 @@ The same sign-off run gave these results:
      - 19 of 20 caught
      - 14
    * - Lines
-     - 913 of 916 (99.7%)
+     - 927 of 930 (99.7%)
      - 90%
    * - Branches
-     - 335 of 338 (99.1%)
+     - 337 of 340 (99.1%)
      - 90%
 
 An earlier run, before ``drift_up`` had its own ``nb_offset`` and before the
@@ -909,9 +875,11 @@ are now caught by ``fan2`` and ``fan3``. Lane 3's fold boundary taken while
 not streaming is caught by the window after a sample reset, now that
 ``drift_up`` leaves a slip pending in lane 3 at twelve lanes. Lane 7 writing
 one more sum after an abort is caught by ``aborts``. The two survivors left
-cannot be seen at the ports. Lane 2's register clock gate held on changes
-only the gated clock, and the window answer captured in every cycle of a
-read is always overwritten before it is used (*Mutants* in the run records).
+cannot be seen at the ports. In the run at commit 7ed2546 they are mutant 25,
+the group stage's copy of ``start`` held high in lane 2's clock-gate enable,
+which changes only the gated clock, and mutant 95, the window answer
+captured in every cycle of a read, which is always overwritten before it is
+used (*Mutants* in the run records). Both stay listed.
 
 To show that the new checks fail on a wrong answer, ``lane10`` was run with
 PEAK_MAG raised by one (it failed on the result word and RESULT_HI),

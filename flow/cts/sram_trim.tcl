@@ -58,15 +58,55 @@ proc trim_remove { lane } {
   estimate_parasitics -placement
 }
 
+# A gate moved up the trunk hangs a long wire on a trunk net whose driver
+# was sized for its own branch, which slows every register below that net.
+# A clock buffer at the trunk driver takes the gate's wire instead, and the
+# gate's moves then move that buffer's input.
+proc trim_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc trim_head { lane } {
+  set iterm [sta::sta_to_db_pin [trim_gate_clock $lane]]
+  set driver [trim_driver [$iterm getNet]]
+  if { $driver != "NULL" && [string match sram_isolate_* [$driver getName]] } {
+    return [sta::db_to_sta_pin [$driver findITerm A]]
+  }
+  return [trim_gate_clock $lane]
+}
+
+proc trim_isolate { lane } {
+  set pin [trim_gate_clock $lane]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [trim_driver $net]
+  if { $driver == "NULL" || [string match sram_isolate_* [$driver getName]]
+       || [llength [$net getITerms]] <= 2 } {
+    return
+  }
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_TRIM_ISOLATION) -net [get_nets [$net getName]] \
+    -load_pins $pin -location [lmap coordinate [$driver getLocation] {ord::dbu_to_microns $coordinate}] \
+    -buffer_name sram_isolate_$lane -net_name sram_isolate_clock_$lane
+  estimate_parasitics -placement
+}
+
 set trim_cells $::env(SRAM_CLOCK_TRIM_CELLS)
 estimate_parasitics -placement
+foreach lane [lsort -integer $lanes] {
+  trim_isolate $lane
+}
 foreach lane [lsort -integer $lanes] {
   lassign [trim_window $lane] read address
   set lead [lane_lead $lane arrival_max_rise]
   set wanted [expr { $lead + ($address - $read) / 2 }]
 
   # Coarse: the latest trunk level that gives at least the wanted lead
-  set gate_clock [trim_gate_clock $lane]
+  set gate_clock [trim_head $lane]
   set trunk [trunk_above $gate_clock]
   set here [lindex $trunk 0 1]
   set best [lindex $trunk 0]

@@ -247,6 +247,18 @@ foreach row [sram_rows] {
   }
 }
 
+# Units held at the north-west corner, under the AHB pins, such as the
+# fabric reset's synchronizer, which must be reached from rst_fabric_n
+# within the port's budget. FLOORPLAN_FABRIC_BOX gives the box's width and
+# depth from the corner, in um, and FLOORPLAN_FABRIC_UNITS the units that
+# it holds.
+if { "fabric" in $kinds } {
+  lassign $::env(FLOORPLAN_FABRIC_BOX) box_width box_depth
+  set north_bottom [lindex [dict get $plan channels north] 0]
+  add_region fabric [list $core_x0 [expr { $north_bottom - $box_depth }] \
+    [expr { $core_x0 + $box_width }] $north_bottom] [members_of $::env(FLOORPLAN_FABRIC_UNITS)]
+}
+
 # Channel C1 holds the array and the ring in eight tiles, each with the
 # tree group that takes its taps. Tiles 0 to 3 run east along the bottom and
 # 4 to 7 back west along the top, so the ring closes at the west end, by the

@@ -6,17 +6,38 @@
 # join C1 and C2 beside the front-end pins.
 export FLOORPLAN_SRAM_ROWS = S:R0:east:0,1,2,3 M:MX:east:4,5,6,7 N:MX:east:8,9,10,11
 
-# Each lane is held against its SRAM's read edge through placement, in a
-# strip of the channel as deep as FLOORPLAN_LANE_DEPTH; each row's compare
-# stage and broadcast copy join its middle lane
-export FLOORPLAN_REGIONS = lanes
+# Halos of 50 um beside and 15 um above and below each SRAM: the 100 um gaps
+# carry row M's write nets and the traffic to C2, and the edges carry the
+# write nets along the rows. Global route overflow fell from 24,512 tracks
+# with the five-lane halos to 4,377.
+export FLOORPLAN_HALO = 50 15
+
+# C2 holds row N's lanes, their compare stage and broadcast copy through
+# placement; the region goes before the clock tree is built. Lanes held in
+# strips against their SRAMs crowded the central units in C1 and overflowed
+# three times as much. Channels that hold lanes are at least
+# FLOORPLAN_LANE_DEPTH deep.
+export FLOORPLAN_REGIONS = outer fabric
+
+# Both reset synchronizers of the fabric side stand at the north-west
+# corner under the AHB pins, in the free west end of row N's band. Placed in
+# C1, the fabric reset's synchronizer left rst_fabric_n's path 1.81 ns over
+# its 4 ns port budget. The bus slave and the registers stay in C1: held here
+# too, they drew the registers across row M and global route overflowed on
+# over 40,000 edges.
+export FLOORPLAN_FABRIC_BOX = 110 440
+export FLOORPLAN_FABRIC_UNITS = u_sample_reset_fabric u_fabric_reset_sample
 export FLOORPLAN_LANE_DEPTH = 140
+export FLOORPLAN_READ_STRIP = 20
 export PRE_CTS_TCL = $(FLOW_SOURCE)/cts/release_regions.tcl
 
-# A shallower keep-out along the read edges, which the lane strips pay for
-export FLOORPLAN_READ_STRIP = 20
-
 # Each lane's SRAM clock lead is trimmed to the middle of its own window
-# after the tree (cts/sram_trim.tcl), with one of these in front of the gate
+# after the tree (cts/sram_trim.tcl). A gate moved up the trunk is driven by
+# its own clock buffer at the trunk net's driver, and one of the delay cells
+# in front of the gate takes off the excess.
+export SRAM_CLOCK_TRIM_ISOLATION = sky130_fd_sc_hd__clkbuf_8
 export SRAM_CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+
+# The layout repeats exactly at a fixed thread count
+export NUM_CORES = 5
