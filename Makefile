@@ -546,7 +546,7 @@ l12-own-checks: $(KIT_DIR)/dont_use.txt
 	  SRAM_PATHS_SPEF_DIR=$(L12_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory skew-routed SKEW_ROUTED_DEF=$(L12_DEF) SKEW_ROUTED_DIR=$(L12_WORK)/skew_routed \
 	  SKEW_ROUTED_SPEF_DIR=$(L12_SIGNOFF_OUT)/parasitics SKEW_ROUTED_PLATFORM=$(KIT_DIR)/platform || status=1; \
-	python3 scripts/check_slack.py $(L12_WORK)/flow/logs/sky130hd/bullace_acq_l12/base || status=1; \
+	python3 scripts/check_slack.py $(L12_WORK)/flow/logs/sky130hd/bullace_acq_l12/base --prefix l12_ || status=1; \
 	$(MAKE) --no-print-directory l12-bench-long || status=1; \
 	exit $$status
 

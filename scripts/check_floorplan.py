@@ -8,10 +8,9 @@ import sys
 
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 UTILIZATION_TOLERANCE = 1.0
-CHANNEL_UTILIZATION = (50.0, 67.0)
+CHANNEL_UTILIZATION = "50 67"
 ASPECT = (1.49, 1.51)
 MAX_DIE_AREA = 7.0e6
-GAP = 60.0
 TOP_EDGE_GRID = 6.9
 TOP_EDGE_OFFSET = 0.8
 MIN_ROW = 14.0
@@ -326,7 +325,7 @@ def check_macros(report, design, masters, halo, rows):
         report.check(len({round(b[1], 3) for b in boxes}) == 1,
                      "row %s lanes %s level" % (name, ",".join(map(str, row["lanes"]))))
         gaps = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
-        report.check(all(abs(g - GAP) < 0.01 for g in gaps),
+        report.check(all(abs(g - 2 * halo[0]) < 0.01 for g in gaps),
                      "row %s west to east by lane, gaps %s um" % (name, " ".join("%.2f" % g for g in gaps) or "none"))
         top = boxes[0][3]
         offset = (top - TOP_EDGE_OFFSET) / TOP_EDGE_GRID
@@ -399,9 +398,11 @@ def check_utilization(report, design, masters, settings, halo, rows, spans):
         if name == "c1":
             room += band_free_area(design, spans, halo)
         share = 100.0 * area[name] / room
-        report.check(CHANNEL_UTILIZATION[0] <= share <= CHANNEL_UTILIZATION[1],
+        low, high = (float(v) for v in settings.get("FLOORPLAN_CHANNEL_UTILIZATION",
+                                                     CHANNEL_UTILIZATION).split())
+        report.check(low <= share <= high,
                      "channel %-5s %.2f um high, contents at %.1f%% (%.0f to %.0f)"
-                     % (name, top - bottom, share, *CHANNEL_UTILIZATION))
+                     % (name, top - bottom, share, low, high))
 
 
 def check_keepouts(report, design, masters, halo):

@@ -32,6 +32,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", type=pathlib.Path, help="the flow's log folder for the design")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--prefix", default="", help="prefix of this design's keys in the pending list")
     args = parser.parse_args()
 
     for file_name, prefix, stage in STAGES:
@@ -48,7 +49,7 @@ def main():
         print(f"check_slack: cannot read {path}: {error}")
         return 2
 
-    listed = pending_keys(args.pending)
+    listed = {key[len(args.prefix):] for key in pending_keys(args.pending) if key.startswith(args.prefix)}
     failed = False
     for kind, key in KEYS.items():
         name = f"{prefix}__timing__{kind}__ws"

@@ -28,6 +28,9 @@ export FLOORPLAN_REGIONS = outer fabric
 export FLOORPLAN_FABRIC_BOX = 110 440
 export FLOORPLAN_FABRIC_UNITS = u_sample_reset_fabric u_fabric_reset_sample
 export FLOORPLAN_LANE_DEPTH = 140
+# C2 is deeper than its cells need, for row M's write nets, whose pins face
+# it, so its cells stand below the block's 50% floor (make l12-check)
+export FLOORPLAN_CHANNEL_UTILIZATION = 35 67
 export FLOORPLAN_READ_STRIP = 20
 export PRE_CTS_TCL = $(FLOW_SOURCE)/cts/release_regions.tcl
 
