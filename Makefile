@@ -514,7 +514,7 @@ l12-banned: $(L12_SYNTH_NETLIST) $(KIT_DIR)/dont_use.txt
 
 l12-banned-cases: $(L12_SYNTH_NETLIST) $(KIT_DIR)/dont_use.txt
 	mkdir -p $(L12_SPOILED)
-	sed '0,/sky130_fd_sc_hd__clkbuf_2 /s//sky130_fd_sc_hd__clkbuf_1 /' $(L12_SYNTH_NETLIST) > $(L12_SPOILED)/banned_cell.v
+	sed -E '0,/^( *)sky130_fd_sc_hd__[a-z0-9]+_[0-9]+ /s//\1sky130_fd_sc_hd__clkbuf_1 /' $(L12_SYNTH_NETLIST) > $(L12_SPOILED)/banned_cell.v
 	! cmp -s $(L12_SYNTH_NETLIST) $(L12_SPOILED)/banned_cell.v
 	$(EXPECT) banned_cell 1 'MISS       1 sky130_fd_sc_hd__clkbuf_1' \
 	  python3 scripts/eco_banned.py --netlist $(L12_SPOILED)/banned_cell.v --banned $(KIT_DIR)/dont_use.txt
