@@ -570,3 +570,42 @@ The frozen design's figures come from the whole sign-off of commit e1c04c5,
 which the run of commit da1bcc8 repeated on the same layout. The ECO's come
 from its whole sign-off in the run of commit da1bcc8 (*Closing the ECO's
 setup miss*). Both configurations gave SIGNOFF PASS.
+
+Twelve-lane derivative
+----------------------
+
+``bullace_acq_l12`` has exactly the ports, clocks, resets, modes and budgets
+of ``bullace_acq`` above, and is built on the updated kit. It is not signed
+off: sign-off's slack, clocks and electrical checks fail on its layout
+(*Bullace-ACQ floorplan*, *Twelve-lane derivative*, and the run record of its
+sign-off in ``runs/``). The figures below are of that layout, at commit
+e1771d3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+   * - Outline
+     - 3,214.48 x 2,143.36 um (6.890 mm2), twelve SRAMs in three rows of
+       four, flush with the east edge
+   * - Pins
+     - the same edges and spans as the five-lane block: front end and sample
+       clock on the west edge and result link on the east edge, both level
+       with C1, the AHB group at the west quarter of the north edge, scan
+       on the south edge
+   * - SRAM clock lead, routed, sign-off's parasitics
+     - 0.283 to 1.969 ns at ss and 0.173 to 0.689 ns at ff
+       (``make skew-routed``); the read address setup of lanes 0, 4 and 8
+       misses at ss (``make sram-paths``, an estimate)
+   * - Clock insertion, routed, clk_sample
+     - 5.24 to 6.39 ns at ss, 1.83 to 2.23 ns at ff
+   * - Static IR drop, 8 mW a SRAM
+     - 0.245% (estimate)
+   * - Power on the workload (tt)
+     - 361.4 mW (estimate)
+
+``make l12-handoff`` writes the same views as ``make handoff-eco`` for the
+derivative into ``build/l12/handoff``: GDS, abstract LEF, netlist, Liberty
+for ss, tt and ff each in a session of its own, SPEF under the scaled
+rules, and the SDC of both modes.

@@ -281,3 +281,64 @@ names its record.
      -
      - 3.64
      - ``clock_routed.rst``
+   * - Twelve-lane arrangements at global route (nine trials)
+     - 1a1a0d1, settings on the make command line
+     - global route
+     -
+     -
+     -
+     - 4,377 to 140,177 tracks (``floorplan_twelve_lanes.rst``)
+     -
+     - 6.60 to 6.93
+     - ``floorplan_twelve_lanes.rst``
+   * - Twelve-lane layout 1
+     - 1a1a0d1 with the halos of e1771d3
+     - routed
+     - -4.14 (flow)
+     - -1,128.6 (flow)
+     - +0.121 (flow)
+     - 4,377 tracks on 3,456 edges
+     - 0 (router)
+     - 6.88
+     - ``floorplan_twelve_lanes.rst``
+   * - Twelve-lane layout 3
+     - 7ed2546 with the corner region of e1771d3
+     - routed
+     - -1.45 (flow)
+     - -3,406.6 (flow)
+     - +0.139 (flow)
+     - 10,820 tracks on 8,289 edges
+     - 0 (router)
+     - 6.89
+     - ``floorplan_twelve_lanes.rst``
+   * - Twelve-lane layout 4
+     - e1771d3
+     - routed
+     - -0.73 (flow)
+     - -24.5 (flow)
+     - +0.131 (flow)
+     - 10,198 tracks on 7,903 edges
+     - 0 (router)
+     - 6.89
+     - ``floorplan_twelve_lanes.rst``
+   * - Release 1.0 rebuilt from a clean checkout, release runs
+     - 1a1a0d1
+     - sign-off, frozen SIGNOFF PASS, DEF MD5 of both unchanged
+     - 0.000 (sign-off)
+     - 0
+     - +0.078 frozen (sign-off)
+     - 155 tracks on 154 edges (frozen)
+     - 0
+     - 3.64
+     - ``release_check.rst``
+   * - Whole sign-off of the twelve-lane derivative (``--record``)
+     - e1771d3 (layout 4)
+     - sign-off, SIGNOFF FAIL, 26 checks passed; slack, clocks and
+       electrical failed
+     - -0.876 (sign-off)
+     - -9.996 (88 endpoints)
+     - +0.138 (sign-off)
+     - 10,198 tracks on 7,903 edges
+     - 0 (sign-off routing and DRC)
+     - 6.89
+     - ``signoff_l12.rst``

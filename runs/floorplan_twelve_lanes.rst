@@ -133,7 +133,7 @@ counts scan paths at speed that sign-off's functional mode holds off.
      - Change
      - Overflow, tracks (edges short)
      - Setup WNS / TNS at the end (ns)
-   * - 1 (commit 7ed2546's parent)
+   * - 1 (RTL of commit 1a1a0d1)
      - trial P_h5015 routed
      - 4,377 (117)
      - -4.14 / -1,128.6

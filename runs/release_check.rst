@@ -1,0 +1,63 @@
+Release 1.0 after the twelve-lane derivative
+============================================
+
+The derivative shares the five-lane block's RTL body, bench body, flow hooks
+and scripts, so the released layouts were rebuilt from a clean checkout and
+the release runs were repeated. Release 1.0 is recorded with the frozen
+design's ``6_final.def`` MD5 14daa129122ce0d565f89796624bfe2d and the ECO's
+e50d1779d8c8be0d56beea0633b59cf0 (``runs/signoff_final.rst``,
+``runs/eco_closure.rst``).
+
+The five-lane synthesized netlist kept its MD5
+(f962457691907fc04aec3f66255d946d) after every RTL change of the derivative,
+since the broadcast grouping, the compare stages and the registered
+commands are parameters whose defaults keep the five-lane elaboration.
+
+Rebuild and release runs
+------------------------
+
+From a clean clone of commit 1a1a0d1, ``make route eco`` rebuilt both
+layouts in 390 s:
+
+::
+
+    14daa129122ce0d565f89796624bfe2d  build/flow/results/sky130hd/bullace_acq/base/6_final.def
+    e50d1779d8c8be0d56beea0633b59cf0  build/eco/results/sky130hd/bullace_acq/eco/6_final.def
+
+On those layouts, from the same checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Command
+     - Result
+   * - Frozen design
+     - ``signoff run signoff/bullace_acq.toml --release``
+     - SIGNOFF PASS, 30 checks passed, ``record`` 18 of 18
+   * - ECO on the updated kit
+     - ``signoff run signoff/bullace_acq_eco.toml --release``
+     - SIGNOFF PASS, 31 checks passed, ``record`` 18 of 18
+
+The first attempt of these runs stopped at the export step when the disk
+filled up with layout trials; the runs above were started again once space
+was freed.
+
+The runs took 42 and 46 minutes beside layout jobs of the derivative.
+Commit 7ed2546 came after them: it registers the commands in the
+derivative's lane groups and leaves the five-lane elaboration as it was
+(the five-lane netlist's MD5 above), so the runs were not repeated there.
+Later commits change the derivative's settings and hooks that run only
+with its settings (placement regions, the SRAM clock trim, the clock
+buffers of moved SRAM gates). At commit 6281618, which holds all of them, a
+clean clone rebuilt both layouts again, the frozen one in CI's layout step
+and the ECO with ``make eco``, with the same MD5 sums:
+
+::
+
+    14daa129122ce0d565f89796624bfe2d  build/flow/results/sky130hd/bullace_acq/base/6_final.def
+    e50d1779d8c8be0d56beea0633b59cf0  build/eco/results/sky130hd/bullace_acq/eco/6_final.def
+
+The release runs were not repeated at that commit, since the layouts, the
+five-lane netlist, the five-lane bench's runs and the sign-off
+configurations are the ones they passed on.

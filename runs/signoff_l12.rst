@@ -1,0 +1,124 @@
+Sign-off of the twelve-lane derivative
+======================================
+
+``signoff run signoff/bullace_acq_l12.toml --record`` ran for 62 minutes on
+layout 4 (``runs/floorplan_twelve_lanes.rst``), built by ``make l12-route``
+at commit e1771d3 with the RTL of commit 7ed2546, on the updated kit. It
+ended in SIGNOFF FAIL with 26 checks passed and three failed: slack, clocks
+and electrical. The figures went into ``runs/signoff.csv`` under
+``bullace_acq_l12``. The own checks ran on the same layout afterwards.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3719 s
+    PASS  lvs          10 of 10 items passed, 2035 s
+    PASS  equiv        6 of 6 items passed, 503 s
+    PASS  rtl          7 of 7 items passed, 1644 s
+    PASS  ir           2 of 2 items passed, 1155 s
+    PASS  routing      6 of 6 items passed, 1366 s
+    FAIL  slack        45 of 48 items passed, 919 s
+            fail recovery/func/ss_100C_1v60: -0.038584 ns (at least 0), u_sample_reset.stage2$_DFF_PN0_/Q to u_presum.pointer[134]$_DFF_PP0_/RESET_B; 13 of 1740 endpoints miss
+            fail setup/func/ss_100C_1v60: -0.87561 ns (at least 0), g_lane[0].u_lane.in_lag[7]$_DFF_P_/Q to g_lane[0].u_lane.u_bank.u_macro/csb1; 88 of 58891 endpoints miss
+            fail output_setup/func/ss_100C_1v60: -0.008264 ns (at least 0), u_input.fe_acquired$_DFF_PP0_/Q to fe_acquired; 1 of 117 endpoints miss
+    FAIL  clocks       13 of 16 items passed, 1204 s
+            fail port_skew/func/ss_100C_1v60/clk_sample: 0.56012 ns (at most 0.5), u_control.nb_offset_q[0]$_DFF_P_/CLK at 5.987, mean 5.427; 15 of 144 port registers over
+            fail slew/func/tt_025C_1v80: 199.46 ps (at most 150), u_detect.g_group_lanes.captured_lane[2][3]$_DFF_P_/CLK; 4 of 28415 pins over
+    FAIL  electrical   11 of 19 items passed, 886 s
+            fail slew/func/ss_100C_1v60: 33 pins over; worst load_slew76144/A 2.284 ns (at most 0.75), load_slew76147/X 1.833 ns (at most 0.75)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew76147/X 436.4 fF (at most 353.4)
+    SIGNOFF FAIL bullace_acq_l12 (not signed off): 26 passed; failed: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 3,214.48 x 2,143.36 um, 6.890 mm2, aspect 1.4997
+   * - Cells synthesized / placed
+     - 121,694 / 164,442 (at most 232,000 synthesized)
+   * - Setup, worst, ss, functional mode
+     - -0.876 ns on 88 endpoints (SRAM read enables and addresses, an
+       estimate)
+   * - Hold, worst (ff)
+     - +0.138 ns
+   * - Port skew, clk_sample at ss
+     - 0.560 ns (at most 0.5)
+   * - Clock insertion, mean at ss
+     - 5.43 ns
+   * - Power on the workload (tt)
+     - 361.4 mW (151.9 mW of it the SRAMs, an estimate)
+   * - Static IR drop
+     - 0.245%
+   * - DRC, LVS, router violations
+     - 0, clean, 0
+   * - Bench
+     - 8 runs pass in 38.6 s; latency 712 on the workload, 1,208 at worst
+   * - Mutants, coverage
+     - 29 of 30 and 19 of 20; 99.7% of lines, 99.1% of branches
+
+By class
+--------
+
+Slack. Of the 88 setup misses at ss nearly all end at the SRAMs' read
+enable (``csb1``) and read address of lanes 0, 4 and 8, with the worst
+from ``in_lag`` registers. ``make sram-paths`` with sign-off's parasitics
+gives the read address setup of those lanes as -0.531, -0.248 and
+-0.392 ns and the slack behind lane 4's latches as -0.042 ns, with every
+other lane positive on both sides. The lanes of rows S and M sit up to
+1.5 mm east of their SRAMs, beside the pre-summer and the ring, so the
+read address and the enable cross most of the row. Held against their
+SRAMs in strips, the lanes crowded the central units and global route
+overflowed three times as much. The trim after the tree sets each lane's
+lead from estimated wires, and the routed wires moved the window by up to
+0.5 ns. The recovery misses (13 pre-summer pointers, -0.039 ns) and
+``fe_acquired`` (-0.008 ns) follow from the late tree below.
+
+Clocks. The routed tree reaches the ``clk_sample`` registers between 5.24
+and 6.39 ns at ss (``make skew-routed``: 1.145 ns of skew, over the
+project's own 1.0 ns), against 3.3 to 3.7 ns in the five-lane block. The
+port registers' spread takes the port skew to 0.560 ns. Four clock pins of
+the detector's gated branch see 199 ps of slew at tt.
+
+Electrical. 33 pins exceed the slew limit at ss. The worst are on one
+buffered net that the routed repair left after its three rounds
+(``load_slew76144``, ``load_slew76147``), and on the ``clk_fabric`` port's
+own net (1.25 ns), which reaches its first buffer across the north-west
+corner.
+
+Own checks on this layout
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make l12-check`` (floorplan, pins, scan)
+     - pass, 16 chains of 1,823 or 1,824 flops and 673 on ``clk_fabric``
+   * - ``make l12-scan-shift``
+     - pass, 1,924 random bits back through every chain
+   * - four-state reset (``resets``, ``workload``)
+     - pass
+   * - ``make l12-gating``
+     - pass, 96.1% of 28,031 flops gated, 408 SRAM clock pins and latches
+   * - ``make l12-straps``
+     - pass
+   * - ``make l12-skew`` (tree estimate)
+     - pass at ss and ff, skew 0.871 and 0.339 ns, SRAM lead 0.330 to 1.663
+       and 0.157 to 0.689 ns
+   * - ``make skew-routed`` (sign-off's parasitics)
+     - fails at ss (skew 1.145 ns, leads 0.283 to 1.969 ns), passes at ff
+       (0.401 ns, leads 0.173 to 0.689 ns)
+   * - ``make sram-paths``
+     - fails at ss on lanes 0, 4 and 8 as above
+   * - ``make l12-banned``
+     - pass, none of 12 banned cells among 121,706 synthesized and 327,831
+       placed instances
+   * - layout slack (``check_slack.py --prefix l12_``)
+     - -0.729 ns at the end of the flow, listed as ``l12_flow_setup_slack``
+   * - ``make l12-bench-long``
+     - pass, 1,017 cycles
+
+Not run: the release run (``--release``), since the design is not signed
+off.

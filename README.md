@@ -45,7 +45,7 @@ A row that names another run takes its figure from there.
 | Fabric clock | 20 ns, 0.6 ns setup uncertainty | met | met |
 | Scan shift mode | both clocks at 40 ns | met | met |
 | Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.385 ns at ss (at most 0.5) | met, port skew 0.482 ns at ss |
-| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 1,013 (4,096 symbols, FP_WINDOW 64) | same RTL |
+| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 708 on the workload in sign-off's bench (run of da1bcc8, and the release check at 1a1a0d1); 1,204 worst case at 5n + 1 symbols and FP_WINDOW 255 (`+test=latency` in the four-state simulator at commit e1771d3); 1,013 on the 4,096-symbol run (`+test=long`, same simulator and commit) | same RTL |
 | Sample rate | 499.2 MS/s | 499.2 MS/s | same RTL |
 | Outline | 1.5:1, 55% starting utilization, 3.60 to 3.68 mm2 | 2,337.72 x 1,558.56 um (3.643 mm2), aspect 1.4999, 54.95% | same outline (frozen) |
 | Cells | about 90,000 | 90,108 synthesized at LANES = 5 | same netlist with 7,321 banned instances replaced, 476 cells sized in place, one clock buffer and 2,847 hold buffers |
@@ -78,6 +78,88 @@ the run of da1bcc8 built, both release runs passed:
 The hand-off views of both (`make handoff`, `make handoff-eco`) are built
 in `build/handoff` and `build/eco/handoff` and are not committed
 (`doc/integration.rst`).
+
+### Release 1.0 after the twelve-lane derivative
+
+The derivative shares the five-lane block's RTL body, bench body, hooks and
+scripts behind parameters and settings whose defaults keep release 1.0 as
+it was. The five-lane netlist kept its MD5 after every RTL change, and from
+a clean checkout of commit 1a1a0d1 `make route eco` rebuilt both released
+layouts with the recorded DEF MD5 sums (frozen 14daa129..., ECO
+e50d1779...). On them both release runs passed again: frozen SIGNOFF PASS
+with 30 checks, ECO SIGNOFF PASS with 31, `record` 18 of 18 each
+(`runs/release_check.rst`, which also says what came after that commit).
+
+## Twelve-lane derivative
+
+`bullace_acq_l12` is the same engine with twelve lanes and twelve SRAMs,
+for +/-2.4 ppm at the default spacing, with the same ports, clocks, modes
+and port budgets. It has its own top (`rtl/l12/`), design description
+(`design_l12.json`), bench top and cases (`tb/l12/`, `tests/cases_l12/`),
+flow settings (`flow/l12/`), sign-off configuration
+(`signoff/bullace_acq_l12.toml`) and build folder (`build/l12`). It is
+built on the updated kit from synthesis on. Its SRAMs stand in three rows
+of four, and each row of four lanes reports through a compare stage beside
+it (`doc/floorplan.rst`, *Twelve-lane derivative*;
+`runs/floorplan_twelve_lanes.rst`).
+
+**Status: not signed off.** The whole sign-off of its routed layout (commit e1771d3,
+`runs/signoff_l12.rst`) gives **SIGNOFF FAIL with 26 checks passed**, DRC,
+LVS, equivalence, IR, power, routing, crossings, bench, mutants and
+coverage among them, and three failed: slack (setup -0.876 ns at ss on 88
+endpoints, nearly all SRAM read enables and addresses of lanes 0, 4 and 8),
+clocks (`clk_sample` port skew 0.560 ns against 0.5, and clock slew on four
+pins at tt) and electrical (33 pins over the slew limit at ss). Each stands
+in `signoff/pending` with its figure and cause. Every own check passes on
+that layout except the routed skew at ss and the SRAM read-address margin of
+those three lanes. Its global route overflow stays on its own pending key,
+with a clean detailed route.
+
+Figures of the derivative come from the whole sign-off of layout 4, built
+at commit e1771d3 with the RTL of commit 7ed2546 (`runs/signoff_l12.rst`),
+unless the row names another run.
+
+| Target | Specification | Twelve-lane derivative |
+|---|---|---|
+| Sample clock, setup at ss 1.60 V 100 C | 10.016 ns, slack at least 0 | **missed**: -0.876 ns on 88 endpoints (SRAM `csb1` and read address, an estimate); recovery -0.039 ns on 13; `fe_acquired` -0.008 ns |
+| Hold | slack at least 0, fast corner too | met, +0.138 ns (ff) |
+| Fabric clock, scan shift mode | 20 ns; 40 ns | met |
+| Port budgets | as for the five-lane block | met except `fe_acquired` above; **port skew 0.560 ns** at ss (at most 0.5) |
+| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 712 on the workload and 1,208 at worst (`+test=latency`) in sign-off's bench; 1,017 on the 4,096-symbol run (`make l12-bench-long`, same commit) |
+| Sample rate | at least 499.2 MS/s | 499.2 MS/s |
+| Outline | 1.5:1, at most 7 mm2, 55% starting utilization | 3,214.48 x 2,143.36 um (6.890 mm2), aspect 1.4997 (`make l12-check`) |
+| Cells | at most 232,000 | 121,694 synthesized on the updated kit |
+| Banned cells | none | none in the synthesized netlist or the final DEF (`make l12-banned`) |
+| Routing layers, straps | met1 to met4; met5 straps 3.2 um, each net every 180 um | as specified (`make l12-straps`) |
+| Static IR drop | 3% with 8 mW a SRAM | 0.245% |
+| Power on the workload (tt) | not limited | 361.4 mW (SRAMs 151.9 mW, an estimate) |
+| Slew, capacitance | within limits | **33 pins over the slew limit** at ss, one over its capacitance limit |
+| DRC, LVS, antennas | clean | clean |
+| Clock skew, SRAM lead (own) | skew at most 1.0 ns, every lead positive | tree estimate passes (`make l12-skew`); routed, 1.145 ns at ss, leads 0.283 to 1.969 ns (`make skew-routed`); read address of lanes 0, 4 and 8 negative at ss (`make sram-paths`) |
+| Bench time, eight runs | under 40 s | 38.6 s in this run, 43.6 s in an earlier check on a loaded machine |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.7% of lines, 99.1% of branches |
+
+## Release 1.1
+
+There is no release 1.1 yet. The derivative is not signed off: sign-off's
+slack, clocks and electrical checks fail as listed above and in
+`signoff/pending`, so its release run (`signoff run
+signoff/bullace_acq_l12.toml --release`) was not run. Three layouts, each
+with its own fix, took the flow's worst slack from -4.14 to -0.73 ns
+(`runs/floorplan_twelve_lanes.rst`). What is open:
+
+- setup at the SRAM read enables and addresses of lanes 0, 4 and 8, whose
+  lanes sit up to 1.5 mm east of their SRAMs beside the pre-summer, and the
+  late clock tree (5.2 to 6.4 ns at ss) behind the recovery, port-skew and
+  `fe_acquired` misses;
+- 33 pins over the slew limit, most on one net that the routed repair
+  left, and the `clk_fabric` port's own net;
+- global route overflow against the adjusted capacity (10,198 tracks),
+  with a clean detailed route;
+- the hand-off views of the derivative are written by `make l12-handoff`
+  and not committed.
+
+Release 1.0 stays as it is (above).
 
 ## Running
 
@@ -118,6 +200,14 @@ row also fails the floorplan check. The routed proof takes about half a
 minute and the layout checks about 7 minutes, most of it in the routing
 check.
 
+CI also takes the twelve-lane derivative through synthesis on the updated
+kit (`make l12-synth`), the proof of its netlist against the RTL (`make
+l12-equivalence`), the banned-cell check on that netlist with its spoiled
+cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
+design and bench checks. Its layout, whole sign-off, own checks and
+hand-off views are left to `make signoff`. A clean-checkout CI run took
+about 16 minutes.
+
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
 shift through every chain, the four-state reset simulation, clock-gating
@@ -130,7 +220,13 @@ ECO on the routed database to GDS as a flow variant of its own, the ECO's
 whole sign-off runs with `signoff/bullace_acq_eco.toml`, `make eco-checks`
 counts banned instances and the share of instances touched and proves the
 ECO's routed netlist equal to the RTL, and `make handoff-eco` writes its
-views under the raised capacitance. `SIGNOFF_ARGS=--record` renews
+views under the raised capacitance. Last it runs `make l12-signoff`: the
+derivative's layout to GDS (`make l12-route`), its whole sign-off with
+`signoff/bullace_acq_l12.toml`, its own checks (`make l12-own-checks`:
+floorplan, scan shift, four-state reset, gating, straps, skew on the tree
+and on the routed layout with sign-off's parasitics, SRAM margins, banned
+cells, layout slack and the 4,096-symbol run) and its hand-off views (`make
+l12-handoff`). `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. Stage targets are `make synth`, `floorplan`, `place`,
 `cts`, `grt` and `route`; `make sram-paths` reports the SRAM read and write
 margins per lane, and `make cases` regenerates the model's test cases.
@@ -148,12 +244,12 @@ sky130A (sky130_fd_sc_hd, sky130_sram_macros), read in place.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench and the SRAM simulation model |
+| `rtl/` | the RTL, one module per file, the shared top body, and the derivative's top in `rtl/l12/` |
+| `tb/` | the testbench body, the five-lane and twelve-lane (`tb/l12/`) bench tops and the SRAM simulation model |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated test cases and spoiled inputs of the checks |
+| `tests/cases/`, `tests/cases_l12/` | generated test cases of both benches and spoiled inputs of the checks |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes and for layout |
-| `flow/` | layout settings by stage and hooks |
+| `flow/` | layout settings by stage and hooks, and the derivative's settings in `flow/l12/` |
 | `scripts/` | the project's own checks, CI steps and hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, arithmetic, units, floorplan, verification, review, integration |
