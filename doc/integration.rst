@@ -596,8 +596,10 @@ e1771d3.
        on the south edge
    * - SRAM clock lead, routed, sign-off's parasitics
      - 0.283 to 1.969 ns at ss and 0.173 to 0.689 ns at ff
-       (``make skew-routed``); the read address setup of lanes 0, 4 and 8
-       misses at ss (``make sram-paths``, an estimate)
+       (``make skew-routed``); at ss the read address setup misses in lanes
+       0, 4, 5 and 8 and the read behind the latches in lanes 1, 4 and 5,
+       by 0.876 ns at most, and every lane is positive at ff (``make
+       sram-paths``, an estimate)
    * - Clock insertion, routed, clk_sample
      - 5.24 to 6.39 ns at ss, 1.83 to 2.23 ns at ff
    * - Static IR drop, 8 mW a SRAM

@@ -61,11 +61,12 @@ By class
 --------
 
 Slack. Of the 88 setup misses at ss nearly all end at the SRAMs' read
-enable (``csb1``) and read address of lanes 0, 4 and 8, with the worst
-from ``in_lag`` registers. ``make sram-paths`` with sign-off's parasitics
-gives the read address setup of those lanes as -0.531, -0.248 and
--0.392 ns and the slack behind lane 4's latches as -0.042 ns, with every
-other lane positive on both sides. The lanes of rows S and M sit up to
+enable (``csb1``) and read address, with the worst from ``in_lag``
+registers. ``make sram-paths`` with sign-off's parasitics gives the read
+address setup at ss as -0.876 ns in lane 0, -0.727 ns in lane 8, -0.606 ns
+in lane 4 and -0.055 ns in lane 5, and the slack behind the latches as
+-0.103, -0.074 and -0.056 ns in lanes 5, 1 and 4; every other margin is
+positive, and every lane is positive on both sides at ff. The lanes of rows S and M sit up to
 1.5 mm east of their SRAMs, beside the pre-summer and the ring, so the
 read address and the enable cross most of the row. Held against their
 SRAMs in strips, the lanes crowded the central units and global route
@@ -110,8 +111,9 @@ Own checks on this layout
    * - ``make skew-routed`` (sign-off's parasitics)
      - fails at ss (skew 1.145 ns, leads 0.283 to 1.969 ns), passes at ff
        (0.401 ns, leads 0.173 to 0.689 ns)
-   * - ``make sram-paths``
-     - fails at ss on lanes 0, 4 and 8 as above
+   * - ``make sram-paths`` (sign-off's parasitics)
+     - fails at ss with 7 negative slacks in lanes 0, 1, 4, 5 and 8 as
+       above, passes at ff
    * - ``make l12-banned``
      - pass, none of 12 banned cells among 121,706 synthesized and 327,831
        placed instances

@@ -88,7 +88,9 @@ a clean checkout of commit 1a1a0d1 `make route eco` rebuilt both released
 layouts with the recorded DEF MD5 sums (frozen 14daa129..., ECO
 e50d1779...). On them both release runs passed again: frozen SIGNOFF PASS
 with 30 checks, ECO SIGNOFF PASS with 31, `record` 18 of 18 each
-(`runs/release_check.rst`, which also says what came after that commit).
+A clean clone of commit 6281618, which holds every later change of the
+shared hooks and scripts, rebuilt both layouts again with the same sums
+(`runs/release_check.rst`).
 
 ## Twelve-lane derivative
 
@@ -103,16 +105,16 @@ of four, and each row of four lanes reports through a compare stage beside
 it (`doc/floorplan.rst`, *Twelve-lane derivative*;
 `runs/floorplan_twelve_lanes.rst`).
 
-**Status: not signed off.** The whole sign-off of its routed layout (commit e1771d3,
-`runs/signoff_l12.rst`) gives **SIGNOFF FAIL with 26 checks passed**, DRC,
+**Status: not signed off.** The whole sign-off of its routed layout
+(commit e1771d3, `runs/signoff_l12.rst`) gives **SIGNOFF FAIL with 26 checks passed**, DRC,
 LVS, equivalence, IR, power, routing, crossings, bench, mutants and
 coverage among them, and three failed: slack (setup -0.876 ns at ss on 88
-endpoints, nearly all SRAM read enables and addresses of lanes 0, 4 and 8),
+endpoints, nearly all SRAM read enables and addresses of lanes 0, 4, 5 and 8),
 clocks (`clk_sample` port skew 0.560 ns against 0.5, and clock slew on four
 pins at tt) and electrical (33 pins over the slew limit at ss). Each stands
 in `signoff/pending` with its figure and cause. Every own check passes on
-that layout except the routed skew at ss and the SRAM read-address margin of
-those three lanes. Its global route overflow stays on its own pending key,
+that layout except, at ss, the routed skew and the SRAM margins of lanes 0,
+1, 4, 5 and 8. Its global route overflow stays on its own pending key,
 with a clean detailed route.
 
 Figures of the derivative come from the whole sign-off of layout 4, built
@@ -135,7 +137,7 @@ unless the row names another run.
 | Power on the workload (tt) | not limited | 361.4 mW (SRAMs 151.9 mW, an estimate) |
 | Slew, capacitance | within limits | **33 pins over the slew limit** at ss, one over its capacitance limit |
 | DRC, LVS, antennas | clean | clean |
-| Clock skew, SRAM lead (own) | skew at most 1.0 ns, every lead positive | tree estimate passes (`make l12-skew`); routed, 1.145 ns at ss, leads 0.283 to 1.969 ns (`make skew-routed`); read address of lanes 0, 4 and 8 negative at ss (`make sram-paths`) |
+| Clock skew, SRAM lead (own) | skew at most 1.0 ns, every lead positive | tree estimate passes (`make l12-skew`); routed, 1.145 ns at ss, leads 0.283 to 1.969 ns (`make skew-routed`); read address or the read behind the latches negative at ss in lanes 0, 1, 4, 5 and 8, every lane positive at ff (`make sram-paths`) |
 | Bench time, eight runs | under 40 s | 38.6 s in this run, 43.6 s in an earlier check on a loaded machine |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.7% of lines, 99.1% of branches |
 
@@ -148,8 +150,9 @@ signoff/bullace_acq_l12.toml --release`) was not run. Three layouts, each
 with its own fix, took the flow's worst slack from -4.14 to -0.73 ns
 (`runs/floorplan_twelve_lanes.rst`). What is open:
 
-- setup at the SRAM read enables and addresses of lanes 0, 4 and 8, whose
-  lanes sit up to 1.5 mm east of their SRAMs beside the pre-summer, and the
+- setup at the SRAM read enables and addresses of lanes 0, 4, 5 and 8,
+  whose lanes sit up to 1.5 mm east of their SRAMs beside the pre-summer,
+  and the
   late clock tree (5.2 to 6.4 ns at ss) behind the recovery, port-skew and
   `fe_acquired` misses;
 - 33 pins over the slew limit, most on one net that the routed repair
