@@ -208,8 +208,8 @@ kit (`make l12-synth`), the proof of its netlist against the RTL (`make
 l12-equivalence`), the banned-cell check on that netlist with its spoiled
 cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
 design and bench checks. Its layout, whole sign-off, own checks and
-hand-off views are left to `make signoff`. A clean-checkout CI run took
-about 16 minutes.
+hand-off views are left to `make signoff`. A clean-checkout CI run of
+commit e25fcdf passed its 18 steps in 1,009 s.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
