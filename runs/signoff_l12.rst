@@ -122,5 +122,10 @@ Own checks on this layout
    * - ``make l12-bench-long``
      - pass, 1,017 cycles
 
+A clean clone of commit 6eb3d77 rebuilt the layout with ``make l12-route``
+in 864 s, synthesis included, to the same netlist (MD5
+559ee57750eda5ec968b51abd3c2ba5d) and the same ``6_final.def`` (MD5
+105f7843d886af960076fe053c0dde64) as the layout signed off above.
+
 Not run: the release run (``--release``), since the design is not signed
 off.

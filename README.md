@@ -119,7 +119,8 @@ with a clean detailed route.
 
 Figures of the derivative come from the whole sign-off of layout 4, built
 at commit e1771d3 with the RTL of commit 7ed2546 (`runs/signoff_l12.rst`),
-unless the row names another run.
+unless the row names another run. A clean clone of commit 6eb3d77 rebuilt
+that layout with `make l12-route` to the same DEF, byte for byte.
 
 | Target | Specification | Twelve-lane derivative |
 |---|---|---|
