@@ -164,7 +164,7 @@ each SRAM row, and each lane registers its inputs again. The top's parameter
 acq_lane
 --------
 
-Parameters: ``INDEX`` (k), ``LANES``.
+Parameters: ``INDEX`` (k), ``LANES``, ``REGISTERED_READ``.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,25 @@ Parameters: ``INDEX`` (k), ``LANES``.
 
 ``acq_lane`` instantiates ``acq_sram`` and two clock gates, one for its
 registers and one for the macro's clocks and read latches.
+
+The macro takes the read address and ``csb1`` at the edge that ends the
+cycle in which the lane forms them from its input and pipeline registers,
+and its clock leads the lane's. With ``REGISTERED_READ`` at 0 (the
+five-lane block) the address, its sum with the offset modulo 508 and the
+compares with the two pending writes all lie in that path. With 1 (the
+twelve-lane derivative, set by the top's parameter of the same name) the
+lane forms the same address and read enable one cycle early, from the D
+inputs of the registers that they depend on (``bc_*`` in place of the input
+registers, the next offset, service lag and first-path state, and the
+current read address and stage address in place of the pending writes),
+and two registers beside the macro, ``g_registered_read.read_address_q``
+and ``read_enable_q``, hold them through their own cycle. Every register
+that the address and the enable depend on runs on the lane's gated clock,
+as these two do, so a cycle in which that clock stays off changes neither.
+The macro then sees the same address and enable at the same edge; only
+wire lies between the registers and its pins, and the clock lead can grow
+until the read through the latches has what it needs. Results and latency
+are the same. The write port is unchanged.
 
 acq_channel
 -----------

@@ -5,7 +5,11 @@
 // serves the first-path pass and the window reads.
 module acq_lane #(
   parameter int INDEX = 0,
-  parameter int LANES = 12
+  parameter int LANES = 12,
+  // 1: the bank's read address and read enable come from registers that
+  // take next cycle's values, so that only wire lies between them and the
+  // macro, whose clock leads the lane's
+  parameter bit REGISTERED_READ = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -369,6 +373,96 @@ module acq_lane #(
   assign rd_valid = sum_window;
   assign rd_data  = sum_window ? sum_word : 32'd0;
 
+  // Read command to the bank
+  logic        bank_read_enable;
+  logic [8:0]  bank_read_address;
+
+  if (REGISTERED_READ) begin : g_registered_read
+    // Each value below is what the signal of the same role takes at the next
+    // edge of lane_clk, formed from the D inputs of the registers above, so
+    // the registers hold bank_address and read_enable of their own cycle.
+    // Where lane_clk stays off, every register that these depend on holds
+    // too, and so do the copies.
+    logic        next_stream;
+    logic        next_boundary;
+    logic [8:0]  next_offset_next;
+    logic [8:0]  next_fold_offset;
+    logic [8:0]  next_service_lag;
+    logic        next_fp_active;
+    logic [8:0]  next_read_lag;
+    logic [9:0]  next_sum;
+    logic [8:0]  next_address;
+    logic        next_hit_recent;
+    logic        next_hit_older;
+    logic        next_read_enable;
+    logic        read_enable_q;
+    logic [8:0]  read_address_q;
+
+    assign next_stream   = bc_valid & armed & ~abort;
+    assign next_boundary = next_stream & (bc_lag == 9'd0);
+
+    always_comb begin
+      if (drift_sum >= HALF_CHIP) begin
+        next_offset_next = (offset == 9'd0) ? 9'd507 : offset - 9'd1;
+      end else if (drift_sum < -HALF_CHIP) begin
+        next_offset_next = (offset == 9'd507) ? 9'd0 : offset + 9'd1;
+      end else begin
+        next_offset_next = offset;
+      end
+      if (next_boundary && bc_first) begin
+        next_fold_offset = 9'd0;
+      end else if (next_boundary) begin
+        next_fold_offset = next_offset_next;
+      end else begin
+        next_fold_offset = fold_offset;
+      end
+      if (rd_command) begin
+        next_service_lag = rd_lag;
+      end else if (fp_command) begin
+        next_service_lag = fp_first_lag;
+      end else if (fp_active) begin
+        next_service_lag = (service_lag == 9'd507) ? 9'd0 : service_lag + 9'd1;
+      end else begin
+        next_service_lag = service_lag;
+      end
+      if (abort) begin
+        next_fp_active = 1'b0;
+      end else if (fp_command) begin
+        next_fp_active = 1'b1;
+      end else if (fp_active && fp_remaining == 9'd1) begin
+        next_fp_active = 1'b0;
+      end else begin
+        next_fp_active = fp_active;
+      end
+    end
+
+    assign next_read_lag    = next_stream ? bc_lag : next_service_lag;
+    assign next_sum         = {1'b0, next_read_lag} + {1'b0, next_fold_offset};
+    assign next_address     = (next_sum >= 10'd508) ? 9'(next_sum - 10'd508) : next_sum[8:0];
+    assign next_hit_recent  = in_stream & ~abort & (next_address == bank_address);
+    assign next_hit_older   = stage_stream & ~abort & (next_address == stage_address);
+    assign next_read_enable = (next_stream & ~bc_first & ~next_hit_recent & ~next_hit_older)
+                            | window_wait | next_fp_active;
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_enable_q <= 1'b0;
+      end else begin
+        read_enable_q <= next_read_enable;
+      end
+    end
+
+    always_ff @(posedge lane_clk) begin
+      read_address_q <= next_address;
+    end
+
+    assign bank_read_enable  = read_enable_q;
+    assign bank_read_address = read_address_q;
+  end else begin : g_direct_read
+    assign bank_read_enable  = read_enable;
+    assign bank_read_address = bank_address;
+  end
+
   // Bank
   acq_sram u_bank (
     .clk           (sram_clk),
@@ -376,8 +470,8 @@ module acq_lane #(
     .write_enable  (sum_stream),
     .write_address (sum_address),
     .write_data    (sum_word),
-    .read_enable   (read_enable),
-    .read_address  (bank_address),
+    .read_enable   (bank_read_enable),
+    .read_address  (bank_read_address),
     .read_data     (read_data)
   );
 

@@ -316,8 +316,9 @@
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     acq_lane #(
-      .INDEX (k),
-      .LANES (LANES)
+      .INDEX           (k),
+      .LANES           (LANES),
+      .REGISTERED_READ (REGISTERED_READ)
     ) u_lane (
       .clk          (clk_sample),
       .rst_n        (rst_n),
