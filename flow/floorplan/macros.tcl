@@ -194,13 +194,18 @@ if { "channels" in $kinds || "outer" in $kinds } {
 
 # Each lane against the read edge of its SRAM, across the macro and its
 # halos and the whole depth of the channel it reads into, or only
-# FLOORPLAN_LANE_DEPTH of it from the read edge. A row's outer lanes reach
-# the core edge on the sides where the row stands against it, so the free
-# west part of an east row stays open to other logic. The row's broadcast
-# copy and compare stage join the lane nearest the middle of the core.
+# FLOORPLAN_LANE_REACH of it from the read edge (FLOORPLAN_LANE_DEPTH where
+# that is not set). A row's outer lanes reach the core edge on the sides
+# where the row stands against it, so the free west part of an east row
+# stays open to other logic. The row's broadcast copy and compare stage
+# join the lane nearest the middle of the core. FLOORPLAN_LANE_LIST, where
+# set, names the lanes that get a region; the others stay free.
 set depth 0
-if { [info exists ::env(FLOORPLAN_LANE_DEPTH)] && $::env(FLOORPLAN_LANE_DEPTH) != "" } {
-  set depth $::env(FLOORPLAN_LANE_DEPTH)
+foreach name {FLOORPLAN_LANE_REACH FLOORPLAN_LANE_DEPTH} {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    set depth $::env($name)
+    break
+  }
 }
 set core_middle [expr { ($core_x0 + $core_x1) / 2 }]
 set row_index 0
@@ -230,6 +235,10 @@ foreach row [sram_rows] {
     }
   }
   foreach lane $lanes {
+    if { [info exists ::env(FLOORPLAN_LANE_LIST)] && $::env(FLOORPLAN_LANE_LIST) != ""
+         && $lane ni $::env(FLOORPLAN_LANE_LIST) } {
+      continue
+    }
     lassign $macro_box($lane) x0 - x1
     set x0 [expr { max($x0 - $halo_x, $core_x0) }]
     set x1 [expr { min($x1 + $halo_x, $core_x1) }]
@@ -289,3 +298,5 @@ for { set column 0 } { $column < 4 && "tiles" in $kinds } { incr column } {
     [members_of tile[expr { 7 - $column }]]
   set x $x_next
 }
+
+source $::env(FLOW_SOURCE)/floorplan/net_weights.tcl

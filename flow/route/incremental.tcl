@@ -184,3 +184,20 @@ proc eco_antennas {diode drc_report access_fix {rounds 3}} {
   }
   return [check_antennas]
 }
+
+# A pin the router cannot reach frees its cell to move once
+proc free_cell { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED" } {
+    return 0
+  }
+  $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return 1
+}

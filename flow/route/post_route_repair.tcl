@@ -21,23 +21,6 @@ set work $::env(REPAIR_WORK)
 set rules [dict create slow $::env(REPAIR_RULES_SLOW) fast $::env(REPAIR_RULES_FAST)]
 source $::env(FLOW_SOURCE)/route/pre_global_route.tcl
 
-# A pin the router cannot reach frees its cell to move once
-proc free_cell { name } {
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED" } {
-    return 0
-  }
-  $inst setPlacementStatus PLACED
-  detailed_placement
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return 1
-}
-
 proc misses { } {
   return [expr { [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
                  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
