@@ -71,14 +71,21 @@ REPAIR_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 REPAIR_SETUP_MARGIN ?= 0.05
 REPAIR_HOLD_MARGIN ?= 0.05
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route/post_route_repair.tcl flow/route/incremental.tcl
+# The derivative adds a routed ECO (flow/route/route_eco.tcl) after the
+# repair; the repaired database stays beside it as 5_2_repaired.odb.
+ROUTE_ECO ?=
+REPAIR_ENV = REPAIR_WORK=$(abspath $(FLOW_WORK))/repair REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+  REPAIR_RULES_SLOW=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+  REPAIR_RULES_FAST=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route/post_route_repair.tcl flow/route/incremental.tcl \
+    $(if $(ROUTE_ECO),$(ROUTE_ECO))
 	$(ORFS) do-5_2_route
 	mkdir -p $(FLOW_WORK)/repair
-	REPAIR_WORK=$(abspath $(FLOW_WORK))/repair REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
-	  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
-	  REPAIR_RULES_SLOW=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
-	  REPAIR_RULES_FAST=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/post_route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+	$(REPAIR_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/post_route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+	$(if $(ROUTE_ECO),cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_repaired.odb)
+	$(if $(ROUTE_ECO),$(REPAIR_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO) RUN_LOG_NAME_STEM=5_2_eco)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage writes the database and the DEF that sign-off reads
@@ -491,7 +498,7 @@ L12_VARS = DESIGN=bullace_acq_l12 FLOW_CONFIG=flow/l12/config.mk \
   FLOW_OWN_SETTINGS="flow/l12/config.mk flow/l12/settings.mk" \
   FLOW_WORK=$(L12_WORK)/flow LAYOUT_NETLIST=$(L12_NETLIST) GATING_NETLIST=$(L12_NETLIST) \
   FLOW_PLATFORM=$(KIT_DIR)/platform REPAIR_RULES_DIR=$(abspath $(KIT_DIR))/rcx \
-  CHECK_DIR=$(L12_WORK)/checks FLOOR_SETTINGS="flow flow/l12"
+  CHECK_DIR=$(L12_WORK)/checks FLOOR_SETTINGS="flow flow/l12" ROUTE_ECO=flow/route/route_eco.tcl
 
 l12-%: $(KIT_DIR)/dont_use.txt
 	$(MAKE) --no-print-directory $(L12_VARS) $*

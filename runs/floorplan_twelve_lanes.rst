@@ -171,9 +171,66 @@ route 3,071 endpoints failed, 2,424 of them in the pre-summer's entries
 trunk net's driver, and the failing endpoints at global route fell to 744
 (pre-summer -0.66 ns, code tree -0.57 ns, ``csb1`` -1.48 ns).
 
+Lanes against their SRAMs
+-------------------------
+
+Sign-off of layout 4 found the read address and ``csb1`` of lanes 0, 4 and
+8 late at ss (-0.876, -0.606 and -0.727 ns with sign-off's parasitics):
+every lane of C1 stood between x = 2,435 and 2,916 um, beside the compare
+stages and the detector, while the SRAMs of lanes 0 and 4 span x = 165 to
+852 um. A lane has about 127 result bits to its compare stage and about 80
+nets to its SRAM, so the placer drew it to the stage. The trials below
+started from layout 4's netlist and settings and were judged at placement
+or global route; the settings they name are in ``flow/floorplan/macros.tcl``
+and ``flow/floorplan/net_weights.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - every lane held
+     - ``FLOORPLAN_REGIONS = lanes fabric``, regions 200 or 290 um deep from
+       each read edge
+     - placement stopped: a region keeps every other cell out, and the
+       cells left outside needed 532% of the room there
+   * - west lanes held
+     - lanes 0, 1, 4 and 5 (``FLOORPLAN_LANE_LIST``) in regions 110 or
+       160 um deep, or lanes 0 and 4 in 140 um
+     - at 110 um the regions of lanes 1 and 5, which hold their row's
+       compare stage, were 99% full. At 140 and 160 um the compare stages,
+       the detector and the free lanes followed the held ones to the west
+       end (lanes 2 and 3 at x = 530 to 610 um) and the pre-summer and
+       ring moved east (x = 2,250 um): stopped at placement
+   * - SRAM nets weighted 6
+     - ``FLOORPLAN_SRAM_NET_WEIGHT = 6`` on the nets at the SRAM pins and
+       the read latches
+     - lanes 0 and 4 moved to x = 1,835 um; global route overflow 30,237
+       tracks, ``csb1`` -1.75 ns and the lanes' own magnitude paths
+       -1.64 ns (stretched between SRAM and stage) at global route
+   * - weighted 12
+     - the same at 12
+     - overflow 35,945 tracks, ``csb1`` -2.90 ns in the repair after the
+       tree: stopped
+
+None of these kept both the lanes and the pre-summer where the plan puts
+them, because both claim the west end of C1. The read address was instead
+taken off the path (``REGISTERED_READ`` in ``acq_lane``, doc/units.rst):
+registers beside each macro hold the read address and enable, formed a
+cycle early, so the distance from lane to SRAM lies in a full cycle with no
+clock lead against it. Layout 5 is layout 4's floorplan with that netlist
+(126,195 cells; die 3,219.54 x 2,146.08 um, 6.909 mm2, aspect 1.5002).
+Global route overflow was 11,878 tracks (8,670 gcell edges). After the
+tree and its repair the trim measured every lane's read through the latches
+at 0.217 to 1.298 ns and its read address at 4.50 to 6.23 ns (estimated
+wires, ss), against read misses of up to -0.594 ns before the trim.
+
 Not tried
 ---------
 
-Rows placed flush west or centred, a taller C2 at the five-lane halos, and
+Rows placed flush west or centred (a trial stopped at placement: the
+fabric region at the north-west corner had no free rows once the row ends
+became passages), a taller C2 at the five-lane halos, and
 routability-driven placement (a trial was stopped before global route to
 free the machine).

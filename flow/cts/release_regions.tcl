@@ -15,3 +15,5 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+source $::env(FLOW_SOURCE)/cts/clock_settings.tcl

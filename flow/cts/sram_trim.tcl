@@ -1,8 +1,8 @@
 # Each lane's SRAM clock lead trimmed to the middle of its own window
 #
 # The lead must cover the read through the latches and must not exceed
-# what the read address and csb1 can pay for, and the two bounds differ
-# from lane to lane. At the slow corner each lane's window is measured
+# what the read address, csb1 and the write port can pay for, and the two
+# bounds differ from lane to lane. At the slow corner each lane's window is measured
 # after repair: its read slack grows with the lead and its address slack
 # shrinks with it. The SRAM gate is moved up the trunk until the lead
 # reaches the window's middle, and a delay cell from SRAM_CLOCK_TRIM_CELLS
@@ -19,7 +19,10 @@ proc trim_worst_slack { args } {
 proc trim_window { lane } {
   set bank "g_lane\\\[$lane\\\].u_lane.u_bank"
   set read [trim_worst_slack -through [get_pins "$bank.g_hold*.u_latch/Q"]]
-  set address [trim_worst_slack -to [get_pins "$bank.u_macro/addr1* $bank.u_macro/csb1"]]
+  # Every input of the macro pays for the lead: with its read command from
+  # registers beside it, the write port can bind first
+  set address [trim_worst_slack -to [get_pins "$bank.u_macro/addr1* $bank.u_macro/csb1 \
+    $bank.u_macro/addr0* $bank.u_macro/din0* $bank.u_macro/csb0"]]
   if { $read == "" || $address == "" } {
     utl::error FLW 710 "No read or address path for the SRAM of lane $lane."
   }
@@ -104,6 +107,14 @@ foreach lane [lsort -integer $lanes] {
   lassign [trim_window $lane] read address
   set lead [lane_lead $lane arrival_max_rise]
   set wanted [expr { $lead + ($address - $read) / 2 }]
+  # With the read command from registers beside the macro the address side
+  # has several ns, and the middle of the window lay above the trunk's top:
+  # every moved gate then hung on the top net, whose slew reached 1 ns at
+  # ss. SRAM_CLOCK_TRIM_READ_SLACK, where set, is the read slack aimed at
+  # when the middle of the window lies beyond it.
+  if { [env_var_exists_and_non_empty SRAM_CLOCK_TRIM_READ_SLACK] } {
+    set wanted [expr { min($wanted, $lead + $::env(SRAM_CLOCK_TRIM_READ_SLACK) - $read) }]
+  }
 
   # Coarse: the latest trunk level that gives at least the wanted lead
   set gate_clock [trim_head $lane]

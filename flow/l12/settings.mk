@@ -33,14 +33,35 @@ export FLOORPLAN_LANE_DEPTH = 140
 export FLOORPLAN_CHANNEL_UTILIZATION = 35 67
 export FLOORPLAN_READ_STRIP = 20
 export PRE_CTS_TCL = $(FLOW_SOURCE)/cts/release_regions.tcl
+# The tree is built on met3 and met4 at the resistance and capacitance that
+# its routed top nets extracted at ss (cts/clock_settings.tcl)
+export CTS_CLOCK_LAYER_RC = met3 3.3e-04 2.0e-04 met4 3.3e-04 2.0e-04
 
 # Each lane's SRAM clock lead is trimmed to the middle of its own window
 # after the tree (cts/sram_trim.tcl). A gate moved up the trunk is driven by
 # its own clock buffer at the trunk net's driver, and one of the delay cells
 # in front of the gate takes off the excess.
 export SRAM_CLOCK_TRIM_ISOLATION = sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_TRIM_READ_SLACK = 0.6
 export SRAM_CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 
 # The layout repeats exactly at a fixed thread count
 export NUM_CORES = 5
+
+# Routed ECO after the repair (route/route_eco.tcl): a clock buffer at each
+# clock port whose net runs over ROUTE_ECO_PORT_WIRE um; a buffer halfway
+# along each net over its slew or capacitance limit that was routed
+# ROUTE_ECO_DETOUR times its straight length and over ROUTE_ECO_DETOUR_WIRE
+# um; and the driver of each clock pin slower than ROUTE_ECO_CLOCK_SLEW ns at
+# ss sized up. On the derivative's fourth layout, with sign-off's
+# parasitics, clock pins of 0.24 ns at ss came to 0.144 ns at tt, where the
+# limit is 0.15 ns.
+export ROUTE_ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export ROUTE_ECO_PORT_WIRE = 500
+export ROUTE_ECO_DETOUR = 2.5
+export ROUTE_ECO_DETOUR_WIRE = 600
+export ROUTE_ECO_DETOUR_BUFFER = sky130_fd_sc_hd__buf_8
+export ROUTE_ECO_CLOCK_SLEW = 0.24
+# Setup is repaired with these ports at 0, as in sign-off's functional mode
+export ROUTE_ECO_FUNCTIONAL_CASE = scan_en scan_mode

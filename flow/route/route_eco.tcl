@@ -1,0 +1,374 @@
+# Routed ECO: the misses that remain after the repair with extracted wires
+#
+# The repair before it (post_route_repair.tcl) estimates every wire that it
+# changes as a straight tree between the pins. Three kinds of miss are left
+# that such an estimate cannot see, and each is mended here on the routed
+# block, with every other cell locked and only the touched nets routed again:
+#
+# - a clock port whose first tree cell stands far inside the core, so that
+#   the port's own driver slews over the limit on the long net: a clock
+#   buffer at the port drives the net instead;
+# - a net that the router led round an SRAM row or a crowded area, many
+#   times longer than the straight way between its pins: a buffer at the
+#   point of its route that lies halfway between driver and load by
+#   distance;
+# - a clock net whose edge at the registers is slower than the clocks'
+#   limit at the typical corner: its driver is sized up.
+#
+# Timing is then repaired once more against the extracted wires: setup in
+# the functional mode, as sign-off times it, and hold with scan free, so
+# that shift paths keep their hold repair. With scan free the flow's
+# repair had spent itself on a reset path of test mode (u_cdc's resets,
+# -2.7 ns) that no sign-off mode times, and left the code tree's quads at
+# -1.38 ns in sign-off's functional mode.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_SOURCE)/route/incremental.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set work $::env(REPAIR_WORK)/eco
+file mkdir $work
+set rules [dict create slow $::env(REPAIR_RULES_SLOW) fast $::env(REPAIR_RULES_FAST)]
+source $::env(FLOW_SOURCE)/route/pre_global_route.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+eco_extract $rules $work/before
+eco_report_timing "routed and repaired, extracted"
+report_check_types -max_slew -max_capacitance -violators > $work/before_limits.rpt
+
+# Pins over their slew or capacitance limit in a report of check types,
+# but for the macro pins that the constraints list with limits of their own
+proc eco_limit_pins { report } {
+  set handle [open $report]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]
+         && ![string match {*u_macro/*} $pin] && $pin ni $pins } {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc eco_net_of { pin } {
+  set block [ord::get_db_block]
+  if { [string first / $pin] < 0 } {
+    set bterm [$block findBTerm $pin]
+    return [expr { $bterm eq "NULL" ? "NULL" : [$bterm getNet] }]
+  }
+  set iterm [$block findITerm $pin]
+  return [expr { $iterm eq "NULL" ? "NULL" : [$iterm getNet] }]
+}
+
+proc eco_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_centre { object } {
+  set box [$object getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Loads of a net as STA pins, and their half-perimeter with the driver in um
+proc eco_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+  return $loads
+}
+
+proc eco_hpwl { net } {
+  set xs {}
+  set ys {}
+  foreach object [concat [$net getITerms] [$net getBTerms]] {
+    lassign [eco_centre $object] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr { ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0])
+                 / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# Every point of a routed wire
+proc eco_wire_points { wire } {
+  set points {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    set point [$path cget -point]
+    lappend points [list [$point getX] [$point getY]]
+    while { [$paths getNextShape $shape] } {
+      set point [$shape cget -point]
+      lappend points [list [$point getX] [$point getY]]
+    }
+  }
+  return $points
+}
+
+# Hard placement blockages (the SRAMs with their halos), where no cell
+# can stand
+set eco_blockages {}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    lappend eco_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc eco_blocked { x y } {
+  foreach box $::eco_blockages {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The point of the route, outside the blockages, about as far from the driver as from the farthest
+# load, the farthest out of such points: on a route led round an SRAM row
+# that is where it turns, on a straight one its middle
+proc eco_halfway { net } {
+  set driver [eco_driver $net]
+  lassign [eco_centre [expr { $driver eq "NULL" ? [lindex [$net getBTerms] 0] : $driver }]] dx dy
+  set far {}
+  set far_distance -1
+  foreach object [concat [$net getITerms] [$net getBTerms]] {
+    if { $object eq $driver } {
+      continue
+    }
+    lassign [eco_centre $object] x y
+    set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+    if { $distance > $far_distance } {
+      set far [list $x $y]
+      set far_distance $distance
+    }
+  }
+  lassign $far lx ly
+  set best {}
+  set best_score ""
+  foreach point [eco_wire_points [$net getWire]] {
+    lassign $point x y
+    if { [eco_blocked $x $y] } {
+      continue
+    }
+    set from_driver [expr { abs($x - $dx) + abs($y - $dy) }]
+    set from_load [expr { abs($x - $lx) + abs($y - $ly) }]
+    set score [expr { abs($from_driver - $from_load) - 0.25 * ($from_driver + $from_load) }]
+    if { $best_score eq "" || $score < $best_score } {
+      set best $point
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+set snapshot [eco_snapshot]
+global_route -start_incremental
+set changes 0
+
+# Clock ports with long nets
+set clock_buffer $::env(ROUTE_ECO_CLOCK_BUFFER)
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" } {
+      continue
+    }
+    set net [$bterm getNet]
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set length [expr { [$wire getLength] / double($dbu) }]
+    if { $length <= $::env(ROUTE_ECO_PORT_WIRE) } {
+      continue
+    }
+    lassign [eco_centre $bterm] x y
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
+      -load_pins [eco_loads $net] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name eco_port_$name -net_name eco_port_clock_$name
+    puts [format "eco: clock port %s drove %.0f um of wire: %s at the port" $name $length $clock_buffer]
+    incr changes
+  }
+}
+
+# Nets led the long way round
+set index 0
+foreach pin [eco_limit_pins $work/before_limits.rpt] {
+  set net [eco_net_of $pin]
+  if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"
+       || [eco_driver $net] eq "NULL" || [info exists done($net)] } {
+    continue
+  }
+  set done($net) 1
+  set length [expr { [[$net getWire] getLength] / double($dbu) }]
+  set straight [eco_hpwl $net]
+  if { $length < $::env(ROUTE_ECO_DETOUR) * $straight || $length < $::env(ROUTE_ECO_DETOUR_WIRE) } {
+    puts [format "eco: %s over its limit on %s, %.0f um routed for %.0f um straight: left to repair" \
+      $pin [$net getName] $length $straight]
+    continue
+  }
+  lassign [eco_halfway $net] x y
+  insert_buffer -buffer_cell $::env(ROUTE_ECO_DETOUR_BUFFER) -net [get_nets [$net getName]] \
+    -load_pins [eco_loads $net] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name eco_detour_$index -net_name eco_detour_net_$index
+  puts [format "eco: %s routed %.0f um for %.0f um straight: buffer at (%.1f, %.1f)" \
+    [$net getName] $length $straight [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  incr index
+  incr changes
+}
+
+set locked [eco_lock $snapshot]
+detailed_placement
+eco_release $locked
+
+# Clock nets with slow edges at the registers. The limit is the clocks'
+# at the typical corner, which this session does not load, so the slow
+# corner's slew stands in at ROUTE_ECO_CLOCK_SLEW. A driver is sized up one
+# step within its family, the clock gates' too.
+proc eco_bigger { master } {
+  if { ![regexp {^(.*_)(\d+)$} $master -> family size] } {
+    return ""
+  }
+  foreach step {2 4 6 8 12 16} {
+    if { $step <= $size } {
+      continue
+    }
+    set bigger [[ord::get_db] findMaster $family$step]
+    if { $bigger eq "NULL" } {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $family$step] } {
+        set barred 1
+      }
+    }
+    if { !$barred } {
+      return $family$step
+    }
+  }
+  return ""
+}
+
+set sized {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= $::env(ROUTE_ECO_CLOCK_SLEW) } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [eco_driver $net]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  if { $inst in $sized } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set bigger [eco_bigger $master]
+  if { $bigger eq "" } {
+    puts [format "eco: clock pin %s at %.3f ns, driver %s (%s) has no larger size" \
+      [get_full_name $pin] $slew [$inst getName] $master]
+    continue
+  }
+  replace_cell $inst $bigger
+  lappend sized $inst
+  puts [format "eco: clock pin %s at %.3f ns: %s from %s to %s" [get_full_name $pin] $slew \
+    [$inst getName] $master $bigger]
+  incr changes
+}
+# A larger clock cell loads the net before it more, so clock nets that
+# are still over their slew or capacitance limit get a larger driver too
+proc eco_size_driver { net } {
+  set driver [eco_driver $net]
+  if { $driver eq "NULL" } {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set bigger [eco_bigger $master]
+  if { $bigger eq "" } {
+    puts "eco: clock net [$net getName] over its limit, driver [$inst getName] ($master) has no larger size"
+    return 0
+  }
+  replace_cell $inst $bigger
+  puts "eco: clock net [$net getName] over its limit: [$inst getName] from $master to $bigger"
+  return 1
+}
+
+for { set round 1 } { $round <= 3 } { incr round } {
+  report_check_types -max_slew -max_capacitance -violators > $work/clock_limits_$round.rpt
+  set sized_nets {}
+  foreach pin [eco_limit_pins $work/clock_limits_$round.rpt] {
+    set net [eco_net_of $pin]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || $net in $sized_nets } {
+      continue
+    }
+    lappend sized_nets $net
+    incr changes [eco_size_driver $net]
+  }
+  if { $sized_nets == {} } {
+    break
+  }
+}
+puts "eco: $changes changes to the clocks and the long routes"
+eco_report_timing "changed, wires estimated where changed"
+
+# Repair against what is extracted where nothing changed
+set locked [eco_lock $snapshot]
+repair_design
+set scan_ports [get_ports $::env(ROUTE_ECO_FUNCTIONAL_CASE)]
+set_case_analysis 0 $scan_ports
+eco_report_timing "functional mode"
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+eco_report_timing "functional mode, setup repaired"
+unset_case_analysis $scan_ports
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+eco_report_timing "repaired, wires estimated where changed"
+detailed_placement
+set changed [eco_changed_cells $snapshot]
+set kinds [dict create]
+dict for {name kind} $changed {
+  dict incr kinds $kind
+}
+puts "eco: [dict size $changed] cells changed ($kinds)"
+
+eco_destroy_touched_wires $snapshot
+global_route -end_incremental
+eco_route $work/route_drc.rpt free_cell
+eco_antennas sky130_fd_sc_hd__diode_2 $work/route_drc.rpt free_cell
+eco_release $locked
+global_connect
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+eco_extract $rules $work/after
+eco_report_timing "ECO routed, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/after_limits.rpt
+write_db $::env(RESULTS_DIR)/5_2_route.odb
