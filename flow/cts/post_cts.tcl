@@ -4,6 +4,7 @@
 # is read before the lead is measured
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source $::env(FLOW_SOURCE)/route/repair_mode.tcl
 source $::env(FLOW_SOURCE)/cts/sram_clocks.tcl
 
 estimate_parasitics -placement

@@ -63,5 +63,8 @@ export ROUTE_ECO_DETOUR = 2.5
 export ROUTE_ECO_DETOUR_WIRE = 600
 export ROUTE_ECO_DETOUR_BUFFER = sky130_fd_sc_hd__buf_8
 export ROUTE_ECO_CLOCK_SLEW = 0.24
-# Setup is repaired with these ports at 0, as in sign-off's functional mode
-export ROUTE_ECO_FUNCTIONAL_CASE = scan_en scan_mode
+# Every repair holds scan_mode at 0 (route/repair_mode.tcl), and the
+# ECO's setup repair holds scan_en at 0 as well, as sign-off's functional
+# mode does
+export REPAIR_CASE_ZERO = scan_mode
+export ROUTE_ECO_FUNCTIONAL_CASE = scan_en

@@ -7,3 +7,4 @@ set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 source $::env(FLOW_SOURCE)/place/tie_padding.tcl
+source $::env(FLOW_SOURCE)/route/repair_mode.tcl

@@ -347,6 +347,42 @@ set_case_analysis 0 $scan_ports
 eco_report_timing "functional mode"
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
 eco_report_timing "functional mode, setup repaired"
+
+# The repairs before routing left chains of small buffers on long nets
+# (config to the lanes of row N: 30 buffers, 9 ns at ss). The buffers on
+# the paths that still miss are taken out, and the nets buffered again
+# as a whole.
+set chained {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+      lappend chained [get_full_name $cell]
+    }
+  }
+}
+set chained [lsort -unique $chained]
+puts "eco: [llength $chained] buffers on the paths that miss setup in the functional mode"
+if { $chained != {} } {
+  # Locked cells that go are dropped from the list that is released later
+  set locked_names [lmap inst $locked { $inst getName }]
+  remove_buffers {*}$chained
+  set locked {}
+  foreach name $locked_names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      lappend locked $inst
+    }
+  }
+  repair_design
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+  eco_report_timing "functional mode, chains buffered again"
+}
 unset_case_analysis $scan_ports
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 eco_report_timing "repaired, wires estimated where changed"
