@@ -32,6 +32,9 @@ export FLOORPLAN_LANE_DEPTH = 140
 # it, so its cells stand below the block's 50% floor (make l12-check)
 export FLOORPLAN_CHANNEL_UTILIZATION = 35 67
 export FLOORPLAN_READ_STRIP = 20
+# met5 straps 75 um from the core's south edge, so that C2 holds one of
+# each net (VGND at 1,525.88 um, VPWR at 1,615.88 um)
+export PDN_MET5_OFFSET = 75
 export PRE_CTS_TCL = $(FLOW_SOURCE)/cts/release_regions.tcl
 # The tree is built on met3 and met4 at the resistance and capacitance that
 # its routed top nets extracted at ss (cts/clock_settings.tcl)
@@ -68,3 +71,5 @@ export ROUTE_ECO_CLOCK_SLEW = 0.24
 # mode does
 export REPAIR_CASE_ZERO = scan_mode
 export ROUTE_ECO_FUNCTIONAL_CASE = scan_en
+# The banned cells that the ECO replaces, the kit update's list
+export ROUTE_ECO_BANNED = $(PLATFORM_DIR)/../dont_use.txt

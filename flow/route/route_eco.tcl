@@ -1,10 +1,12 @@
 # Routed ECO: the misses that remain after the repair with extracted wires
 #
 # The repair before it (post_route_repair.tcl) estimates every wire that it
-# changes as a straight tree between the pins. Three kinds of miss are left
-# that such an estimate cannot see, and each is mended here on the routed
-# block, with every other cell locked and only the touched nets routed again:
+# changes as a straight tree between the pins, and some misses lie beyond
+# what such an estimate sees. Each is mended here on the routed block, with
+# every other cell locked and only the touched nets routed again:
 #
+# - a banned cell left by an earlier step: the allowed cell of the same
+#   function;
 # - a clock port whose first tree cell stands far inside the core, so that
 #   the port's own driver slews over the limit on the long net: a clock
 #   buffer at the port drives the net instead;
@@ -20,7 +22,8 @@
 # that shift paths keep their hold repair. With scan free the flow's
 # repair had spent itself on a reset path of test mode (u_cdc's resets,
 # -2.7 ns) that no sign-off mode times, and left the code tree's quads at
-# -1.38 ns in sign-off's functional mode.
+# -1.38 ns in sign-off's functional mode. Between the two, the buffers on
+# data paths that still miss are taken out and their nets buffered again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_SOURCE)/route/incremental.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -188,6 +191,17 @@ set snapshot [eco_snapshot]
 global_route -start_incremental
 set changes 0
 
+# Banned cells: the antenna repair after global route took its load cells
+# from the whole library (a clkinv_1 on the seventh layout)
+source $::env(PROJECT_DIR)/eco/replace_banned.tcl
+set handle [open $::env(ROUTE_ECO_BANNED)]
+set banned [split [string trim [read $handle]] "\n"]
+close $handle
+dict for {master count} [eco_replace_banned $banned] {
+  puts "eco: replaced $count $master"
+  incr changes $count
+}
+
 # Clock ports with long nets
 set clock_buffer $::env(ROUTE_ECO_CLOCK_BUFFER)
 foreach clock [all_clocks] {
@@ -353,15 +367,38 @@ eco_report_timing "functional mode, setup repaired"
 # the paths that still miss are taken out, and the nets buffered again
 # as a whole.
 set chained {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+foreach path [find_timing_paths -path_delay max -slack_max -0.001 -group_path_count 1000 \
                 -endpoint_path_count 1] {
+  # Not the resets: taken out there, the repair left the reset's fan-out
+  # to the pre-summer 4.2 ns late on a trial layout
+  if { [string match {*/RESET_B} [get_full_name [get_property $path endpoint]]]
+       || [string match {*/SET_B} [get_full_name [get_property $path endpoint]]] } {
+    continue
+  }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if { [get_property $pin direction] ne "output" } {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    if { [get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+    if { ![get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+      continue
+    }
+    # Links of a chain alone: the buffer's input and output nets have one
+    # load each. Taking out buffers that fan out as well left a trial
+    # layout 1.5 ns later.
+    set inst [sta::sta_to_db_inst $cell]
+    set links 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] == 2 } {
+        incr links
+      }
+    }
+    if { $links == 2 } {
       lappend chained [get_full_name $cell]
     }
   }
@@ -383,6 +420,7 @@ if { $chained != {} } {
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
   eco_report_timing "functional mode, chains buffered again"
 }
+
 unset_case_analysis $scan_ports
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 eco_report_timing "repaired, wires estimated where changed"
