@@ -237,7 +237,11 @@ runs are listed in *Bullace-ACQ verification*, *Runs*, and physical runs in
      - After the tree and its repair, each lane's window is measured at the
        slow corner, the SRAM gate moves up the trunk to the window's middle
        and a delay cell in front of it takes off the excess
-       (``flow/cts/sram_trim.tcl``).
+       (``flow/cts/sram_trim.tcl``). With the lanes up to 2 mm from their
+       SRAMs the window itself closed, so each lane's read address and
+       enable now come from registers beside its SRAM, formed a cycle
+       early (``REGISTERED_READ``, *Bullace-ACQ units*, ``acq_lane``), and
+       the trim aims the lead at 0.6 ns of read slack.
      - ``make sram-paths`` and ``make skew-routed`` on the routed
        derivative with sign-off's parasitics, in ``make l12-own-checks``.
    * - D4
@@ -255,8 +259,8 @@ runs are listed in *Bullace-ACQ verification*, *Runs*, and physical runs in
      - serious
      - The derivative has its own top, design description, sign-off
        configuration, flow settings, build and case folders; the broadcast
-       grouping and the compare stages are parameters whose defaults keep
-       the five-lane elaboration.
+       grouping, the compare stages and the registered read command are
+       parameters whose defaults keep the five-lane elaboration.
      - The five-lane netlist's MD5, and both released layouts rebuilt from a
        clean checkout with their DEF MD5 sums, with the release runs
        repeated (``runs/release_check.rst``).

@@ -836,6 +836,21 @@ about three times slower than one with plain latch models: ``long`` takes
 and 18 s of wall time in the four-state simulator, where ``make
 l12-bench-long`` runs it.
 
+The derivative's lanes take their SRAM read address and enable from
+registers that form them a cycle early (``REGISTERED_READ``, *Bullace-ACQ
+units*). The macro must see the same address and enable at the same edge
+as before, and a wrong address would put a wrong sum into the bank and the
+peak, the floor and the window reads that the cases check. No test looks
+at the registers directly: a read enabled where the original logic held it
+back for a pending write to the same address is invisible at the ports,
+because the bypass supplies that sum. Sign-off's run of the derivative's
+seventh layout (commit aaaac03) had every bench run passing with the same
+latencies (712 on the workload, 1,208 at worst), gatesim passing from four
+start states, mutants 29 of 30 and 19 of 20, 99.69% of lines and 98.91% of
+branches (the offset's wrap from 507 to 0 on a downward slip is not taken,
+in the new logic as in the lane's own); eqcheck proves the synthesized netlist equal to the RTL (``make
+l12-equivalence``).
+
 Every latency is 4 cycles above the five-lane one for the same preamble
 (708 and 1,204 there): the compare stage adds 3 cycles and the registered
 first-path command one more. The worst case is ``latency`` at 1,208

@@ -61,3 +61,20 @@ and the ECO with ``make eco``, with the same MD5 sums:
 The release runs were not repeated at that commit, since the layouts, the
 five-lane netlist, the five-lane bench's runs and the sign-off
 configurations are the ones they passed on.
+
+The derivative's later changes to shared files (the placement options of
+``flow/floorplan/macros.tcl``, the router's cell-freeing step moved into
+``flow/route/incremental.tcl``, the Makefile's routed-ECO hook, the repair
+mode hook and the met5 offset, each off unless the derivative's settings
+set it) were checked the same way. Clean clones of commit caac4e9 (before
+the repair mode hook and the met5 offset) and of commit 76bf96c (with
+every shared change of this round) rebuilt both layouts with ``make route
+eco``, in 397 s and 703 s beside layout jobs, with the same sums each
+time:
+
+::
+
+    14daa129122ce0d565f89796624bfe2d  build/flow/results/sky130hd/bullace_acq/base/6_final.def
+    e50d1779d8c8be0d56beea0633b59cf0  build/eco/results/sky130hd/bullace_acq/eco/6_final.def
+
+The release runs were not repeated after 1a1a0d1.

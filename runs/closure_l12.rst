@@ -1,0 +1,184 @@
+Timing closure of the twelve-lane derivative
+============================================
+
+Sign-off of layout 4 (``runs/signoff_l12.rst``, first attempt) failed
+slack, clocks and electrical. The layouts below were built from it, each
+with ``make l12-route`` (the flow's own run in ``build/l12``, or a copy of
+an earlier run's placement in a scratch folder where the change begins
+after placement) and judged with ``signoff run signoff/bullace_acq_l12.toml
+--only slack,clocks,electrical`` on the routed DEF. All of them keep layout
+4's floorplan and settings unless the row says otherwise. Figures are at
+ss in the functional mode unless named; paths into the SRAMs rest on their
+typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Setup (endpoints, total)
+     - Other slack
+     - Clocks
+     - Slew pins over 0.75 ns
+   * - 4
+     - first attempt
+     - -0.876 ns (88, SRAM read addresses and ``csb1``)
+     - recovery -0.039 ns (13), ``fe_acquired`` -0.008 ns
+     - port skew 0.560 ns at ss; 4 clock pins at 199 ps at tt
+     - 33 at ss
+   * - 5
+     - each lane's read command from registers beside its SRAM
+       (``REGISTERED_READ``, doc/units.rst); netlist 126,195 cells
+     - -1.379 ns (27, -8.49 ns), all code-tree quads
+     - pass
+     - pass (port skew 0.297 ns at ss, clock pins 137.8 ps at tt)
+     - 38 at ss, 9 at tt
+   * - 6
+     - tree built on met3 and met4 at the extracted clock-wire figures
+       (``CTS_CLOCK_LAYER_RC``); trim aimed at 0.6 ns of read slack; the
+       routed ECO (clock port buffer, buffers on long detours, clock
+       drivers sized up, setup repair in the functional mode)
+     - -0.857 ns (40, -9.08 ns): config to row N's lanes, code tree,
+       lanes' squaring, read enables
+     - pass
+     - pass
+     - 13 at ss, 5 at tt
+   * - 7
+     - every repair holds ``scan_mode`` at 0; the ECO takes the buffers
+       off the paths that still miss and buffers those nets again
+     - -0.715 ns (29, -5.95 ns): code tree (``half_q`` to ``result_q``,
+       group codes to quads), lanes' squaring, read enables
+     - recovery -0.239 ns (4, from ``u_sample_reset`` to
+       ``u_config.take_delay``)
+     - pass
+     - 22 at ss, none at tt or ff
+
+   * - 8
+     - met5 straps 75 um from the core's south edge (``PDN_MET5_OFFSET``);
+       the ECO replaces banned cells and takes only links of buffer chains
+       off paths that do not end at a reset
+     - -0.521 ns (16, -3.06 ns): code tree (``sum_q`` to ``half_q``, group
+       codes to quads), lanes' squaring
+     - recovery -0.165 ns (21 pre-summer pointer resets from
+       ``u_sample_reset``)
+     - **port skew 0.752 ns at ss** (lane 8's ``peak_mag`` latest); clock
+       pins 136.7 ps at tt
+     - 36 at ss, none at tt or ff
+
+Layout 7's DEF has MD5 b306af861ece05ddfac4d665515736fc (commit aaaac03).
+Its whole sign-off (``signoff run signoff/bullace_acq_l12.toml --record``,
+about 68 minutes) gave SIGNOFF FAIL with 26 checks passed: drc failed on two
+markers of rule ct.1_b (an mcon 0.30 um long at (1,909.57, 866.49) um, where
+a routed via overlaps a cell's own contact), slack and electrical were open
+as in the row above, and clocks, LVS, equivalence, bench, gatesim, mutants
+and coverage passed. Layout 8 was built at commit df79536 (DEF MD5
+eb6b88eac28a7d1b93abc298d770b6d5); its flow ends at -1.051 ns (total
+-13.8 ns) with ``scan_en`` free, its global route overflow was 10,830
+tracks on 8,506 gcell edges, none short of raw tracks, and a check of its
+GDS for mcon shapes over 0.17 um found none. Moving the straps changed the
+placement, and with it the tree: in its own estimate at ss it spread over
+5.74 to 7.05 ns (own limit 1.0 ns of skew), and lane 8's result registers
+came 0.75 ns after the port registers' mean.
+
+Of layout 7's own checks, floorplan, scan shift, four-state reset, gating,
+skew on the tree and the long run passed, and straps and banned cells
+failed (below).
+Its flow ends at -0.813 ns (total -18.2 ns) in the layout constraints,
+which leave ``scan_en`` free; global route overflow was 10,055 tracks on
+7,397 gcell edges, none short of raw tracks; detailed route and the ECO's
+routes ended with no violation.
+
+SRAM read paths
+---------------
+
+On layout 4 the lanes of C1 stood up to 2 mm from their SRAMs (placement
+trials in ``runs/floorplan_twelve_lanes.rst``), and each lane's window
+between the read through the latches and the read address was negative
+(lane 0: 0.096 ns behind the latch, -0.876 ns on the address). With the
+read address and enable from registers beside the macro, the trim of
+layout 5 measured every lane's read address at 4.50 to 6.23 ns and its
+read behind the latches at 0.217 to 1.298 ns after repair (estimated
+wires), and sign-off found no miss into or out of an SRAM from layout 5
+on.
+
+Clock tree
+----------
+
+The tree builder's own estimate on layout 5 was 4.12 to 4.28 ns of
+insertion with 163 ps of skew; routed and extracted at ss the registers of
+``clk_sample`` spread over 4.89 to 5.79 ns, with row N's lanes and compare
+stage about 0.5 ns before the rest. Extracted at ss, the tree's top nets
+came to 0.30 to 0.33 ohm/um against the platform's 0.157 for met3. Three
+settings were tried on layout 5's placement:
+
+- ``set_wire_rc -clock`` at the extracted figures left the tree as it was;
+- ``set_max_transition -clock_path 0.25`` (on layout 4's placement) took the
+  builder's estimated skew from 0.20 to 1.37 ns;
+- met3 and met4 at the extracted figures (``CTS_CLOCK_LAYER_RC``) gave a
+  tree of 3.86 to 4.08 ns by its own estimate that spread over 5.00 to
+  5.72 ns routed, and the flow's slack after the routed repair went from
+  -2.66 to -0.92 ns. Layouts 6 and 7 use it.
+
+A routed ECO that put a delay cell in front of every branch whose registers
+came over 0.15 ns before the median (418 branches on layout 5) narrowed the
+spread to 5.29 to 6.02 ns but left the failing paths as they were, because
+they launch late rather than capture early, and its drive-1 delay cells,
+legalized up to 170 um away, slewed at 1.26 ns. It is not used.
+
+What misses and why
+-------------------
+
+The setup misses of layout 7 lie inside the code tree and the lanes. The
+code tree's quads sum products through chains of six full adders of about
+1 ns each at ss, and its gated branch reaches them 0.5 to 0.6 ns before
+the free branch reaches the group codes that start the paths. The lanes'
+squaring pipeline (``parts_q`` to ``square_q``) takes 9.7 ns of data path at
+ss. The read enables' next-cycle logic runs from the row's registered
+window command through the address adder. The setup repairs after the
+tree, after global route and in the ECO took these back only in part; the
+last repair of the ECO reported that further steps gained less than they
+cost.
+
+The slew misses are the SRAM clocks' isolation buffers and the nets near
+them: the trim hangs moved SRAM gates on the tree's top net, 2.8 mm long,
+whose driver is already the largest inverter, and the ECO's sizing finds no
+larger cell for it.
+
+Trials on layout 7's routed database
+------------------------------------
+
+Two more ECO steps were tried on layout 7 after its repair, with the
+flow's extraction, and on a trial layout with the met5 straps moved:
+
+- Registers that still missed, and whose outputs had room, took a delay
+  cell of their own in front of the clock pin (useful skew). On layout 7
+  the estimated functional total fell from -16.2 to -1.9 ns (64 to 2
+  ends), but the code tree's worst ends needed more than the largest cell
+  (0.97 ns) and came out at -1.04 ns once routed; on the trial layout,
+  where each delay was chosen against slacks that the earlier delays had
+  already changed, 668 registers took a delay and setup fell to -4.24 ns.
+  It is not used.
+- Taking the buffers off every path that still misses, resets included,
+  pulled the trial layout's reset fan-out from ``u_sample_reset`` to the
+  pre-summer apart, and the repair left it 4.2 ns late (-0.84 to -4.24 ns
+  in the functional mode). The ECO now leaves paths that end at a reset
+  pin alone.
+
+Own checks
+----------
+
+On layout 7 the straps check fails: the met5 straps at 45 um from the
+core's south edge leave C2 without VGND, and the grid builder filled C2
+with a VGND strap of its own (y = 1,541.90 um) that starts 122 um inside
+the core's west edge. At 75 um (``PDN_MET5_OFFSET``) C2 holds one strap of
+each net and the floorplan passes the check. The banned-cell check finds
+one ``clkinv_1`` in layout 7's DEF, a load cell that the antenna repair
+after global route took from the whole library; the ECO now replaces
+banned cells first (``eco/replace_banned.tcl``).
+
+Not tried
+---------
+
+Splitting the tree's top net in the ECO, a reset tree for ``u_sample_reset``
+in place of the repair's chains of buffers, and pipelining the code tree's
+adders or the lanes' squaring, which would change latency.
