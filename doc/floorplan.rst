@@ -372,19 +372,35 @@ port budget.
 The halos are 50 um beside each SRAM and 15 um above and below it. The
 100 um gaps carry row M's write nets, whose pins face C2, and the traffic
 between C1 and C2. Halos count as blocked area in the 55% rule, so the
-die comes out at about 3,215 x 2,143 um (6.89 mm2). The arrangements that
-were tried, and why these were chosen, are in
+die comes out at 3,219.54 x 2,146.08 um (6.909 mm2) with the registered
+read command of each lane (*Bullace-ACQ units*, ``acq_lane``). The
+arrangements that were tried, and why these were chosen, are in
 ``runs/floorplan_twelve_lanes.rst``.
 
-After the tree and its repair each lane's SRAM clock lead is trimmed to
-the middle of its own window (``flow/cts/sram_trim.tcl``). At the slow
-corner the read slack behind the latches grows with the lead and the read
-address and ``csb1`` slack shrinks with it. The SRAM gate moves up the
-trunk to the latest level that gives at least the middle, and the one of
-four delay cells in front of the gate that brings the lead nearest the
-middle is kept.
+The lanes of rows S and M do not sit against their read edges: the
+pre-summer and the ring take the west end of C1, and the placer draws each
+lane towards its row's compare stage, up to 2 mm from its SRAM. Regions
+and net weights that held them there failed (the same record). Each
+lane's read address and enable therefore come from registers beside its
+SRAM, formed a cycle early, so that the distance lies in a full cycle.
 
-The grid, the pins' sides, scan (16 chains) and the routed repair are the
-five-lane block's. ``make l12-route`` builds the layout, ``make l12-check``
+After the tree and its repair each lane's SRAM clock lead is trimmed to
+the middle of its own window (``flow/cts/sram_trim.tcl``), or to 0.6 ns of
+read slack where the middle lies beyond it. At the slow corner the read
+slack behind the latches grows with the lead, and the slack into the
+macro's read address, ``csb1`` and write port shrinks with it. The SRAM
+gate moves up the trunk to the latest level that gives at least the aim,
+and the one of four delay cells in front of the gate that brings the lead
+nearest the aim is kept. The tree itself is built on met3 and met4 at the
+resistance and capacitance that its routed top nets extract at ss
+(``flow/cts/clock_settings.tcl``).
+
+The pins' sides, scan (16 chains) and the routed repair are the five-lane
+block's. The grid is too, but for the met5 straps, which start 75 um from
+the core's south edge instead of 45 so that C2 holds a strap of each net.
+After the repair a routed ECO (``flow/route/route_eco.tcl``) replaces
+banned cells, buffers the clock port and the nets that the router led the
+long way round, sizes up slow clock drivers and repairs setup once more in
+the functional mode (``runs/closure_l12.rst``). ``make l12-route`` builds the layout, ``make l12-check``
 and the other ``l12-`` targets run the checks on it, and ``make
 l12-signoff`` runs the whole sign-off, the checks and the hand-off views.

@@ -576,10 +576,10 @@ Twelve-lane derivative
 
 ``bullace_acq_l12`` has exactly the ports, clocks, resets, modes and budgets
 of ``bullace_acq`` above, and is built on the updated kit. It is not signed
-off: sign-off's slack, clocks and electrical checks fail on its layout
+off: sign-off's slack, clocks and electrical checks are open on its layout
 (*Bullace-ACQ floorplan*, *Twelve-lane derivative*, and the run record of its
-sign-off in ``runs/``). The figures below are of that layout, at commit
-e1771d3.
+sign-off in ``runs/``). The figures below are of its eighth layout, at
+commit df79536.
 
 .. list-table::
    :header-rows: 1
@@ -587,25 +587,28 @@ e1771d3.
    * - Item
      - Derivative
    * - Outline
-     - 3,214.48 x 2,143.36 um (6.890 mm2), twelve SRAMs in three rows of
+     - 3,219.54 x 2,146.08 um (6.909 mm2), twelve SRAMs in three rows of
        four, flush with the east edge
    * - Pins
      - the same edges and spans as the five-lane block: front end and sample
        clock on the west edge and result link on the east edge, both level
        with C1, the AHB group at the west quarter of the north edge, scan
        on the south edge
+   * - Grid
+     - met5 straps 3.2 um wide, each net every 180 um, starting 75 um from
+       the core's south edge (45 um in the five-lane block)
    * - SRAM clock lead, routed, sign-off's parasitics
-     - 0.283 to 1.969 ns at ss and 0.173 to 0.689 ns at ff
-       (``make skew-routed``); at ss the read address setup misses in lanes
-       0, 4, 5 and 8 and the read behind the latches in lanes 1, 4 and 5,
-       by 0.876 ns at most, and every lane is positive at ff (``make
-       sram-paths``, an estimate)
+     - 1.311 to 3.264 ns at ss and 0.469 to 1.215 ns at ff (``make
+       skew-routed``); every lane's read behind the latches, read address
+       and write port positive at both corners (``make sram-paths``, an
+       estimate). The read address and enable come from registers beside
+       each SRAM.
    * - Clock insertion, routed, clk_sample
-     - 5.24 to 6.39 ns at ss, 1.83 to 2.23 ns at ff
+     - 5.73 to 6.98 ns at ss, 2.01 to 2.54 ns at ff
    * - Static IR drop, 8 mW a SRAM
-     - 0.245% (estimate)
+     - 0.257% (estimate)
    * - Power on the workload (tt)
-     - 361.4 mW (estimate)
+     - 364.6 mW (estimate)
 
 ``make l12-handoff`` writes the same views as ``make handoff-eco`` for the
 derivative into ``build/l12/handoff``: GDS, abstract LEF, netlist, Liberty

@@ -342,3 +342,36 @@ names its record.
      - 0 (sign-off routing and DRC)
      - 6.89
      - ``signoff_l12.rst``
+   * - Twelve-lane layouts 5 to 8 (sign-off's slack, clocks and
+       electrical on each)
+     - b4d757d to df79536
+     - routed
+     - -1.379 to -0.521 (sign-off)
+     - -9.08 to -3.06 (sign-off)
+     - +0.129 to +0.145 (sign-off)
+     - 10,055 to 11,878 tracks
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Whole sign-off of twelve-lane layout 7 (``--record``)
+     - aaaac03
+     - sign-off, SIGNOFF FAIL, 26 checks passed; drc failed, slack and
+       electrical open
+     - -0.715 (sign-off)
+     - -5.951 (29 endpoints)
+     - +0.129 (sign-off)
+     - 10,055 tracks on 7,397 edges
+     - 2 DRC markers (ct.1_b)
+     - 6.91
+     - ``signoff_l12.rst``
+   * - Whole sign-off of twelve-lane layout 8 (``--record``)
+     - df79536
+     - sign-off, SIGNOFF OPEN, 26 checks passed; slack, clocks and
+       electrical open
+     - -0.521 (sign-off)
+     - -3.06 (16 endpoints)
+     - +0.144 (sign-off)
+     - 10,830 tracks on 8,506 edges
+     - 0 (sign-off routing and DRC)
+     - 6.91
+     - ``signoff_l12.rst``

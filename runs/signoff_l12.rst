@@ -1,6 +1,131 @@
 Sign-off of the twelve-lane derivative
 ======================================
 
+Eighth layout
+-------------
+
+``signoff run signoff/bullace_acq_l12.toml --record -D layout=FOLDER`` ran
+for 67 minutes on layout 8 (``runs/closure_l12.rst``), built by ``make
+l12-route`` at commit df79536 in a scratch folder, with the RTL of commit
+b4d757d, on the updated kit. ``make l12-route`` in ``build/l12`` then built
+the same ``6_final.def`` (MD5 eb6b88eac28a7d1b93abc298d770b6d5). It ended
+in SIGNOFF OPEN with 26 checks passed and three open under their rows of
+``signoff/pending``: slack, clocks and electrical. The figures went into
+``runs/signoff.csv`` under ``bullace_acq_l12``.
+
+::
+
+    PASS  bench        12 of 12 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 588 s
+    PASS  mutants      2 of 2 items passed, 855 s
+    PASS  gatesim      16 of 16 items passed, 1031 s
+    OPEN  electrical   17 of 19 items passed, 1098 s
+            fail slew/func/ss_100C_1v60: 36 pins over; worst rebuffer21784/A 1.062 ns (at most 0.75)
+    OPEN  slack        46 of 48 items passed, 1141 s
+            fail recovery/func/ss_100C_1v60: -0.16484 ns (at least 0), u_sample_reset.stage2$_DFF_PN0_/Q to u_presum.pointer[387]$_DFF_PP0_/RESET_B; 21 of 1752 endpoints miss
+            fail setup/func/ss_100C_1v60: -0.52076 ns (at least 0), u_tree.g_group[5].sum_q[0]$_DFF_P_/Q to u_tree.half_q[1][8]$_DFF_P_/D; 16 of 59023 endpoints miss
+    PASS  power        4 of 4 items passed, 1294 s
+    OPEN  clocks       15 of 16 items passed, 1464 s
+            fail port_skew/func/ss_100C_1v60/clk_sample: 0.75207 ns (at most 0.5), g_lane[8].u_lane.peak_mag[31]$_DFFE_PP_/CLK at 6.646, mean 5.894; 5 of 144 port registers over
+    PASS  ir           2 of 2 items passed, 1487 s
+    PASS  routing      6 of 6 items passed, 1768 s
+    PASS  rtl          7 of 7 items passed, 1994 s
+    PASS  lvs          10 of 10 items passed, 2471 s
+    PASS  drc          3 of 3 items passed, 4007 s
+    SIGNOFF OPEN bullace_acq_l12 (not signed off): 26 passed; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 3,219.54 x 2,146.08 um, 6.909 mm2, aspect 1.5002
+   * - Cells synthesized / placed
+     - 126,183 / 173,996 (at most 232,000 synthesized)
+   * - Setup, worst, ss, functional mode
+     - -0.521 ns on 16 endpoints (code tree, lanes' squaring)
+   * - Recovery, worst, ss
+     - -0.165 ns on 21 pre-summer pointer resets
+   * - Hold, worst (ff)
+     - +0.144 ns
+   * - Port skew, clk_sample
+     - 0.752 ns at ss (at most 0.5), 0.445 ns at tt, 0.300 ns at ff
+   * - Clock pins' slew at tt
+     - 136.7 ps at most (at most 150)
+   * - Power on the workload (tt)
+     - 364.6 mW (152.0 mW of it the SRAMs, an estimate)
+   * - Static IR drop
+     - 0.257% (VPWR), 0.225% (VGND)
+   * - DRC, LVS, router violations
+     - 0, clean, 0
+   * - Bench
+     - 8 runs (12 items) pass in 46 s on a shared machine; latency 712 on
+       the workload, 1,208 at worst
+   * - Mutants, coverage
+     - 29 of 30 and 19 of 20; 99.7% of lines, 98.9% of branches
+
+By class. The setup misses lie inside the code tree (sums to halves and
+group codes to quads, through chains of full adders of about 1 ns each at
+ss) and in the lanes' squaring pipeline; the recovery misses end at the
+pre-summer's pointer resets, whose fan-out from ``u_sample_reset`` the
+repairs built as chains of buffers. No SRAM path misses. The tree reaches
+lane 8's result registers 0.75 ns after the port registers' mean at ss.
+The slew misses are on long nets and on the tree's top net.
+
+Own checks on layout 8 (``make l12-own-checks`` run target by target on
+the scratch folder, the same DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make l12-check`` (floorplan, pins, scan)
+     - pass, 16 chains of 1,831 or 1,832 flops and 673 on ``clk_fabric``
+   * - ``make l12-scan-shift``
+     - pass, 1,932 random bits back through every chain
+   * - four-state reset (``resets``, ``workload``)
+     - pass
+   * - ``make l12-gating``
+     - pass, 96.1% of 28,151 flops gated, 408 SRAM clock pins and latches
+   * - ``make l12-straps``
+     - pass
+   * - ``make l12-skew`` (tree estimate)
+     - **fails at ss** (skew 1.307 ns, insertion 5.74 to 7.05 ns), passes at
+       ff (0.578 ns); SRAM lead 1.131 to 3.103 and 0.499 to 1.278 ns
+   * - ``make skew-routed`` (sign-off's parasitics)
+     - **fails at ss** (skew 1.248 ns, insertion 5.73 to 6.98 ns), passes at
+       ff (0.527 ns); SRAM lead 1.311 to 3.264 and 0.469 to 1.215 ns
+   * - ``make sram-paths`` (sign-off's parasitics)
+     - pass at ss and ff: read behind the latches 0.089 ns at least (lane
+       0), read address 1.852 ns at least, write setup 1.878 ns at least at
+       ss (estimates)
+   * - ``make l12-banned``
+     - pass, none of 12 banned cells among 126,195 synthesized and 331,349
+       placed instances
+   * - layout slack (``check_slack.py --prefix l12_``)
+     - -1.051 ns at the end of the flow, listed as ``l12_flow_setup_slack``
+   * - ``make l12-bench-long``
+     - pass, 1,017 cycles
+
+Not run: the release run (``--release``), since the design is not signed
+off; ``make l12-handoff`` on this layout.
+
+Seventh layout
+--------------
+
+The whole sign-off of layout 7 (commit aaaac03, DEF MD5
+b306af861ece05ddfac4d665515736fc) ended in SIGNOFF FAIL with 26 checks
+passed: clocks passed (port skew 0.226 ns at ss, clock pins 103.7 ps at
+tt), drc failed on two markers of ct.1_b where a routed mcon
+overlapped a cell's own, and slack (-0.715 ns on 29 ends, recovery
+-0.239 ns on 4) and electrical (22 slew pins at ss) were open. Its straps
+and banned-cell checks failed (``runs/closure_l12.rst``).
+
+First attempt
+-------------
+
 ``signoff run signoff/bullace_acq_l12.toml --record`` ran for 62 minutes on
 layout 4 (``runs/floorplan_twelve_lanes.rst``), built by ``make l12-route``
 at commit e1771d3 with the RTL of commit 7ed2546, on the updated kit. It

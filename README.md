@@ -105,65 +105,76 @@ of four, and each row of four lanes reports through a compare stage beside
 it (`doc/floorplan.rst`, *Twelve-lane derivative*;
 `runs/floorplan_twelve_lanes.rst`).
 
-**Status: not signed off.** The whole sign-off of its routed layout
-(commit e1771d3, `runs/signoff_l12.rst`) gives **SIGNOFF FAIL with 26 checks passed**, DRC,
-LVS, equivalence, IR, power, routing, crossings, bench, mutants and
-coverage among them, and three failed: slack (setup -0.876 ns at ss on 88
-endpoints, nearly all SRAM read enables and addresses of lanes 0, 4, 5 and 8),
-clocks (`clk_sample` port skew 0.560 ns against 0.5, and clock slew on four
-pins at tt) and electrical (33 pins over the slew limit at ss). Each stands
-in `signoff/pending` with its figure and cause. Every own check passes on
-that layout except, at ss, the routed skew and the SRAM margins of lanes 0,
-1, 4, 5 and 8. Its global route overflow stays on its own pending key,
-with a clean detailed route.
+**Status: not signed off.** The whole sign-off of its eighth layout
+(commit df79536, `runs/signoff_l12.rst`) gives **SIGNOFF OPEN with
+26 checks passed**, DRC, LVS, equivalence, RTL, IR, power, routing,
+crossings, gatesim, bench, mutants and coverage among them, and three
+open, each under its row of `signoff/pending`: slack (setup -0.521 ns at ss on 16 endpoints inside the code tree
+and the lanes' squaring pipeline, recovery -0.165 ns on 21 pre-summer
+pointer resets), clocks (`clk_sample` port skew 0.752 ns at ss against 0.5)
+and electrical (36 pins over the slew limit at ss); each row gives the
+figure and the cause. The SRAM read paths that
+missed on the first attempt pass: each lane's read address and enable now
+come from registers beside its SRAM, formed a cycle early, with results
+and latency unchanged. The seventh layout (commit aaaac03) passed clocks
+but failed DRC on one overlapping contact and missed setup by 0.715 ns
+(`runs/closure_l12.rst`). Own checks on the eighth layout: floorplan, scan
+shift, four-state reset, gating, straps, banned cells, the SRAM margins at
+ss and ff and the long run pass; skew fails at ss, on the tree (1.307 ns)
+and routed (1.248 ns), against the own limit of 1.0 ns.
 
-Figures of the derivative come from the whole sign-off of layout 4, built
-at commit e1771d3 with the RTL of commit 7ed2546 (`runs/signoff_l12.rst`),
-unless the row names another run. A clean clone of commit 6eb3d77 rebuilt
-that layout with `make l12-route` to the same DEF, byte for byte.
+Figures of the derivative come from the whole sign-off of layout 8, built
+at commit df79536 (`runs/signoff_l12.rst`), unless the row names another
+run. `make l12-route` in `build/l12` rebuilt that layout to the same DEF,
+byte for byte (MD5 eb6b88ea...).
 
 | Target | Specification | Twelve-lane derivative |
 |---|---|---|
-| Sample clock, setup at ss 1.60 V 100 C | 10.016 ns, slack at least 0 | **missed**: -0.876 ns on 88 endpoints (SRAM `csb1` and read address, an estimate); recovery -0.039 ns on 13; `fe_acquired` -0.008 ns |
-| Hold | slack at least 0, fast corner too | met, +0.138 ns (ff) |
+| Sample clock, setup at ss 1.60 V 100 C | 10.016 ns, slack at least 0 | **missed**: -0.521 ns on 16 endpoints (code tree and lanes' squaring); recovery -0.165 ns on 21 |
+| Hold | slack at least 0, fast corner too | met, +0.144 ns (ff) |
 | Fabric clock, scan shift mode | 20 ns; 40 ns | met |
-| Port budgets | as for the five-lane block | met except `fe_acquired` above; **port skew 0.560 ns** at ss (at most 0.5) |
+| Port budgets | as for the five-lane block | met; **port skew 0.752 ns** at ss (at most 0.5) |
 | Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 712 on the workload and 1,208 at worst (`+test=latency`) in sign-off's bench; 1,017 on the 4,096-symbol run (`make l12-bench-long`, same commit) |
 | Sample rate | at least 499.2 MS/s | 499.2 MS/s |
-| Outline | 1.5:1, at most 7 mm2, 55% starting utilization | 3,214.48 x 2,143.36 um (6.890 mm2), aspect 1.4997 (`make l12-check`) |
-| Cells | at most 232,000 | 121,694 synthesized on the updated kit |
+| Outline | 1.5:1, at most 7 mm2, 55% starting utilization | 3,219.54 x 2,146.08 um (6.909 mm2), aspect 1.5002 (`make l12-check`) |
+| Cells | at most 232,000 | 126,183 synthesized on the updated kit |
 | Banned cells | none | none in the synthesized netlist or the final DEF (`make l12-banned`) |
 | Routing layers, straps | met1 to met4; met5 straps 3.2 um, each net every 180 um | as specified (`make l12-straps`) |
-| Static IR drop | 3% with 8 mW a SRAM | 0.245% |
-| Power on the workload (tt) | not limited | 361.4 mW (SRAMs 151.9 mW, an estimate) |
-| Slew, capacitance | within limits | **33 pins over the slew limit** at ss, one over its capacitance limit |
+| Static IR drop | 3% with 8 mW a SRAM | 0.257% (VPWR), 0.225% (VGND) |
+| Power on the workload (tt) | not limited | 364.6 mW (SRAMs 152.0 mW, an estimate) |
+| Slew, capacitance | within limits | **36 pins over the slew limit** at ss; capacitance within |
 | DRC, LVS, antennas | clean | clean |
-| Clock skew, SRAM lead (own) | skew at most 1.0 ns, every lead positive | tree estimate passes (`make l12-skew`); routed, 1.145 ns at ss, leads 0.283 to 1.969 ns (`make skew-routed`); read address or the read behind the latches negative at ss in lanes 0, 1, 4, 5 and 8, every lane positive at ff (`make sram-paths`) |
-| Bench time, eight runs | under 40 s | 38.6 s in this run, 43.6 s in an earlier check on a loaded machine |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.7% of lines, 99.1% of branches |
+| Clock skew, SRAM lead (own) | skew at most 1.0 ns, every lead positive | **skew 1.307 ns** at ss on the tree (`make l12-skew`) and 1.248 ns routed (`make skew-routed`), both within at ff; leads 1.311 to 3.264 ns at ss and 0.469 to 1.215 ns at ff; every lane's read behind the latches (0.089 ns at least), read address and write port positive at ss and ff (`make sram-paths`, an estimate) |
+| Bench time, eight runs | under 40 s | **46 s** in this run (12 items pass), over the aim on a machine shared with layout jobs |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.7% of lines, 98.9% of branches |
 
 ## Release 1.1
 
 There is no release 1.1 yet. The derivative is not signed off: sign-off's
-slack, clocks and electrical checks fail as listed above and in
+slack, clocks and electrical checks miss as listed above and in
 `signoff/pending`, so its release run (`signoff run
-signoff/bullace_acq_l12.toml --release`) was not run. Three layouts, each
-with its own fix, took the flow's worst slack from -4.14 to -0.73 ns
-(`runs/floorplan_twelve_lanes.rst`). What is open:
+signoff/bullace_acq_l12.toml --release`) was not run. Eight layouts and
+their repairs took the worst setup from -4.14 to -0.521 ns
+(`runs/floorplan_twelve_lanes.rst`, `runs/closure_l12.rst`). What is open:
 
-- setup at the SRAM read enables and addresses of lanes 0, 4, 5 and 8,
-  whose lanes sit up to 1.5 mm east of their SRAMs beside the pre-summer,
-  and the
-  late clock tree (5.2 to 6.4 ns at ss) behind the recovery, port-skew and
-  `fe_acquired` misses;
-- 33 pins over the slew limit, most on one net that the routed repair
-  left, and the `clk_fabric` port's own net;
-- global route overflow against the adjusted capacity (10,198 tracks),
+- setup inside the code tree (chains of full adders of about 1 ns each at
+  ss, and its gated branch reaching the quads before the free branch
+  reaches the group codes) and in the lanes' squaring, and recovery on the
+  pre-summer's pointer resets, whose fan-out the repairs built as chains
+  of buffers;
+- the clock tree: routed at ss it spreads by 1.25 ns, lane 8's result
+  registers come 0.75 ns after the port registers' mean, and the own skew
+  check fails at ss;
+- 36 pins over the slew limit at ss, on long nets and on the tree's top
+  net, whose driver is already the largest inverter;
+- global route overflow against the adjusted capacity (10,830 tracks),
   with a clean detailed route;
 - the hand-off views of the derivative are written by `make l12-handoff`
   and not committed.
 
-Release 1.0 stays as it is (above).
+Release 1.0 stays as it is (above): a clean clone of commit 76bf96c, with
+every change of this round to shared files, rebuilt both released layouts
+with the recorded DEF MD5 sums (`runs/release_check.rst`).
 
 ## Running
 
@@ -210,7 +221,8 @@ l12-equivalence`), the banned-cell check on that netlist with its spoiled
 cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
 design and bench checks. Its layout, whole sign-off, own checks and
 hand-off views are left to `make signoff`. A clean-checkout CI run of
-commit e25fcdf passed its 18 steps in 1,009 s.
+commit 771346f (`.ci/run` with an empty HOME) passed its 18 steps in
+917 s.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
