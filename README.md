@@ -170,7 +170,8 @@ their repairs took the worst setup from -4.14 to -0.521 ns
 - global route overflow against the adjusted capacity (10,830 tracks),
   with a clean detailed route;
 - the hand-off views of the derivative are written by `make l12-handoff`
-  and not committed.
+  (run on layout 8: GDS, LEF, netlist, Liberty at ss, tt and ff, SPEF of
+  three corners, SDC) and not committed.
 
 Release 1.0 stays as it is (above): a clean clone of commit 76bf96c, with
 every change of this round to shared files, rebuilt both released layouts
@@ -221,8 +222,8 @@ l12-equivalence`), the banned-cell check on that netlist with its spoiled
 cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
 design and bench checks. Its layout, whole sign-off, own checks and
 hand-off views are left to `make signoff`. A clean-checkout CI run of
-commit 771346f (`.ci/run` with an empty HOME) passed its 18 steps in
-917 s.
+commit 6971b8c (`.ci/run` with an empty HOME) passed its 18 steps in
+848 s.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
