@@ -60,7 +60,7 @@ eco_report_timing "code tree clock delayed"
 # of them, and the router moves neighbours as well.
 set locked [eco_lock $snapshot]
 repair_design
-repair_timing -setup -skip_cell_moves -skip_placing_again -skip_pin_swap
+repair_timing -setup {*}$::env(ROUTED_REPAIR_ARGS) -skip_pin_swap
 
 # Buffering alone left the pre-summer's paths from ps_valid 0.04 ns short at
 # ss, and sizing that pushed neighbours aside broke the frozen placement. So
@@ -75,7 +75,7 @@ eco_report_timing "sized in place"
 # longer delay cell in the tree's clock, one scan entry of the tree missed
 # hold at ff by 0.022 ns in sign-off once its clock nets were routed again,
 # so the margin is 0.1 ns.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS)
 eco_report_timing "repaired, wires estimated where changed"
 
 # A cell put back at its place can push a larger neighbour off its own, so

@@ -47,8 +47,8 @@ for { set round 1 } { 1 } { incr round } {
   set snapshot [eco_snapshot]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+  repair_timing -setup -setup_margin $setup_margin {*}$::env(ROUTED_REPAIR_ARGS)
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ROUTED_REPAIR_ARGS)
   eco_report_timing "round $round, repaired, wires estimated where changed"
   set locked [eco_lock $snapshot]
   detailed_placement

@@ -359,7 +359,7 @@ repair_design
 set scan_ports [get_ports $::env(ROUTE_ECO_FUNCTIONAL_CASE)]
 set_case_analysis 0 $scan_ports
 eco_report_timing "functional mode"
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS)
 eco_report_timing "functional mode, setup repaired"
 
 # The repairs before routing left chains of small buffers on long nets
@@ -417,12 +417,12 @@ if { $chained != {} } {
     }
   }
   repair_design
-  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS)
   eco_report_timing "functional mode, chains buffered again"
 }
 
 unset_case_analysis $scan_ports
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS)
 eco_report_timing "repaired, wires estimated where changed"
 detailed_placement
 set changed [eco_changed_cells $snapshot]
