@@ -67,10 +67,11 @@ The derivative's later changes to shared files (the placement options of
 ``flow/route/incremental.tcl``, the Makefile's routed-ECO hook, the repair
 mode hook and the met5 offset, each off unless the derivative's settings
 set it) were checked the same way. Clean clones of commit caac4e9 (before
-the repair mode hook and the met5 offset) and of commit 76bf96c (with
-every shared change of this round) rebuilt both layouts with ``make route
-eco``, in 397 s and 703 s beside layout jobs, with the same sums each
-time:
+the repair mode hook and the met5 offset), of commit 76bf96c (with every
+shared change of the derivative's layouts) and of commit 0d142fc (where
+the routed repairs take the tool's options from ``tools/``) rebuilt both
+layouts with ``make route eco``, in 397 s, 703 s and 324 s beside other
+jobs, with the same sums each time:
 
 ::
 

@@ -173,7 +173,7 @@ their repairs took the worst setup from -4.14 to -0.521 ns
   (run on layout 8: GDS, LEF, netlist, Liberty at ss, tt and ff, SPEF of
   three corners, SDC) and not committed.
 
-Release 1.0 stays as it is (above): a clean clone of commit 76bf96c, with
+Release 1.0 stays as it is (above): a clean clone of commit 0d142fc, with
 every change of this round to shared files, rebuilt both released layouts
 with the recorded DEF MD5 sums (`runs/release_check.rst`).
 
