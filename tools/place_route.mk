@@ -7,3 +7,6 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 # routed ECO (flow/route/route_eco.tcl) and the kit-update ECO (eco/eco.tcl)
 # pass them on.
 export ROUTED_REPAIR_ARGS = -skip_cell_moves -skip_placing_again
+
+# The derivative's routed ECO ends with the tool's own routed repair
+export ROUTE_ECO_ROUTED_REPAIR = $(CURDIR)/tools/routed_repair.tcl
