@@ -66,6 +66,12 @@ export ROUTE_ECO_DETOUR = 2.5
 export ROUTE_ECO_DETOUR_WIRE = 600
 export ROUTE_ECO_DETOUR_BUFFER = sky130_fd_sc_hd__buf_8
 export ROUTE_ECO_CLOCK_SLEW = 0.24
+# A trunk net over its limit whose driver has no larger size: each SRAM
+# clock isolating buffer over ROUTE_ECO_COPY_DISTANCE um away gets a copy
+# of the driver
+export ROUTE_ECO_COPY_DISTANCE = 200
+# Slew limit that the ECO's repairs aim at, under the constraints' 0.75 ns
+export ROUTE_ECO_MAX_SLEW = 0.65
 # Every repair holds scan_mode at 0 (route/repair_mode.tcl), and the
 # ECO's setup repair holds scan_en at 0 as well, as sign-off's functional
 # mode does

@@ -15,7 +15,9 @@
 #   point of its route that lies halfway between driver and load by
 #   distance;
 # - a clock net whose edge at the registers is slower than the clocks'
-#   limit at the typical corner: its driver is sized up.
+#   limit at the typical corner: its driver is sized up;
+# - a clock net over its limit whose driver has no larger size: far SRAM
+#   clock isolating buffers get copies of the driver.
 #
 # Timing is then repaired once more against the extracted wires: setup in
 # the functional mode, as sign-off times it, and hold with scan free, so
@@ -24,6 +26,9 @@
 # -2.7 ns) that no sign-off mode times, and left the code tree's quads at
 # -1.38 ns in sign-off's functional mode. Between the two, the buffers on
 # data paths that still miss are taken out and their nets buffered again.
+# Once routed, the place-and-route tool's own routed repair takes the
+# functional mode on extracted wires, and the last pins over the slew
+# limit get a larger driver or a buffer.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_SOURCE)/route/incremental.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -31,6 +36,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# The ECO's extraction reads the tree's top nets lighter than sign-off's
+# (clknet_1_0_0_clk_sample of the eighth layout: 0.415 pF and 706 ohms
+# against 0.483 pF and 885 ohms), so its repairs aim under the limit
+if { [env_var_exists_and_non_empty ROUTE_ECO_MAX_SLEW] } {
+  set_max_transition $::env(ROUTE_ECO_MAX_SLEW) [current_design]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -327,12 +338,69 @@ proc eco_size_driver { net } {
   set master [[$inst getMaster] getName]
   set bigger [eco_bigger $master]
   if { $bigger eq "" } {
-    puts "eco: clock net [$net getName] over its limit, driver [$inst getName] ($master) has no larger size"
-    return 0
+    set copies [eco_copy_driver $net]
+    puts "eco: clock net [$net getName] over its limit, driver [$inst getName] ($master) has no larger size:\
+      $copies copies"
+    return $copies
   }
   replace_cell $inst $bigger
   puts "eco: clock net [$net getName] over its limit: [$inst getName] from $master to $bigger"
   return 1
+}
+
+# The SRAM trim hangs each moved gate's isolating buffer on a trunk net
+# from where it was first put, so a top net can carry wires to lanes
+# across the core (2.4 mm on the eighth layout). Where the trunk driver
+# has no larger size, each isolating buffer over ROUTE_ECO_COPY_DISTANCE
+# um away gets a copy of the driver of its own, beside it and on the
+# same input, so that the SRAM's clock keeps its lead.
+proc eco_copy_driver { net } {
+  set block [ord::get_db_block]
+  set driver [eco_driver $net]
+  set inst [$driver getInst]
+  # A net with one load already has the driver to itself
+  if { [llength [$net getITerms]] <= 2 } {
+    return 0
+  }
+  set input NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      set input $iterm
+    }
+  }
+  if { $input eq "NULL" } {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  set copies 0
+  foreach load [$net getITerms] {
+    set buffer [$load getInst]
+    if { $load eq $driver || ![string match sram_isolate_* [$buffer getName]] } {
+      continue
+    }
+    lassign [$buffer getLocation] load_x load_y
+    set distance [expr { (abs($load_x - $x) + abs($load_y - $y)) / double([$block getDbUnitsPerMicron]) }]
+    if { $distance <= $::env(ROUTE_ECO_COPY_DISTANCE) } {
+      continue
+    }
+    set name eco_clock_copy_[$buffer getName]
+    if { [$block findInst $name] ne "NULL" } {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    set copy_net [odb::dbNet_create $block ${name}_clock]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    $load disconnect
+    $load connect $copy_net
+    puts [format "eco: %s %.0f um from the driver of %s: driven by %s" [$buffer getName] $distance \
+      [$net getName] $name]
+    incr copies
+  }
+  return $copies
 }
 
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -350,6 +418,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     break
   }
 }
+
 puts "eco: $changes changes to the clocks and the long routes"
 eco_report_timing "changed, wires estimated where changed"
 
@@ -432,10 +501,15 @@ dict for {name kind} $changed {
 }
 puts "eco: [dict size $changed] cells changed ($kinds)"
 
-eco_destroy_touched_wires $snapshot
-global_route -end_incremental
-eco_route $work/route_drc.rpt free_cell
-eco_antennas sky130_fd_sc_hd__diode_2 $work/route_drc.rpt free_cell
+# Nets touched since the snapshot routed again
+proc eco_route_touched { snapshot work } {
+  eco_destroy_touched_wires $snapshot
+  global_route -end_incremental
+  eco_route $work/route_drc.rpt free_cell
+  eco_antennas sky130_fd_sc_hd__diode_2 $work/route_drc.rpt free_cell
+}
+
+eco_route_touched $snapshot $work
 eco_release $locked
 global_connect
 
@@ -444,5 +518,84 @@ check_placement -verbose
 
 eco_extract $rules $work/after
 eco_report_timing "ECO routed, extracted"
+
+# Cells changed since the snapshot legalised with the others locked, and
+# their nets routed again
+proc eco_reroute { snapshot work } {
+  set locked [eco_lock $snapshot]
+  detailed_placement
+  eco_route_touched $snapshot $work
+  eco_release $locked
+  global_connect
+}
+
+# The repair estimated every wire that it changed. The place-and-route
+# tool's own routed repair (tools/) then repairs the functional mode on
+# extracted wires, routing and extracting again after each round, and
+# shift paths get a last hold repair with scan free.
+if { [env_var_exists_and_non_empty ROUTE_ECO_ROUTED_REPAIR] } {
+  set_case_analysis 0 $scan_ports
+  source $::env(ROUTE_ECO_ROUTED_REPAIR)
+  unset_case_analysis $scan_ports
+  eco_extract $rules $work/final
+  eco_report_timing "routed repair, extracted"
+  if { [sta::worst_slack -min] < $::env(REPAIR_HOLD_MARGIN) } {
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS)
+    eco_reroute $snapshot $work
+    eco_extract $rules $work/final_hold
+    eco_report_timing "hold repaired with scan free, extracted"
+  }
+
+  # Pins still over the ECO's slew limit: the driver two sizes up, or, at
+  # its largest size, a buffer halfway along the route. Limits hold in
+  # every mode, so scan_mode is free here: held at 0, it hid a buf_6 on
+  # 909 um of wire at 0.82 ns on a trial layout, which the routed repair
+  # had left.
+  if { [env_var_exists_and_non_empty REPAIR_CASE_ZERO] } {
+    unset_case_analysis [get_ports $::env(REPAIR_CASE_ZERO)]
+  }
+  report_check_types -max_slew -violators > $work/last_limits.rpt
+  set last [eco_limit_pins $work/last_limits.rpt]
+  if { $last != {} } {
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    set mended {}
+    set index 0
+    foreach pin $last {
+      set net [eco_net_of $pin]
+      if { $net eq "NULL" || $net in $mended || [eco_driver $net] eq "NULL" } {
+        continue
+      }
+      lappend mended $net
+      set inst [[eco_driver $net] getInst]
+      set master [[$inst getMaster] getName]
+      set bigger [eco_bigger $master]
+      if { $bigger ne "" && [eco_bigger $bigger] ne "" } {
+        set bigger [eco_bigger $bigger]
+      }
+      if { $bigger ne "" } {
+        replace_cell $inst $bigger
+        puts "eco: $pin over the limit: [$inst getName] from $master to $bigger"
+        continue
+      }
+      set buffer [expr { [$net getSigType] eq "CLOCK" ? $::env(ROUTE_ECO_CLOCK_BUFFER)
+                         : $::env(ROUTE_ECO_DETOUR_BUFFER) }]
+      lassign [eco_halfway $net] x y
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins [eco_loads $net] \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name eco_last_$index -net_name eco_last_net_$index
+      puts "eco: $pin over the limit, [$inst getName] ($master) has no larger size: $buffer halfway"
+      incr index
+    }
+    eco_reroute $snapshot $work
+    eco_extract $rules $work/last
+    eco_report_timing "last slews mended, extracted"
+  }
+  set_case_analysis 0 $scan_ports
+  eco_report_timing "functional mode, extracted"
+  unset_case_analysis $scan_ports
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/after_limits.rpt
 write_db $::env(RESULTS_DIR)/5_2_route.odb
