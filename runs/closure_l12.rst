@@ -176,9 +176,71 @@ one ``clkinv_1`` in layout 7's DEF, a load cell that the antenna repair
 after global route took from the whole library; the ECO now replaces
 banned cells first (``eco/replace_banned.tcl``).
 
+Layout 9: the routed repair priced for period, and the tree's top nets
+-----------------------------------------------------------------------
+
+Layout 9 keeps layout 8's placement and tree and changes only the routed
+ECO (``flow/route/route_eco.tcl``). Each step below was tried on layout 8's
+repaired database (``5_2_repaired.odb``) in a scratch folder, with the ECO
+alone run again, and judged with sign-off's slack, clocks and electrical.
+
+The repairs before had stopped on their own price of area against period:
+the ECO's last setup repair reported that further steps gained less than
+they cost, with 26.7% of the core free and the functional mode 0.84 ns
+short. The place-and-route tool's own routed repair, which repairs on
+extracted wires and routes and extracts again after each round, was run
+at the end of the ECO in the functional mode with 1% of period priced at
+20% of area (``tools/routed_repair.tcl``). On that trial sign-off passed
+setup (0.000 ns) and recovery, while port skew stayed at
+0.751 ns and 26 pins were over the slew limit, most of them the SRAM
+isolating buffers on the tree's top nets.
+
+The SRAM trim moves each lane's gate up the trunk with its isolating buffer
+left where it was first put, so the trunk nets carried wires to lanes across
+the core: ``clknet_1_0_0_clk_sample`` (driver ``buf_16``, already the largest)
+reached isolating buffers up to 1.4 mm away and slewed at 0.84 to 0.89 ns,
+and ``clknet_3_0_0_clk_sample`` (``inv_16``) drove lane 11's buffer 2.4 mm
+away. The ECO now gives each isolating buffer over 200 um away from a
+trunk driver that has no larger size a copy of that driver, on the same
+input and beside it (``eco_copy_driver``). The half of the tree below
+``clknet_1_0_0_clk_sample`` then came earlier, and sign-off's port skew fell
+to 0.333 ns with every clock check passing.
+
+The ECO's extraction reads the top nets lighter than sign-off's
+(``clknet_1_0_0_clk_sample`` of layout 8: 0.415 pF and 706 ohms against
+0.483 pF and 885 ohms), so the ECO's repairs aim at 0.65 ns of slew
+(``ROUTE_ECO_MAX_SLEW``). With both changes six pins stayed over the limit:
+lane 11's copy net, 2.5 mm long, at 0.834 ns, and a ``buf_6`` driving
+909 um to an ``inv_8`` at 0.825 ns, which every repair had missed because it
+held ``scan_mode`` at 0, under which that net is not timed. A last pass of
+the ECO, with ``scan_mode`` free, sizes up buffers and inverters that drive
+pins still over the limit, and puts a clock buffer halfway along a clock net
+whose driver has no larger size, taking out the SRAM trim's delay cell
+of that lane so that its lead stays about where the trim put it.
+
+Tried on the way and not kept:
+
+- A port register whose clock came over 0.3 ns after the port registers'
+  mean took its clock from a net higher up its own branch. Five registers
+  moved, port skew fell only to 0.584 ns, and the moved registers saw clock
+  edges of 297 ps at tt (limit 150 ps). The copies above made it
+  unnecessary.
+- The last pass sizing every gate that drove a pin over 0.65 ns, two steps
+  up: a ``nand2_4`` in place of a ``nand2_1`` on the pre-summer's mask
+  loaded that net so that setup failed by 1.93 ns, and the halfway clock
+  buffer without taking out the trim cell left lane 11's reads behind the
+  latches 0.20 ns short.
+- Extraction with the kit's via resistances set on the cut layers: the
+  router's extraction gave the same parasitics, byte for byte.
+- ``repair_clock_tree -max_skew 0.4`` on the routed tree: its only round
+  was undone, and the tree stayed as it was.
+- The place-and-route tool's high effort from the tree on: the ECO's
+  extracted setup with ``scan_en`` free came to -1.069 ns against -1.359 ns;
+  it was not taken to sign-off.
+
 Not tried
 ---------
 
-Splitting the tree's top net in the ECO, a reset tree for ``u_sample_reset``
-in place of the repair's chains of buffers, and pipelining the code tree's
-adders or the lanes' squaring, which would change latency.
+A reset tree for ``u_sample_reset`` in place of the repair's chains of
+buffers, and pipelining the code tree's adders or the lanes' squaring,
+which would change latency.

@@ -519,6 +519,35 @@ check_placement -verbose
 eco_extract $rules $work/after
 eco_report_timing "ECO routed, extracted"
 
+# The SRAM trim's delay cell on an isolating buffer's net, taken out
+proc eco_remove_trim { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if { [string match sram_trim_* [[$iterm getInst] getName]] } {
+      lappend cells [$iterm getInst]
+    }
+  }
+  foreach cell $cells {
+    set name [$cell getName]
+    set output [[$cell findITerm X] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if { ![$load isOutputSignal] } {
+        lappend loads $load
+      }
+    }
+    foreach load $loads {
+      $load disconnect
+    }
+    odb::dbInst_destroy $cell
+    foreach load $loads {
+      $load connect $net
+    }
+    odb::dbNet_destroy $output
+    puts "eco: SRAM trim cell $name taken out"
+  }
+}
+
 # Cells changed since the snapshot legalised with the others locked, and
 # their nets routed again
 proc eco_reroute { snapshot work } {
@@ -548,11 +577,13 @@ if { [env_var_exists_and_non_empty ROUTE_ECO_ROUTED_REPAIR] } {
     eco_report_timing "hold repaired with scan free, extracted"
   }
 
-  # Pins still over the ECO's slew limit: the driver two sizes up, or, at
-  # its largest size, a buffer halfway along the route. Limits hold in
-  # every mode, so scan_mode is free here: held at 0, it hid a buf_6 on
-  # 909 um of wire at 0.82 ns on a trial layout, which the routed repair
-  # had left.
+  # Pins still over the ECO's slew limit: a buffer or inverter that drives
+  # them two sizes up, or, at its largest size, a buffer halfway along the
+  # route. Limits hold in every mode, so scan_mode is free here: held at 0,
+  # it hid a buf_6 on 909 um of wire at 0.82 ns on a trial layout, which
+  # the routed repair had left. Other gates stay as they are: sized up on
+  # a trial layout, a nand2 on the pre-summer's mask slowed the mask's own
+  # net by 1.9 ns.
   if { [env_var_exists_and_non_empty REPAIR_CASE_ZERO] } {
     unset_case_analysis [get_ports $::env(REPAIR_CASE_ZERO)]
   }
@@ -571,6 +602,11 @@ if { [env_var_exists_and_non_empty ROUTE_ECO_ROUTED_REPAIR] } {
       lappend mended $net
       set inst [[eco_driver $net] getInst]
       set master [[$inst getMaster] getName]
+      set library_cell [get_lib_cells -of_objects [sta::db_to_sta_inst $inst]]
+      if { ![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter] } {
+        puts "eco: $pin over the limit, driven by [$inst getName] ($master): left"
+        continue
+      }
       set bigger [eco_bigger $master]
       if { $bigger ne "" && [eco_bigger $bigger] ne "" } {
         set bigger [eco_bigger $bigger]
@@ -582,16 +618,28 @@ if { [env_var_exists_and_non_empty ROUTE_ECO_ROUTED_REPAIR] } {
       }
       set buffer [expr { [$net getSigType] eq "CLOCK" ? $::env(ROUTE_ECO_CLOCK_BUFFER)
                          : $::env(ROUTE_ECO_DETOUR_BUFFER) }]
+      set loads [eco_loads $net]
       lassign [eco_halfway $net] x y
-      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins [eco_loads $net] \
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $loads \
         -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
         -buffer_name eco_last_$index -net_name eco_last_net_$index
       puts "eco: $pin over the limit, [$inst getName] ($master) has no larger size: $buffer halfway"
       incr index
+      # The buffer delays an SRAM's clock as much as the trim's delay cell
+      # did, so that cell goes
+      foreach load $loads {
+        set isolate [[sta::sta_to_db_pin $load] getInst]
+        if { [string match sram_isolate_* [$isolate getName]] } {
+          eco_remove_trim [[$isolate findITerm X] getNet]
+        }
+      }
     }
     eco_reroute $snapshot $work
     eco_extract $rules $work/last
     eco_report_timing "last slews mended, extracted"
+  }
+  if { [env_var_exists_and_non_empty REPAIR_CASE_ZERO] } {
+    set_case_analysis 0 [get_ports $::env(REPAIR_CASE_ZERO)]
   }
   set_case_analysis 0 $scan_ports
   eco_report_timing "functional mode, extracted"
