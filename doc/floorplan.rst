@@ -400,7 +400,14 @@ block's. The grid is too, but for the met5 straps, which start 75 um from
 the core's south edge instead of 45 so that C2 holds a strap of each net.
 After the repair a routed ECO (``flow/route/route_eco.tcl``) replaces
 banned cells, buffers the clock port and the nets that the router led the
-long way round, sizes up slow clock drivers and repairs setup once more in
-the functional mode (``runs/closure_l12.rst``). ``make l12-route`` builds the layout, ``make l12-check``
+long way round, and sizes up slow clock drivers. A far SRAM isolating
+buffer on a trunk net whose driver is already the largest gets a copy of
+that driver, with a clock buffer halfway on copy nets over 1.5 mm, and
+the lane's trim cell goes. The sample domain's reset fan-out below the
+reset synchronizer's test-mode mux is built again as a tree by location,
+in place of the chains of buffers that the repairs had left. The ECO then
+repairs setup in the functional mode, runs the place-and-route tool's own
+routed repair, and mends the pins still over the slew limit
+(``runs/closure_l12.rst``). ``make l12-route`` builds the layout, ``make l12-check``
 and the other ``l12-`` targets run the checks on it, and ``make
 l12-signoff`` runs the whole sign-off, the checks and the hand-off views.

@@ -238,9 +238,88 @@ Tried on the way and not kept:
   extracted setup with ``scan_en`` free came to -1.069 ns against -1.359 ns;
   it was not taken to sign-off.
 
+The trial with all of the above (``6_final.def`` MD5 1f4f409e...) passed
+electrical and clocks but left lane 11's reads behind the latches
+0.021 ns short at ss on 4 endpoints (``g_hold[2].u_latch/Q`` to
+``sum_word[0]``): the last pass had put the halfway clock buffer on lane
+11's copy net after the routed repair, which had timed that lane with the
+clock it had before.
+
+The reset fan-out and the last misses
+-------------------------------------
+
+The runs below were each built with ``make l12-layout`` from the
+committed files in ``build/l12`` (the flow from global route on, with
+layout 8's placement and tree) and judged with ``signoff run
+signoff/bullace_acq_l12.toml --only slack,clocks,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the routed ECO
+     - Slack at sign-off
+     - Clocks
+     - Slew pins over 0.75 ns at ss
+   * - A
+     - slews mended before the routed repair as well as after it
+     - setup met; recovery -0.117 ns on 14 pre-summer pointers
+     - met (port skew 0.318 ns at ss)
+     - 5: a buffer sized two steps up loaded its ``xnor2`` driver to
+       1.004 ns
+   * - B
+     - the reset's fan-out rebuilt as a tree, its cells free; the slew
+       pass sizes a driver only where that lowers the count of pins over
+       the limit and leaves the total slack no worse
+     - not run: the ECO's first repair sized the tree's cells down against
+       estimated wires and strung up to 22 buffers along a branch, and the
+       flow read recovery at -2.19 ns
+     -
+     -
+   * - C
+     - the tree's cells and nets kept as built
+     - met, setup and recovery
+     - met (port skew 0.318 ns at ss, 0.175 ns at tt, 0.127 ns at ff;
+       clock pins 136.5 ps at tt)
+     - 4, on the tree's top links of 1 to 2 mm (``eco_reset_1_1/A``
+       1.294 ns at ss, 0.903 ns at tt)
+   * - D
+     - a repeater every 300 um on the tree's links
+     - not run: the slew pass put a buffer halfway on a trunk net of the
+       clock tree and then met a net left without a route, and the ECO
+       stopped
+     -
+     -
+   * - E
+     - on a clock net with several loads the slew pass gives far SRAM
+       isolating buffers copies of the driver; nets without a route are
+       left
+     - met (recovery -0.030 ns in the flow's own extraction)
+     - not run
+     - 3: a net routed 1,573 um round an SRAM row after its halfway
+       buffer (1.017 ns), and lane 11's copy net (0.867 ns, read under
+       0.65 ns by the ECO's extraction)
+
+The reset synchronizer's output reaches 1,051 reset pins through the
+test-mode mux. The repairs before routing had built that net as chains of
+up to 34 buffers and inverters, 9.1 ns at ss from the mux to the
+pre-summer's pointers. The ECO now takes the 198 buffers and inverters
+out and builds the fan-out again as a tree by location
+(``ROUTE_ECO_RESET_TREE``): the pins are split in halves until a part holds
+at most 24 within 200 um, a buffer stands in the middle of each part, links
+longer than ``ROUTE_ECO_RESET_REACH`` get repeaters, and the repairs leave
+the tree as built. The pins reached through an odd number of inverters
+(all but one) hang below an inverter at the mux.
+
+Layout 9 (run G) sets the reach to 500 um, after 300 um lengthened the
+tree's deepest branch (E), and puts a clock buffer halfway on any copy net
+over 1,500 um when the copy is made (``ROUTE_ECO_COPY_SPLIT``), so that the
+ECO's lighter extraction no longer decides lane 11. A halfway buffer on a
+net with one load now stands halfway along the route rather than halfway
+between the pins.
+
 Not tried
 ---------
 
-A reset tree for ``u_sample_reset`` in place of the repair's chains of
-buffers, and pipelining the code tree's adders or the lanes' squaring,
-which would change latency.
+Pipelining the code tree's adders or the lanes' squaring, which would
+change latency.

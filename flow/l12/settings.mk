@@ -70,6 +70,19 @@ export ROUTE_ECO_CLOCK_SLEW = 0.24
 # clock isolating buffer over ROUTE_ECO_COPY_DISTANCE um away gets a copy
 # of the driver
 export ROUTE_ECO_COPY_DISTANCE = 200
+# and a clock buffer halfway on a copy's net over ROUTE_ECO_COPY_SPLIT um
+export ROUTE_ECO_COPY_SPLIT = 1500
+# The sample domain's reset fan-out below its synchronizer is rebuilt as
+# a tree by location (route/route_eco.tcl), leaves of at most
+# ROUTE_ECO_RESET_LEAF pins within ROUTE_ECO_RESET_SPAN um, and a repeater
+# every ROUTE_ECO_RESET_REACH um on longer links
+export ROUTE_ECO_RESET_TREE = u_sample_reset.stage2*
+export ROUTE_ECO_RESET_LEAF = 24
+export ROUTE_ECO_RESET_SPAN = 200
+export ROUTE_ECO_RESET_REACH = 500
+export ROUTE_ECO_RESET_LEAF_BUFFER = sky130_fd_sc_hd__buf_8
+export ROUTE_ECO_RESET_BUFFER = sky130_fd_sc_hd__buf_16
+export ROUTE_ECO_RESET_INVERTER = sky130_fd_sc_hd__inv_8
 # Slew limit that the ECO's repairs aim at, under the constraints' 0.75 ns
 export ROUTE_ECO_MAX_SLEW = 0.65
 # Every repair holds scan_mode at 0 (route/repair_mode.tcl), and the

@@ -122,22 +122,57 @@ proc eco_hpwl { net } {
                  / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# Every point of a routed wire
+# Every point of a routed wire, with the index of its path
 proc eco_wire_points { wire } {
   set points {}
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
+  set index 0
   while { [$paths getNextPath $path] } {
     set point [$path cget -point]
-    lappend points [list [$point getX] [$point getY]]
+    lappend points [list [$point getX] [$point getY] $index]
     while { [$paths getNextShape $shape] } {
       set point [$shape cget -point]
-      lappend points [list [$point getX] [$point getY]]
+      lappend points [list [$point getX] [$point getY] $index]
     }
+    incr index
   }
   return $points
+}
+
+# The point halfway along the route of a net with one load, outside the
+# blockages. On a route led round an SRAM row the point halfway between
+# the pins by distance can lie near one end of it: a buffer put there on a
+# trial layout left 1,573 um of wire to the load.
+proc eco_route_middle { net } {
+  set points [eco_wire_points [$net getWire]]
+  set lengths {}
+  set total 0
+  set previous {}
+  foreach point $points {
+    lassign $point x y path
+    if { $previous ne {} && [lindex $previous 2] == $path } {
+      set total [expr { $total + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1]) }]
+    }
+    lappend lengths $total
+    set previous $point
+  }
+  set best {}
+  set best_score ""
+  foreach point $points length $lengths {
+    lassign $point x y
+    if { [eco_blocked $x $y] } {
+      continue
+    }
+    set score [expr { abs($length - $total / 2.0) }]
+    if { $best_score eq "" || $score < $best_score } {
+      set best [list $x $y]
+      set best_score $score
+    }
+  }
+  return $best
 }
 
 # Hard placement blockages (the SRAMs with their halos), where no cell
@@ -270,6 +305,48 @@ set locked [eco_lock $snapshot]
 detailed_placement
 eco_release $locked
 
+# A point outside the SRAMs and their halos, moved toward another
+proc eco_free_point { x y toward_x toward_y } {
+  set step [expr { 10 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  for { set tries 0 } { $tries < 1000 && [eco_blocked $x $y] } { incr tries } {
+    if { abs($toward_x - $x) >= 1 } {
+      set x [expr { $x + max(-$step, min($step, $toward_x - $x)) }]
+    } else {
+      set y [expr { $y + max(-$step, min($step, $toward_y - $y)) }]
+    }
+  }
+  return [list $x $y]
+}
+
+# The SRAM trim's delay cell on an isolating buffer's net, taken out
+proc eco_remove_trim { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if { [string match sram_trim_* [[$iterm getInst] getName]] } {
+      lappend cells [$iterm getInst]
+    }
+  }
+  foreach cell $cells {
+    set name [$cell getName]
+    set output [[$cell findITerm X] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if { ![$load isOutputSignal] } {
+        lappend loads $load
+      }
+    }
+    foreach load $loads {
+      $load disconnect
+    }
+    odb::dbInst_destroy $cell
+    foreach load $loads {
+      $load connect $net
+    }
+    odb::dbNet_destroy $output
+    puts "eco: SRAM trim cell $name taken out"
+  }
+}
+
 # Clock nets with slow edges at the registers. The limit is the clocks'
 # at the typical corner, which this session does not load, so the slow
 # corner's slew stands in at ROUTE_ECO_CLOCK_SLEW. A driver is sized up one
@@ -399,6 +476,26 @@ proc eco_copy_driver { net } {
     puts [format "eco: %s %.0f um from the driver of %s: driven by %s" [$buffer getName] $distance \
       [$net getName] $name]
     incr copies
+
+    # Over ROUTE_ECO_COPY_SPLIT um a clock buffer halfway takes the far half
+    # of the wire, and the lane's trim cell goes, since the buffer delays
+    # its SRAM's clock about as much. Lane 11's copy net of 2.5 mm slewed
+    # at 0.87 ns at sign-off on a trial layout, where the ECO's extraction
+    # read it under 0.65 ns.
+    if { $distance > $::env(ROUTE_ECO_COPY_SPLIT) } {
+      lassign [eco_free_point [expr { ($x + $load_x) / 2 }] [expr { ($y + $load_y) / 2 }] $x $y] half_x half_y
+      set half [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ROUTE_ECO_CLOCK_BUFFER)] ${name}_half]
+      $half setLocation [expr { int($half_x) }] [expr { int($half_y) }]
+      $half setPlacementStatus PLACED
+      [$half findITerm A] connect $copy_net
+      set half_net [odb::dbNet_create $block ${name}_half_clock]
+      $half_net setSigType CLOCK
+      [$half findITerm X] connect $half_net
+      $load disconnect
+      $load connect $half_net
+      eco_remove_trim [[$buffer findITerm X] getNet]
+      puts "eco: [$buffer getName] driven through ${name}_half"
+    }
   }
   return $copies
 }
@@ -417,6 +514,250 @@ for { set round 1 } { $round <= 3 } { incr round } {
   if { $sized_nets == {} } {
     break
   }
+}
+
+# The sample domain's reset fan-out, built as a tree. The repairs before
+# routing had strung the net behind the reset synchronizer's test-mode mux
+# as chains of up to 34 buffers and inverters (9.1 ns at ss), and recovery
+# at the pre-summer's pointers missed by up to 0.117 ns at sign-off. The
+# chains are taken out, and the registers are split in halves by location
+# until each part holds at most ROUTE_ECO_RESET_LEAF pins within
+# ROUTE_ECO_RESET_SPAN um of half-perimeter. A buffer drives each part
+# from the middle of its pins. A buffer at the mux drives the top, or an
+# inverter where the chains held an odd number of inverters.
+proc eco_repeater { master } {
+  return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} $master]
+}
+
+proc eco_inverter { master } {
+  return [regexp {__(clk)?inv_\d+$} $master]
+}
+
+# Buffers and inverters below a net, and the pins that they end on with
+# the parity of the inverters on the way
+proc eco_repeater_cone { net } {
+  set repeaters {}
+  set ends {}
+  set queue [list [list $net 0]]
+  while { $queue != {} } {
+    set queue [lassign $queue item]
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [eco_repeater $master] } {
+        lappend repeaters $inst
+        lappend queue [list [[eco_driver_of $inst] getNet] [expr { $parity ^ [eco_inverter $master] }]]
+      } else {
+        lappend ends [list $iterm $parity]
+      }
+    }
+  }
+  return [list $repeaters $ends]
+}
+
+proc eco_driver_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_new_cell { master_name name x y } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A subtree over pins given as {iterm x y}: its top cell's input pin and
+# where it stands
+proc eco_reset_subtree { pins name } {
+  set xs [lsort -integer [lmap pin $pins { lindex $pin 1 }]]
+  set ys [lsort -integer [lmap pin $pins { lindex $pin 2 }]]
+  set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+  set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+  set span [expr { ($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  if { [llength $pins] == 1
+       || ([llength $pins] <= $::env(ROUTE_ECO_RESET_LEAF) && $span <= $::env(ROUTE_ECO_RESET_SPAN)) } {
+    set loads [lmap pin $pins { lindex $pin 0 }]
+    set master $::env(ROUTE_ECO_RESET_LEAF_BUFFER)
+  } else {
+    # Halves along the wider spread
+    set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $pins]
+    set middle [expr { [llength $sorted] / 2 }]
+    set loads [list [eco_reset_subtree [lrange $sorted 0 [expr { $middle - 1 }]] ${name}_0] \
+                 [eco_reset_subtree [lrange $sorted $middle end] ${name}_1]]
+    set master $::env(ROUTE_ECO_RESET_BUFFER)
+  }
+  set loads_xy {}
+  set x 0
+  set y 0
+  foreach load $loads {
+    if { [llength $load] == 3 } {
+      lassign $load iterm lx ly
+    } else {
+      set iterm $load
+      lassign [eco_centre $iterm] lx ly
+    }
+    set x [expr { $x + $lx }]
+    set y [expr { $y + $ly }]
+    lappend loads_xy $iterm
+  }
+  set x [expr { $x / [llength $loads] }]
+  set y [expr { $y / [llength $loads] }]
+  # Under an SRAM or its halo the cell goes to the load nearest the middle
+  if { [eco_blocked $x $y] } {
+    set nearest ""
+    foreach iterm $loads_xy {
+      lassign [eco_centre $iterm] lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+        set to [list $lx $ly]
+      }
+    }
+    lassign $to x y
+  }
+  set inst [eco_new_cell $master $name $x $y]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [eco_driver_of $inst] connect $net
+  set index 0
+  foreach iterm $loads_xy {
+    eco_reset_reach $iterm $x $y $net ${name}_reach_$index
+    incr index
+  }
+  return [list [$inst findITerm A] $x $y]
+}
+
+# A load further than ROUTE_ECO_RESET_REACH um from its driver is reached
+# through repeaters spaced along an L from the driver: on thin layers the
+# tree's top links of 1 to 2 mm slewed at up to 1.41 ns on a trial layout.
+proc eco_reset_reach { load x y net name } {
+  set reach [expr { $::env(ROUTE_ECO_RESET_REACH) * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  lassign [eco_centre $load] lx ly
+  set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+  set count [expr { int(ceil($distance / double($reach))) - 1 }]
+  if { $count <= 0 } {
+    $load connect $net
+    return
+  }
+  # From the load back toward the driver, x first
+  set driven $load
+  for { set index $count } { $index >= 1 } { incr index -1 } {
+    set along [expr { $distance * $index / double($count + 1) }]
+    set dx [expr { abs($lx - $x) }]
+    if { $along <= $dx } {
+      set px [expr { $x + ($lx > $x ? $along : -$along) }]
+      set py $y
+    } else {
+      set px $lx
+      set py [expr { $y + ($ly > $y ? $along - $dx : $dx - $along) }]
+    }
+    lassign [eco_free_point $px $py $x $y] px py
+    set repeater [eco_new_cell $::env(ROUTE_ECO_RESET_LEAF_BUFFER) ${name}_$index $px $py]
+    set repeater_net [odb::dbNet_create [ord::get_db_block] ${name}_${index}_net]
+    [eco_driver_of $repeater] connect $repeater_net
+    $driven connect $repeater_net
+    set driven [$repeater findITerm A]
+  }
+  $driven connect $net
+}
+
+proc eco_reset_tree { register } {
+  set block [ord::get_db_block]
+  set cells [get_cells $register]
+  if { [llength $cells] != 1 } {
+    utl::error FLW 720 "[llength $cells] reset registers match $register."
+  }
+  set start [sta::sta_to_db_inst [lindex $cells 0]]
+  # The net below the first gate after the register's buffers (the
+  # test-mode mux), which drives the most pins
+  lassign [eco_repeater_cone [[eco_driver_of $start] getNet]] repeaters ends
+  set root NULL
+  set root_count 0
+  foreach end $ends {
+    set output [eco_driver_of [[lindex $end 0] getInst]]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set count [llength [lindex [eco_repeater_cone [$output getNet]] 1]]
+    if { $count > $root_count } {
+      set root [$output getNet]
+      set root_count $count
+    }
+  }
+  if { $root eq "NULL" } {
+    utl::error FLW 721 "No reset fan-out below $register."
+  }
+  if { [$root getBTerms] != {} } {
+    utl::error FLW 722 "The reset net [$root getName] reaches a port."
+  }
+  lassign [eco_repeater_cone $root] repeaters ends
+  set driver [eco_driver $root]
+  lassign [eco_centre $driver] root_x root_y
+
+  # Chains out
+  foreach end $ends {
+    [lindex $end 0] disconnect
+  }
+  foreach inst $repeaters {
+    set output [[eco_driver_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" && $output ne $root } {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach iterm [$root getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      $iterm disconnect
+    }
+  }
+
+  # A tree for each polarity, its head at the mux
+  foreach parity {0 1} {
+    set pins {}
+    foreach end $ends {
+      lassign $end iterm end_parity
+      if { $end_parity == $parity } {
+        lassign [eco_centre $iterm] x y
+        lappend pins [list $iterm $x $y]
+      }
+    }
+    if { $pins == {} } {
+      continue
+    }
+    lassign [eco_reset_subtree $pins eco_reset_${parity}] top
+    set head_master [expr { $parity ? $::env(ROUTE_ECO_RESET_INVERTER) : $::env(ROUTE_ECO_RESET_LEAF_BUFFER) }]
+    set head [eco_new_cell $head_master eco_reset_head_${parity} $root_x $root_y]
+    set head_net [odb::dbNet_create $block eco_reset_head_${parity}_net]
+    [$head findITerm A] connect $root
+    [eco_driver_of $head] connect $head_net
+    eco_reset_reach $top $root_x $root_y $head_net eco_reset_head_${parity}_reach
+    puts "eco: reset fan-out of [$root getName]: [llength $pins] pins of parity $parity on a tree"
+  }
+  # The repairs leave the tree as it is built: free, the ECO's first
+  # repair sized its cells down against estimated wires and strung 22
+  # buffers along one branch on a trial layout
+  foreach inst [$block getInsts] {
+    if { [string match eco_reset_* [$inst getName]] } {
+      $inst setDoNotTouch 1
+      [[eco_driver_of $inst] getNet] setDoNotTouch 1
+    }
+  }
+  $root setDoNotTouch 1
+  puts "eco: [llength $repeaters] buffers and inverters of the reset's chains taken out"
+  return [expr { [llength $repeaters] + 1 }]
+}
+
+if { [env_var_exists_and_non_empty ROUTE_ECO_RESET_TREE] } {
+  incr changes [eco_reset_tree $::env(ROUTE_ECO_RESET_TREE)]
 }
 
 puts "eco: $changes changes to the clocks and the long routes"
@@ -519,35 +860,6 @@ check_placement -verbose
 eco_extract $rules $work/after
 eco_report_timing "ECO routed, extracted"
 
-# The SRAM trim's delay cell on an isolating buffer's net, taken out
-proc eco_remove_trim { net } {
-  set cells {}
-  foreach iterm [$net getITerms] {
-    if { [string match sram_trim_* [[$iterm getInst] getName]] } {
-      lappend cells [$iterm getInst]
-    }
-  }
-  foreach cell $cells {
-    set name [$cell getName]
-    set output [[$cell findITerm X] getNet]
-    set loads {}
-    foreach load [$output getITerms] {
-      if { ![$load isOutputSignal] } {
-        lappend loads $load
-      }
-    }
-    foreach load $loads {
-      $load disconnect
-    }
-    odb::dbInst_destroy $cell
-    foreach load $loads {
-      $load connect $net
-    }
-    odb::dbNet_destroy $output
-    puts "eco: SRAM trim cell $name taken out"
-  }
-}
-
 # Cells changed since the snapshot legalised with the others locked, and
 # their nets routed again
 proc eco_reroute { snapshot work } {
@@ -558,11 +870,119 @@ proc eco_reroute { snapshot work } {
   global_connect
 }
 
+# A driver sized up to the first of the given cells that lowers the count
+# of pins over the slew limit and leaves the total negative slack no worse
+proc eco_try_sizes { inst masters } {
+  set old [[$inst getMaster] getName]
+  set count [sta::max_slew_violation_count]
+  set total [sta::total_negative_slack -max]
+  foreach master $masters {
+    replace_cell $inst $master
+    if { [sta::max_slew_violation_count] < $count && [sta::total_negative_slack -max] >= $total - 0.001 } {
+      return $master
+    }
+    replace_cell $inst $old
+  }
+  return ""
+}
+
+# Pins still over the ECO's slew limit: the driver sized up, a buffer or
+# inverter two sizes or one, another gate one size or two, where that
+# pays. A buffer or inverter that has no larger size gets a buffer halfway
+# along the route, or, on a clock net with several loads, copies for its
+# far SRAM isolating buffers. Limits hold in every mode, so scan_mode is free here:
+# held at 0, it hid a buf_6 on 909 um of wire at 0.82 ns on a trial
+# layout, which the routed repair had left. Without the check on the count
+# and the total slack, a nand2 on the pre-summer's mask sized up slowed
+# the mask's own net by 1.9 ns, and a buffer sized up took its driving
+# xnor2 to 1.0 ns, on trial layouts.
+proc eco_mend_slews { work rules dbu stem } {
+  if { [env_var_exists_and_non_empty REPAIR_CASE_ZERO] } {
+    unset_case_analysis [get_ports $::env(REPAIR_CASE_ZERO)]
+  }
+  report_check_types -max_slew -violators > $work/${stem}_limits.rpt
+  set last [eco_limit_pins $work/${stem}_limits.rpt]
+  if { $last != {} } {
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    set mended {}
+    set index 0
+    foreach pin $last {
+      set net [eco_net_of $pin]
+      if { $net eq "NULL" || $net in $mended || [eco_driver $net] eq "NULL" } {
+        continue
+      }
+      lappend mended $net
+      set inst [[eco_driver $net] getInst]
+      set master [[$inst getMaster] getName]
+      if { [$inst isDoNotTouch] || [$net isDoNotTouch] } {
+        puts "eco: $pin over the limit, driven by [$inst getName] ($master), kept as it is: left"
+        continue
+      }
+      set library_cell [get_lib_cells -of_objects [sta::db_to_sta_inst $inst]]
+      set repeater [expr { [get_property $library_cell is_buffer] || [get_property $library_cell is_inverter] }]
+      set one [eco_bigger $master]
+      set two [expr { $one eq "" ? "" : [eco_bigger $one] }]
+      set sizes [expr { $repeater ? [list $two $one] : [list $one $two] }]
+      set sized [eco_try_sizes $inst [lsearch -all -inline -not -exact $sizes ""]]
+      if { $sized ne "" } {
+        puts "eco: $pin over the limit: [$inst getName] from $master to $sized"
+        continue
+      }
+      if { !$repeater || $one ne "" || [$net getWire] eq "NULL" } {
+        puts "eco: $pin over the limit, driven by [$inst getName] ($master): left"
+        continue
+      }
+      # A branch of the tree is not delayed by a buffer of its own: its far
+      # SRAM isolating buffers get copies of the driver instead
+      if { [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 2 } {
+        if { [eco_copy_driver $net] == 0 } {
+          puts "eco: $pin over the limit, on a branch of the tree driven by [$inst getName] ($master): left"
+        }
+        continue
+      }
+      set buffer [expr { [$net getSigType] eq "CLOCK" ? $::env(ROUTE_ECO_CLOCK_BUFFER)
+                         : $::env(ROUTE_ECO_DETOUR_BUFFER) }]
+      set loads [eco_loads $net]
+      if { [llength $loads] == 1 } {
+        lassign [eco_route_middle $net] x y
+      } else {
+        lassign [eco_halfway $net] x y
+      }
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name eco_${stem}_$index -net_name eco_${stem}_net_$index
+      puts "eco: $pin over the limit, [$inst getName] ($master) has no larger size: $buffer halfway"
+      incr index
+      # The buffer delays an SRAM's clock as much as the trim's delay cell
+      # did, so that cell goes
+      foreach load $loads {
+        set isolate [[sta::sta_to_db_pin $load] getInst]
+        if { [string match sram_isolate_* [$isolate getName]] } {
+          eco_remove_trim [[$isolate findITerm X] getNet]
+        }
+      }
+    }
+    eco_reroute $snapshot $work
+    eco_extract $rules $work/$stem
+    eco_report_timing "slews mended ($stem), extracted"
+  }
+}
+
 # The repair estimated every wire that it changed. The place-and-route
 # tool's own routed repair (tools/) then repairs the functional mode on
 # extracted wires, routing and extracting again after each round, and
-# shift paths get a last hold repair with scan free.
+# shift paths get a last hold repair with scan free. Slews are mended
+# before the routed repair as well as after it, because a halfway buffer on
+# an SRAM's clock net moves that lane's read window: mended only at the
+# end, it left lane 11's reads behind the latches 0.021 ns short at
+# sign-off on a trial layout, where the routed repair had seen the clock
+# without it.
 if { [env_var_exists_and_non_empty ROUTE_ECO_ROUTED_REPAIR] } {
+  eco_mend_slews $work $rules $dbu first
+  if { [env_var_exists_and_non_empty REPAIR_CASE_ZERO] } {
+    set_case_analysis 0 [get_ports $::env(REPAIR_CASE_ZERO)]
+  }
   set_case_analysis 0 $scan_ports
   source $::env(ROUTE_ECO_ROUTED_REPAIR)
   unset_case_analysis $scan_ports
@@ -577,67 +997,7 @@ if { [env_var_exists_and_non_empty ROUTE_ECO_ROUTED_REPAIR] } {
     eco_report_timing "hold repaired with scan free, extracted"
   }
 
-  # Pins still over the ECO's slew limit: a buffer or inverter that drives
-  # them two sizes up, or, at its largest size, a buffer halfway along the
-  # route. Limits hold in every mode, so scan_mode is free here: held at 0,
-  # it hid a buf_6 on 909 um of wire at 0.82 ns on a trial layout, which
-  # the routed repair had left. Other gates stay as they are: sized up on
-  # a trial layout, a nand2 on the pre-summer's mask slowed the mask's own
-  # net by 1.9 ns.
-  if { [env_var_exists_and_non_empty REPAIR_CASE_ZERO] } {
-    unset_case_analysis [get_ports $::env(REPAIR_CASE_ZERO)]
-  }
-  report_check_types -max_slew -violators > $work/last_limits.rpt
-  set last [eco_limit_pins $work/last_limits.rpt]
-  if { $last != {} } {
-    set snapshot [eco_snapshot]
-    global_route -start_incremental
-    set mended {}
-    set index 0
-    foreach pin $last {
-      set net [eco_net_of $pin]
-      if { $net eq "NULL" || $net in $mended || [eco_driver $net] eq "NULL" } {
-        continue
-      }
-      lappend mended $net
-      set inst [[eco_driver $net] getInst]
-      set master [[$inst getMaster] getName]
-      set library_cell [get_lib_cells -of_objects [sta::db_to_sta_inst $inst]]
-      if { ![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter] } {
-        puts "eco: $pin over the limit, driven by [$inst getName] ($master): left"
-        continue
-      }
-      set bigger [eco_bigger $master]
-      if { $bigger ne "" && [eco_bigger $bigger] ne "" } {
-        set bigger [eco_bigger $bigger]
-      }
-      if { $bigger ne "" } {
-        replace_cell $inst $bigger
-        puts "eco: $pin over the limit: [$inst getName] from $master to $bigger"
-        continue
-      }
-      set buffer [expr { [$net getSigType] eq "CLOCK" ? $::env(ROUTE_ECO_CLOCK_BUFFER)
-                         : $::env(ROUTE_ECO_DETOUR_BUFFER) }]
-      set loads [eco_loads $net]
-      lassign [eco_halfway $net] x y
-      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $loads \
-        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-        -buffer_name eco_last_$index -net_name eco_last_net_$index
-      puts "eco: $pin over the limit, [$inst getName] ($master) has no larger size: $buffer halfway"
-      incr index
-      # The buffer delays an SRAM's clock as much as the trim's delay cell
-      # did, so that cell goes
-      foreach load $loads {
-        set isolate [[sta::sta_to_db_pin $load] getInst]
-        if { [string match sram_isolate_* [$isolate getName]] } {
-          eco_remove_trim [[$isolate findITerm X] getNet]
-        }
-      }
-    }
-    eco_reroute $snapshot $work
-    eco_extract $rules $work/last
-    eco_report_timing "last slews mended, extracted"
-  }
+  eco_mend_slews $work $rules $dbu last
   if { [env_var_exists_and_non_empty REPAIR_CASE_ZERO] } {
     set_case_analysis 0 [get_ports $::env(REPAIR_CASE_ZERO)]
   }
