@@ -79,3 +79,14 @@ jobs, with the same sums each time:
     e50d1779d8c8be0d56beea0633b59cf0  build/eco/results/sky130hd/bullace_acq/eco/6_final.def
 
 The release runs were not repeated after 1a1a0d1.
+
+A clean clone of commit 67992ec, which holds the derivative's routed ECO
+of its ninth layout (the reset tree, the split copy nets and the slew
+passes, all in ``flow/route/route_eco.tcl`` and run only with the
+derivative's settings), rebuilt both layouts with ``make route eco`` in
+580 s beside the derivative's whole sign-off, with the same sums:
+
+::
+
+    14daa129122ce0d565f89796624bfe2d  build/flow/results/sky130hd/bullace_acq/base/6_final.def
+    e50d1779d8c8be0d56beea0633b59cf0  build/eco/results/sky130hd/bullace_acq/eco/6_final.def
