@@ -575,11 +575,10 @@ Twelve-lane derivative
 ----------------------
 
 ``bullace_acq_l12`` has exactly the ports, clocks, resets, modes and budgets
-of ``bullace_acq`` above, and is built on the updated kit. It is not signed
-off: sign-off's slack, clocks and electrical checks are open on its layout
-(*Bullace-ACQ floorplan*, *Twelve-lane derivative*, and the run record of its
-sign-off in ``runs/``). The figures below are of its eighth layout, at
-commit df79536.
+of ``bullace_acq`` above, and is built on the updated kit. Its ninth
+layout, built at commit 67992ec, gave SIGNOFF PASS in the whole sign-off
+(*Bullace-ACQ floorplan*, *Twelve-lane derivative*, and the run record of
+its sign-off in ``runs/``). The figures below are of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -598,17 +597,19 @@ commit df79536.
      - met5 straps 3.2 um wide, each net every 180 um, starting 75 um from
        the core's south edge (45 um in the five-lane block)
    * - SRAM clock lead, routed, sign-off's parasitics
-     - 1.311 to 3.264 ns at ss and 0.469 to 1.215 ns at ff (``make
-       skew-routed``); every lane's read behind the latches, read address
-       and write port positive at both corners (``make sram-paths``, an
-       estimate). The read address and enable come from registers beside
-       each SRAM.
+     - 0.962 to 2.768 ns at ss and 0.389 to 1.045 ns at ff (``make
+       skew-routed``); every lane's read behind the latches (0.170 ns at
+       least at ss), read address and write port positive at both corners
+       (``make sram-paths``, an estimate). The read address and enable come
+       from registers beside each SRAM. Lane 11's SRAM clock runs through a
+       copy of its trunk driver and two clock buffers along its 2.5 mm
+       net, in place of its trim cell.
    * - Clock insertion, routed, clk_sample
-     - 5.73 to 6.98 ns at ss, 2.01 to 2.54 ns at ff
+     - 5.07 to 5.90 ns at ss, 1.83 to 2.14 ns at ff
    * - Static IR drop, 8 mW a SRAM
-     - 0.257% (estimate)
+     - 0.257% (VPWR), 0.225% (VGND), estimates
    * - Power on the workload (tt)
-     - 364.6 mW (estimate)
+     - 365.8 mW (estimate)
 
 ``make l12-handoff`` writes the same views as ``make handoff-eco`` for the
 derivative into ``build/l12/handoff``: GDS, abstract LEF, netlist, Liberty

@@ -375,3 +375,46 @@ names its record.
      - 0 (sign-off routing and DRC)
      - 6.91
      - ``signoff_l12.rst``
+   * - Twelve-lane layout 9, trial A: slews mended before the routed
+       repair as well (slack, clocks, electrical only)
+     - 6ddb725 with the change uncommitted
+     - sign-off subset; clocks passed, slack and electrical open
+     - -0.117 (recovery, sign-off)
+     - -0.568 (14 endpoints)
+     - +0.143 (sign-off)
+     - 10,830 tracks on 8,506 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Twelve-lane layout 9, trial C: the reset fan-out as a tree (slack,
+       clocks, electrical only)
+     - 6ddb725 with the changes uncommitted
+     - sign-off subset; slack and clocks passed, electrical open (4 pins)
+     - 0.000 (sign-off)
+     - 0
+     - +0.143 (sign-off)
+     - 10,830 tracks on 8,506 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Twelve-lane layout 9, trial E: repeaters every 300 um on the reset
+       tree, copies from the slew pass (slack, clocks, electrical only)
+     - 6ddb725 with the changes uncommitted
+     - sign-off subset; slack and clocks passed, electrical open (3 pins)
+     - 0.000 (sign-off)
+     - 0
+     - +0.143 (sign-off)
+     - 10,830 tracks on 8,506 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Whole sign-off of twelve-lane layout 9 (``--record``)
+     - 67992ec
+     - sign-off, SIGNOFF PASS, 29 checks passed
+     - 0.000 (sign-off)
+     - 0
+     - +0.145 (sign-off)
+     - 10,830 tracks on 8,506 edges
+     - 0 (sign-off routing and DRC)
+     - 6.91
+     - ``signoff_l12.rst``

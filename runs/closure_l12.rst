@@ -295,7 +295,7 @@ signoff/bullace_acq_l12.toml --only slack,clocks,electrical``.
        isolating buffers copies of the driver; nets without a route are
        left
      - met (recovery -0.030 ns in the flow's own extraction)
-     - not run
+     - met
      - 3: a net routed 1,573 um round an SRAM row after its halfway
        buffer (1.017 ns), and lane 11's copy net (0.867 ns, read under
        0.65 ns by the ECO's extraction)
@@ -311,12 +311,42 @@ longer than ``ROUTE_ECO_RESET_REACH`` get repeaters, and the repairs leave
 the tree as built. The pins reached through an odd number of inverters
 (all but one) hang below an inverter at the mux.
 
-Layout 9 (run G) sets the reach to 500 um, after 300 um lengthened the
-tree's deepest branch (E), and puts a clock buffer halfway on any copy net
-over 1,500 um when the copy is made (``ROUTE_ECO_COPY_SPLIT``), so that the
-ECO's lighter extraction no longer decides lane 11. A halfway buffer on a
-net with one load now stands halfway along the route rather than halfway
-between the pins.
+Layout 9 (run G, commit 67992ec, DEF MD5 0c98e4c6...) sets the reach to
+500 um, after 300 um lengthened the tree's deepest branch (E), and puts a
+clock buffer halfway on any copy net over 1,500 um when the copy is made
+(``ROUTE_ECO_COPY_SPLIT``), so that the ECO's lighter extraction no longer
+decides lane 11. A halfway buffer on a net with one load now stands
+halfway along the route rather than halfway between the pins. The flow's
+ECO ended the functional mode at 0.000 ns with two pins of the reset tree
+over its own 0.65 ns aim (0.72 and 0.67 ns), and its whole sign-off gave
+SIGNOFF PASS with 29 checks (``runs/signoff_l12.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at sign-off
+     - Layout 8
+     - Layout 9
+   * - Setup at ss, functional mode
+     - -0.521 ns (16 endpoints)
+     - 0.000 ns
+   * - Recovery at ss
+     - -0.165 ns (21 endpoints)
+     - +1.207 ns, through the reset tree
+   * - ``clk_sample`` port skew at ss
+     - 0.752 ns
+     - 0.334 ns
+   * - Pins over the slew limit at ss
+     - 36
+     - 0
+   * - Hold at ff
+     - +0.144 ns
+     - +0.145 ns
+
+The tree builder's own estimate of the tree, which layouts 8 and 9 share,
+still spreads by 1.307 ns at ss, over the project's own 1.0 ns
+(``make l12-skew``). Routed, after the copies, and extracted with
+sign-off's parasitics it spreads by 0.833 ns (``make skew-routed``).
 
 Not tried
 ---------

@@ -1,6 +1,109 @@
 Sign-off of the twelve-lane derivative
 ======================================
 
+Ninth layout
+------------
+
+``signoff run signoff/bullace_acq_l12.toml --record`` ran for 77 minutes
+on layout 9 (``runs/closure_l12.rst``), built by ``make l12-layout`` in
+``build/l12`` at commit 67992ec (DEF MD5
+0c98e4c6398df107be502b79e10c375a), beside the own checks, a clean-clone
+rebuild and a CI run. It ended in SIGNOFF PASS with 29 checks passed, and
+its figures went into ``runs/signoff.csv`` under ``bullace_acq_l12``. A
+clean clone of the same commit rebuilt the same ``6_final.def`` with
+``make l12-layout`` in 20 minutes.
+
+::
+
+    PASS  bench        12 of 12 items passed, 107 s
+    PASS  equiv        6 of 6 items passed, 561 s
+    PASS  coverage     3 of 3 items passed, 629 s
+    PASS  mutants      2 of 2 items passed, 653 s
+    PASS  gatesim      16 of 16 items passed, 949 s
+    PASS  electrical   19 of 19 items passed, 1116 s
+    PASS  slack        48 of 48 items passed, 1136 s
+    PASS  power        4 of 4 items passed, 1392 s
+    PASS  clocks       16 of 16 items passed, 1548 s
+    PASS  ir           2 of 2 items passed, 1579 s
+    PASS  routing      6 of 6 items passed, 2035 s
+    PASS  lvs          10 of 10 items passed, 2581 s
+    PASS  drc          3 of 3 items passed, 4603 s
+    SIGNOFF PASS bullace_acq_l12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout 8
+     - Layout 9
+   * - Setup at ss, functional mode
+     - -0.521 ns (16 endpoints)
+     - 0.000 ns (the latch-borrowing SRAM read, an estimate)
+   * - Recovery at ss
+     - -0.165 ns (21 pointer resets)
+     - +1.207 ns (``g_channel[2]``, through the reset tree)
+   * - Hold, worst (ff)
+     - +0.144 ns
+     - +0.145 ns
+   * - ``clk_sample`` port skew at ss, tt, ff
+     - 0.752, 0.445, 0.300 ns
+     - 0.334, 0.173, 0.128 ns
+   * - Clock pins at tt, worst slew
+     - 136.7 ps
+     - 135.5 ps
+   * - Pins over the slew limit at ss
+     - 36
+     - 0 (worst 0.553 ns, an SRAM address pin)
+   * - Static IR drop, VPWR and VGND
+     - 0.257%, 0.225%
+     - 0.257%, 0.225%
+   * - Power on the workload at tt
+     - 364.6 mW
+     - 365.8 mW
+   * - Wire length
+     - 8.62 m
+     - 8.68 m
+
+Own checks on this layout
+-------------------------
+
+``make l12-own-checks`` ran on the same layout with this run's parasitics
+in 7.5 minutes and failed on one check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make l12-check`` (floorplan, pins, scan)
+     - pass, 16 chains of 1,831 or 1,832 flops and 673 on ``clk_fabric``
+   * - scan shift
+     - pass, 1,932 random bits back through every chain
+   * - four-state reset (``resets``, ``workload``)
+     - pass
+   * - gating
+     - pass, 96.1% of 28,151 flops gated, 408 SRAM clock pins and latches
+   * - straps
+     - pass
+   * - ``make l12-skew`` (the tree's own estimate)
+     - **fails at ss**, skew 1.307 ns (insertion 5.738 to 7.045 ns); passes
+       at ff (0.578 ns); leads 1.131 to 3.103 ns at ss
+   * - ``make skew-routed`` (sign-off's parasitics)
+     - pass at ss (skew 0.833 ns, insertion 5.070 to 5.903 ns, leads 0.962
+       to 2.768 ns) and at ff (0.313 ns, leads 0.389 to 1.045 ns)
+   * - ``make sram-paths`` (sign-off's parasitics)
+     - pass at ss and ff: read behind the latches 0.170 ns at least
+       (lane 11), read address 2.259 ns at least, write setup 2.074 ns at
+       least at ss (estimates)
+   * - ``make l12-banned``
+     - pass, none of 12 banned cells among 126,195 synthesized and 331,123
+       placed instances
+   * - layout slack (``check_slack.py --prefix l12_``)
+     - -1.022 ns at the end of the flow with scan free, listed as
+       ``l12_flow_setup_slack``; detailed route clean
+   * - ``make l12-bench-long``
+     - pass, 1,017 cycles
+
 Eighth layout
 -------------
 

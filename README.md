@@ -87,10 +87,10 @@ it was. The five-lane netlist kept its MD5 after every RTL change, and from
 a clean checkout of commit 1a1a0d1 `make route eco` rebuilt both released
 layouts with the recorded DEF MD5 sums (frozen 14daa129..., ECO
 e50d1779...). On them both release runs passed again: frozen SIGNOFF PASS
-with 30 checks, ECO SIGNOFF PASS with 31, `record` 18 of 18 each
-A clean clone of commit 6281618, which holds every later change of the
-shared hooks and scripts, rebuilt both layouts again with the same sums
-(`runs/release_check.rst`).
+with 30 checks, ECO SIGNOFF PASS with 31, `record` 18 of 18 each.
+Clean clones of commit 6281618 and of later commits up to 67992ec, which
+hold every later change of the shared hooks and scripts, rebuilt both
+layouts again with the same sums (`runs/release_check.rst`).
 
 ## Twelve-lane derivative
 
@@ -105,77 +105,53 @@ of four, and each row of four lanes reports through a compare stage beside
 it (`doc/floorplan.rst`, *Twelve-lane derivative*;
 `runs/floorplan_twelve_lanes.rst`).
 
-**Status: not signed off.** The whole sign-off of its eighth layout
-(commit df79536, `runs/signoff_l12.rst`) gives **SIGNOFF OPEN with
-26 checks passed**, DRC, LVS, equivalence, RTL, IR, power, routing,
-crossings, gatesim, bench, mutants and coverage among them, and three
-open, each under its row of `signoff/pending`: slack (setup -0.521 ns at ss on 16 endpoints inside the code tree
-and the lanes' squaring pipeline, recovery -0.165 ns on 21 pre-summer
-pointer resets), clocks (`clk_sample` port skew 0.752 ns at ss against 0.5)
-and electrical (36 pins over the slew limit at ss); each row gives the
-figure and the cause. The SRAM read paths that
-missed on the first attempt pass: each lane's read address and enable now
-come from registers beside its SRAM, formed a cycle early, with results
-and latency unchanged. The seventh layout (commit aaaac03) passed clocks
-but failed DRC on one overlapping contact and missed setup by 0.715 ns
-(`runs/closure_l12.rst`). Own checks on the eighth layout: floorplan, scan
-shift, four-state reset, gating, straps, banned cells, the SRAM margins at
-ss and ff and the long run pass; skew fails at ss, on the tree (1.307 ns)
-and routed (1.248 ns), against the own limit of 1.0 ns.
+**Status: signed off.** `signoff run signoff/bullace_acq_l12.toml
+--record` on its ninth layout, built by `make l12-layout` at commit
+67992ec (DEF MD5 0c98e4c6...), gave **SIGNOFF PASS with 29 checks
+passed** (`runs/signoff_l12.rst`), and a clean clone of that commit
+rebuilt the same DEF, byte for byte. The ninth layout keeps the eighth's
+placement and tree and changes the routed ECO: far SRAM isolating buffers
+get copies of their trunk driver, the sample domain's reset fan-out is
+built again as a tree, and the place-and-route tool's routed repair closes
+the functional mode (`runs/closure_l12.rst`). Of the own checks (`make
+l12-own-checks`), floorplan, scan shift through all 16 chains, four-state
+reset, gating, straps, banned cells, skew, insertion delay and SRAM lead
+on the routed layout with sign-off's parasitics, the SRAM margins at ss and
+ff, layout slack and the 4,096-symbol run pass. **One own check misses**:
+the skew check on the clock-tree database reads 1.307 ns at ss against the
+project's 1.0 ns, from the tree builder's estimate before routing, which
+the ECO's copies changed afterwards (`signoff/pending`,
+`l12_tree_skew`).
 
-Figures of the derivative come from the whole sign-off of layout 8, built
-at commit df79536 (`runs/signoff_l12.rst`), unless the row names another
-run. `make l12-route` in `build/l12` rebuilt that layout to the same DEF,
-byte for byte (MD5 eb6b88ea...).
+Figures of the derivative come from that whole sign-off of commit 67992ec
+unless the row names another run.
 
 | Target | Specification | Twelve-lane derivative |
 |---|---|---|
-| Sample clock, setup at ss 1.60 V 100 C | 10.016 ns, slack at least 0 | **missed**: -0.521 ns on 16 endpoints (code tree and lanes' squaring); recovery -0.165 ns on 21 |
-| Hold | slack at least 0, fast corner too | met, +0.144 ns (ff) |
+| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read, an estimate); recovery +1.207 ns at ss |
+| Hold | slack at least 0, fast corner too | met, worst +0.145 ns (ff) |
 | Fabric clock, scan shift mode | 20 ns; 40 ns | met |
-| Port budgets | as for the five-lane block | met; **port skew 0.752 ns** at ss (at most 0.5) |
-| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 712 on the workload and 1,208 at worst (`+test=latency`) in sign-off's bench; 1,017 on the 4,096-symbol run (`make l12-bench-long`, same commit) |
+| Port budgets | as for the five-lane block | met; port skew 0.334 ns at ss, 0.173 ns at tt, 0.128 ns at ff (at most 0.5); clock pins 135.5 ps at tt (at most 150) |
+| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 712 on the workload and 1,208 at worst at 5n + 1 symbols and FP_WINDOW 255 (`+test=latency`), both in sign-off's bench of this run; 1,017 on the 4,096-symbol run (`make l12-bench-long` in the own checks of commit 67992ec) |
 | Sample rate | at least 499.2 MS/s | 499.2 MS/s |
 | Outline | 1.5:1, at most 7 mm2, 55% starting utilization | 3,219.54 x 2,146.08 um (6.909 mm2), aspect 1.5002 (`make l12-check`) |
-| Cells | at most 232,000 | 126,183 synthesized on the updated kit |
-| Banned cells | none | none in the synthesized netlist or the final DEF (`make l12-banned`) |
+| Cells | at most 232,000 | 126,183 synthesized on the updated kit; 124,840 counted by sign-off, buffers and ties aside |
+| Banned cells | none | none among 126,195 netlist instances or 331,123 final DEF instances (`make l12-banned`) |
 | Routing layers, straps | met1 to met4; met5 straps 3.2 um, each net every 180 um | as specified (`make l12-straps`) |
-| Static IR drop | 3% with 8 mW a SRAM | 0.257% (VPWR), 0.225% (VGND) |
-| Power on the workload (tt) | not limited | 364.6 mW (SRAMs 152.0 mW, an estimate) |
-| Slew, capacitance | within limits | **36 pins over the slew limit** at ss; capacitance within |
+| Static IR drop | 3% with 8 mW a SRAM | 0.257% (VPWR), 0.225% (VGND), estimates |
+| Power on the workload (tt) | not limited | 365.8 mW (SRAMs on their typical-only model, an estimate) |
+| Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner (worst slew 0.553 ns at ss) |
 | DRC, LVS, antennas | clean | clean |
-| Clock skew, SRAM lead (own) | skew at most 1.0 ns, every lead positive | **skew 1.307 ns** at ss on the tree (`make l12-skew`) and 1.248 ns routed (`make skew-routed`), both within at ff; leads 1.311 to 3.264 ns at ss and 0.469 to 1.215 ns at ff; every lane's read behind the latches (0.089 ns at least), read address and write port positive at ss and ff (`make sram-paths`, an estimate) |
-| Bench time, eight runs | under 40 s | **46 s** in this run (12 items pass), over the aim on a machine shared with layout jobs |
+| Clock skew, insertion, SRAM lead (own) | skew at most 1.0 ns, every lead positive | routed with sign-off's parasitics: skew 0.833 ns at ss and 0.313 ns at ff, insertion 5.07 to 5.90 ns at ss, leads 0.962 to 2.768 ns at ss and 0.389 to 1.045 ns at ff (`make skew-routed`); **1.307 ns at ss on the tree's own estimate** (`make l12-skew`); every lane's read behind the latches (0.170 ns at least at ss), read address and write port positive at ss and ff (`make sram-paths`, an estimate) |
+| Bench time, eight runs | under 40 s | **107 s** in this run (12 items pass), on a machine shared with a layout build; over the aim |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.7% of lines, 98.9% of branches |
 
 ## Release 1.1
 
-There is no release 1.1 yet. The derivative is not signed off: sign-off's
-slack, clocks and electrical checks miss as listed above and in
-`signoff/pending`, so its release run (`signoff run
-signoff/bullace_acq_l12.toml --release`) was not run. Eight layouts and
-their repairs took the worst setup from -4.14 to -0.521 ns
-(`runs/floorplan_twelve_lanes.rst`, `runs/closure_l12.rst`). What is open:
-
-- setup inside the code tree (chains of full adders of about 1 ns each at
-  ss, and its gated branch reaching the quads before the free branch
-  reaches the group codes) and in the lanes' squaring, and recovery on the
-  pre-summer's pointer resets, whose fan-out the repairs built as chains
-  of buffers;
-- the clock tree: routed at ss it spreads by 1.25 ns, lane 8's result
-  registers come 0.75 ns after the port registers' mean, and the own skew
-  check fails at ss;
-- 36 pins over the slew limit at ss, on long nets and on the tree's top
-  net, whose driver is already the largest inverter;
-- global route overflow against the adjusted capacity (10,830 tracks),
-  with a clean detailed route;
-- the hand-off views of the derivative are written by `make l12-handoff`
-  (run on layout 8: GDS, LEF, netlist, Liberty at ss, tt and ff, SPEF of
-  three corners, SDC) and not committed.
-
-Release 1.0 stays as it is (above): a clean clone of commit 0d142fc, with
-every change of this round to shared files, rebuilt both released layouts
-with the recorded DEF MD5 sums (`runs/release_check.rst`).
+There is no release 1.1 yet. The derivative's layout gives SIGNOFF PASS
+(above); its release run (`signoff run signoff/bullace_acq_l12.toml
+--release`) is the next step, and one own check misses (the skew on the
+clock-tree database, above).
 
 ## Running
 
@@ -222,8 +198,8 @@ l12-equivalence`), the banned-cell check on that netlist with its spoiled
 cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
 design and bench checks. Its layout, whole sign-off, own checks and
 hand-off views are left to `make signoff`. A clean-checkout CI run of
-commit f903e67 (`.ci/run` with an empty HOME) passed its 18 steps in
-990 s.
+commit c595ebb (`.ci/run` with an empty HOME) passed its 18 steps in
+1,056 s, beside the derivative's whole sign-off.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
