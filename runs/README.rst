@@ -418,3 +418,13 @@ names its record.
      - 0 (sign-off routing and DRC)
      - 6.91
      - ``signoff_l12.rst``
+   * - Release run of twelve-lane layout 9 (``--release``)
+     - 7461e26
+     - sign-off, SIGNOFF PASS, 30 checks passed, ``record`` 18 of 18
+     - 0.000 (sign-off)
+     - 0
+     - +0.145 (sign-off)
+     - 10,830 tracks on 8,506 edges
+     - 0 (sign-off routing and DRC)
+     - 6.91
+     - ``signoff_l12.rst``

@@ -104,6 +104,20 @@ in 7.5 minutes and failed on one check:
    * - ``make l12-bench-long``
      - pass, 1,017 cycles
 
+Release run
+-----------
+
+``signoff run signoff/bullace_acq_l12.toml --release`` from a checkout of
+commit 7461e26, on the same layout, ran for 77 minutes and compared its
+figures with those recorded above:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4228 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bullace_acq_l12: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Eighth layout
 -------------
 

@@ -105,7 +105,8 @@ of four, and each row of four lanes reports through a compare stage beside
 it (`doc/floorplan.rst`, *Twelve-lane derivative*;
 `runs/floorplan_twelve_lanes.rst`).
 
-**Status: signed off.** `signoff run signoff/bullace_acq_l12.toml
+**Status: SIGNOFF PASS, one own check open, so not yet signed off.**
+`signoff run signoff/bullace_acq_l12.toml
 --record` on its ninth layout, built by `make l12-layout` at commit
 67992ec (DEF MD5 0c98e4c6...), gave **SIGNOFF PASS with 29 checks
 passed** (`runs/signoff_l12.rst`), and a clean clone of that commit
@@ -121,7 +122,8 @@ ff, layout slack and the 4,096-symbol run pass. **One own check misses**:
 the skew check on the clock-tree database reads 1.307 ns at ss against the
 project's 1.0 ns, from the tree builder's estimate before routing, which
 the ECO's copies changed afterwards (`signoff/pending`,
-`l12_tree_skew`).
+`l12_tree_skew`). `make signoff` has not yet been run end to end from a
+clean checkout at this commit.
 
 Figures of the derivative come from that whole sign-off of commit 67992ec
 unless the row names another run.
@@ -143,15 +145,37 @@ unless the row names another run.
 | Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner (worst slew 0.553 ns at ss) |
 | DRC, LVS, antennas | clean | clean |
 | Clock skew, insertion, SRAM lead (own) | skew at most 1.0 ns, every lead positive | routed with sign-off's parasitics: skew 0.833 ns at ss and 0.313 ns at ff, insertion 5.07 to 5.90 ns at ss, leads 0.962 to 2.768 ns at ss and 0.389 to 1.045 ns at ff (`make skew-routed`); **1.307 ns at ss on the tree's own estimate** (`make l12-skew`); every lane's read behind the latches (0.170 ns at least at ss), read address and write port positive at ss and ff (`make sram-paths`, an estimate) |
-| Bench time, eight runs | under 40 s | **107 s** in this run (12 items pass), on a machine shared with a layout build; over the aim |
+| Bench time, eight runs | under 40 s | **107 s** in this run (12 items pass), on a machine shared with a clean-clone layout build; over the aim |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.7% of lines, 98.9% of branches |
 
 ## Release 1.1
 
-There is no release 1.1 yet. The derivative's layout gives SIGNOFF PASS
-(above); its release run (`signoff run signoff/bullace_acq_l12.toml
---release`) is the next step, and one own check misses (the skew on the
-clock-tree database, above).
+Release 1.1 is commit 7461e26, beside the unchanged release 1.0, and later
+commits change records and documents only. It releases the twelve-lane
+derivative's ninth layout. From a checkout of 7461e26, on the layout that
+`make l12-layout` built at commit 67992ec:
+
+| Configuration | Command | Result |
+|---|---|---|
+| Twelve-lane derivative | `signoff run signoff/bullace_acq_l12.toml --release` | SIGNOFF PASS, 30 checks passed, `record` 18 of 18 |
+
+What is open in release 1.1:
+
+- the own skew check on the derivative's clock-tree database (1.307 ns at
+  ss against 1.0 ns, the tree builder's estimate; 0.833 ns routed with
+  sign-off's parasitics), listed as `l12_tree_skew`;
+- `make signoff` of all three configurations from one clean checkout was
+  not run at this commit. The derivative's sign-off ran on `build/l12`, and
+  a clean clone of 67992ec rebuilt its DEF and both release 1.0 DEFs with
+  the same MD5 sums;
+- global route overflow against the adjusted capacity (10,830 tracks on
+  8,506 edges, none short of raw tracks, detailed route clean);
+- the bench's 107 s against the 40 s aim.
+
+`make l12-handoff` wrote the derivative's hand-off views of this layout
+(GDS, LEF, netlist, Liberty at ss, tt and ff each in a session of its own,
+SPEF under the scaled rules, SDC of both modes) into `build/l12/handoff`,
+in 250 s; they are not committed.
 
 ## Running
 
