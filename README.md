@@ -222,8 +222,8 @@ l12-equivalence`), the banned-cell check on that netlist with its spoiled
 cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
 design and bench checks. Its layout, whole sign-off, own checks and
 hand-off views are left to `make signoff`. A clean-checkout CI run of
-commit c595ebb (`.ci/run` with an empty HOME) passed its 18 steps in
-1,056 s, beside the derivative's whole sign-off.
+commit fbd7aac (`.ci/run` with an empty HOME) passed its 18 steps in
+866 s.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
