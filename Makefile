@@ -80,7 +80,7 @@ REPAIR_ENV = REPAIR_WORK=$(abspath $(FLOW_WORK))/repair REPAIR_HOLD_MARGIN=$(REP
   REPAIR_RULES_FAST=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route/post_route_repair.tcl flow/route/incremental.tcl \
-    $(if $(ROUTE_ECO),$(ROUTE_ECO))
+    $(if $(ROUTE_ECO),$(ROUTE_ECO) $(ROUTE_ECO_ROUTED_REPAIR))
 	$(ORFS) do-5_2_route
 	mkdir -p $(FLOW_WORK)/repair
 	$(REPAIR_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/post_route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
@@ -495,7 +495,7 @@ signoff-eco: $(ECO_DEF) $(ECO_GDS)
 L12_WORK ?= build/l12
 L12_NETLIST ?= $(L12_SYNTH_NETLIST)
 L12_VARS = DESIGN=bullace_acq_l12 FLOW_CONFIG=flow/l12/config.mk \
-  FLOW_OWN_SETTINGS="flow/l12/config.mk flow/l12/settings.mk" \
+  FLOW_OWN_SETTINGS="flow/l12/config.mk flow/l12/settings.mk tools/place_route.mk" \
   FLOW_WORK=$(L12_WORK)/flow LAYOUT_NETLIST=$(L12_NETLIST) GATING_NETLIST=$(L12_NETLIST) \
   FLOW_PLATFORM=$(KIT_DIR)/platform REPAIR_RULES_DIR=$(abspath $(KIT_DIR))/rcx \
   CHECK_DIR=$(L12_WORK)/checks FLOOR_SETTINGS="flow flow/l12" ROUTE_ECO=flow/route/route_eco.tcl
