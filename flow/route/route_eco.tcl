@@ -994,16 +994,18 @@ proc eco_reroute { snapshot work } {
 }
 
 # A driver sized up to the first of the given cells that lowers the count
-# of pins over the slew limit and leaves the total negative slack no worse
-proc eco_try_sizes { inst masters { port "" } } {
+# of pins over the slew limit, or with a target pin or port, that target's
+# own slew and no more pins over, and leaves the total negative slack no
+# worse
+proc eco_try_sizes { inst masters { target "" } } {
   set old [[$inst getMaster] getName]
   set count [sta::max_slew_violation_count]
   set total [sta::total_negative_slack -max]
-  set slew [expr { $port eq "" ? 0.0 : [get_property $port slew_max] }]
+  set slew [expr { $target eq "" ? 0.0 : [get_property $target slew_max] }]
   foreach master $masters {
     replace_cell $inst $master
-    set better [expr { $port eq "" ? [sta::max_slew_violation_count] < $count
-                       : [get_property $port slew_max] < $slew && [sta::max_slew_violation_count] <= $count }]
+    set better [expr { $target eq "" ? [sta::max_slew_violation_count] < $count
+                       : [get_property $target slew_max] < $slew && [sta::max_slew_violation_count] <= $count }]
     if { $better && [sta::total_negative_slack -max] >= $total - 0.001 } {
       return $master
     }
@@ -1054,29 +1056,41 @@ proc eco_mend_slews { work rules dbu stem } {
       lappend mended $net
       set inst [[eco_driver $net] getInst]
       set master [[$inst getMaster] getName]
-      if { [$inst isDoNotTouch] } {
-        puts "eco: $pin over the limit, driven by [$inst getName] ($master), kept as it is: left"
+      # Cells and nets kept as built, such as the reset tree's, are still
+      # sized: the test-mode mux in front of the tree's heads came to 1.0 ns
+      # at drive 1, and one of the tree's buffers to 0.7545 ns, on trial
+      # layouts of the derivative. The tree's own cells wait for the last
+      # pass, so that the routed repair works on the tree as built.
+      set kept [$inst isDoNotTouch]
+      if { $kept && $stem ne "last" } {
+        puts "eco: $pin over the limit, driven by [$inst getName] ($master), kept as it is until the last pass"
         continue
       }
+      $inst setDoNotTouch 0
       set library_cell [get_lib_cells -of_objects [sta::db_to_sta_inst $inst]]
       set repeater [expr { [get_property $library_cell is_buffer] || [get_property $library_cell is_inverter] }]
       set one [eco_bigger $master]
       set two [expr { $one eq "" ? "" : [eco_bigger $one] }]
       set sizes [expr { $repeater ? [list $two $one] : [list $one $two] }]
-      set port [expr { [dict exists $port_of $pin] ? [dict get $port_of $pin] : "" }]
-      set sized [eco_try_sizes $inst [lsearch -all -inline -not -exact $sizes ""] $port]
+      # Ports and pins of kept cells have to come down themselves: a kept
+      # link of the reset tree is one net that the count would not see fall
+      set target ""
+      if { [dict exists $port_of $pin] } {
+        set target [dict get $port_of $pin]
+      } elseif { $kept } {
+        set target [sta::db_to_sta_pin [[ord::get_db_block] findITerm $pin]]
+      }
+      set sized [eco_try_sizes $inst [lsearch -all -inline -not -exact $sizes ""] $target]
+      $inst setDoNotTouch $kept
       if { $sized ne "" } {
         puts "eco: $pin over the limit: [$inst getName] from $master to $sized"
         continue
       }
-      # A net kept as built, such as the reset tree's, still gets its
-      # driver sized: the test-mode mux in front of the tree's heads came
-      # to 1.0 ns at drive 1 on the derivative's tenth layout
-      if { [$net isDoNotTouch] } {
-        puts "eco: $pin over the limit, on [$net getName], kept as it is: left"
+      if { $kept || [$net isDoNotTouch] } {
+        puts "eco: $pin over the limit, driven by [$inst getName] ($master), kept as it is: left"
         continue
       }
-      if { !$repeater || $one ne "" || [$net getWire] eq "NULL" || $port ne "" } {
+      if { !$repeater || $one ne "" || [$net getWire] eq "NULL" || [dict exists $port_of $pin] } {
         puts "eco: $pin over the limit, driven by [$inst getName] ($master): left"
         continue
       }
