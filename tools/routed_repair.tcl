@@ -6,9 +6,7 @@
 # period in area (1.2 % of area for 1 % of period) the repair stopped with
 # the code tree 0.8 ns short at ss and 26.7 % of the core free. Priced at
 # 20 %, one run closed setup in the functional mode. Hold is left to the
-# ECO's own repair with scan free. On the derivative's tenth layout four
-# rounds left one code tree endpoint 0.044 ns short and the fourth was
-# undone, so rounds for a closing miss come on top (-more_rounds).
+# ECO's own repair with scan free.
 set_opt_config -area_per_period 20
-repair_routed_timing -rounds 4 -more_rounds -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_hold -all_gains \
+repair_routed_timing -rounds 4 -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_hold -all_gains \
   -extract_args [list -ext_model_file $::env(REPAIR_RULES_SLOW)] -repair_args $::env(ROUTED_REPAIR_ARGS)
