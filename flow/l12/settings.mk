@@ -83,19 +83,8 @@ export ROUTE_ECO_RESET_REACH = 500
 export ROUTE_ECO_RESET_LEAF_BUFFER = sky130_fd_sc_hd__buf_8
 export ROUTE_ECO_RESET_BUFFER = sky130_fd_sc_hd__buf_16
 export ROUTE_ECO_RESET_INVERTER = sky130_fd_sc_hd__inv_8
-# Slew limit that the ECO's repairs aim at, under the constraints' 0.75 ns,
-# and a lower one at output ports
+# Slew limit that the ECO's repairs aim at, under the constraints' 0.75 ns
 export ROUTE_ECO_MAX_SLEW = 0.65
-export ROUTE_ECO_PORT_SLEW = 0.5
-# Registers on the sample clock's port paths, scan's included, over
-# ROUTE_ECO_PORT_EARLY ns ahead of its mean arrival get a clock buffer of
-# their own. The ECO reads arrivals with the late derate, about 5% over
-# sign-off's (0.559 ns here for 0.524 ns there on the tenth layout).
-export ROUTE_ECO_PORT_CLOCK = clk_sample
-export ROUTE_ECO_PORT_PATHS = fe_sample* nb_start nb_offset* res_ready fe_agc_hold fe_acquired res_valid \
-  res_data* scan_in* scan_out*
-export ROUTE_ECO_PORT_EARLY = 0.45
-export ROUTE_ECO_PORT_DELAY = sky130_fd_sc_hd__clkbuf_2
 # Every repair holds scan_mode at 0 (route/repair_mode.tcl), and the
 # ECO's setup repair holds scan_en at 0 as well, as sign-off's functional
 # mode does

@@ -15,13 +15,9 @@
 #   point of its route that lies halfway between driver and load by
 #   distance;
 # - a clock net whose edge at the registers is slower than the clocks'
-#   limit at the typical corner: its driver is sized up, or, at the largest
-#   size, a copy of the driver takes the far half of its loads;
+#   limit at the typical corner: its driver is sized up;
 # - a clock net over its limit whose driver has no larger size: far SRAM
-#   clock isolating buffers get copies of the driver;
-# - a register on a port path whose clock comes far ahead of the clock's
-#   mean arrival: a clock buffer of its own in front of it;
-# - the sample domain's reset fan-out: rebuilt as a tree by location.
+#   clock isolating buffers get copies of the driver.
 #
 # Timing is then repaired once more against the extracted wires: setup in
 # the functional mode, as sign-off times it, and hold with scan free, so
@@ -32,8 +28,7 @@
 # data paths that still miss are taken out and their nets buffered again.
 # Once routed, the place-and-route tool's own routed repair takes the
 # functional mode on extracted wires, and the last pins over the slew
-# limit, and output ports over a lower one, get a larger driver or a
-# buffer.
+# limit get a larger driver or a buffer.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_SOURCE)/route/incremental.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -381,57 +376,6 @@ proc eco_bigger { master } {
   return ""
 }
 
-# A leaf whose driver has no larger size is split in two by location: the
-# half of its loads away from the driver moves to a copy of the driver in
-# their middle, on the same input net. On the derivative's tenth layout a
-# clkbuf_16 leaf in row N's compare stage slewed at 158 ps at tt.
-proc eco_split_leaf { net } {
-  set block [ord::get_db_block]
-  set driver [eco_driver $net]
-  set inst [$driver getInst]
-  set input NULL
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-      set input $iterm
-    }
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { $iterm ne $driver && [$iterm isInputSignal] } {
-      lappend loads [concat [list $iterm] [eco_centre $iterm]]
-    }
-  }
-  if { $input eq "NULL" || [llength $loads] < 2 } {
-    return 0
-  }
-  lassign [eco_centre $inst] driver_x driver_y
-  set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
-  set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
-  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $loads]
-  set half [expr { [llength $sorted] / 2 }]
-  set middle [lindex $sorted $half $axis]
-  set far [expr { ($axis == 1 ? $driver_x : $driver_y) < $middle
-                  ? [lrange $sorted $half end] : [lrange $sorted 0 [expr { $half - 1 }]] }]
-  set x [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far] }]
-  set y [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] }]
-  lassign [eco_free_point $x $y $driver_x $driver_y] x y
-  set name eco_clock_split_[$inst getName]
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  $copy setLocation [expr { int($x) }] [expr { int($y) }]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  set copy_net [odb::dbNet_create $block ${name}_clock]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach load $far {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  return 1
-}
-
 set sized {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -450,11 +394,8 @@ foreach pin [get_pins -hierarchical */CLK] {
   set master [[$inst getMaster] getName]
   set bigger [eco_bigger $master]
   if { $bigger eq "" } {
-    lappend sized $inst
-    set split [eco_split_leaf $net]
-    puts [format "eco: clock pin %s at %.3f ns, driver %s (%s) has no larger size%s" \
-      [get_full_name $pin] $slew [$inst getName] $master [expr { $split ? ": split" : "" }]]
-    incr changes $split
+    puts [format "eco: clock pin %s at %.3f ns, driver %s (%s) has no larger size" \
+      [get_full_name $pin] $slew [$inst getName] $master]
     continue
   }
   replace_cell $inst $bigger
@@ -572,69 +513,6 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
   if { $sized_nets == {} } {
     break
-  }
-}
-
-# Registers on port paths whose clock comes over ROUTE_ECO_PORT_EARLY ns
-# before the clock's mean arrival at its registers get a clock buffer of
-# their own in front of the clock pin. Port budgets count from that mean,
-# and sign-off holds these registers within 0.5 ns of it. On the
-# derivative's tenth layout one pre-summer entry came 0.524 ns early.
-proc eco_port_registers { clock ports } {
-  set inputs {}
-  set outputs {}
-  foreach port [get_ports $ports] {
-    if { [get_property $port direction] eq "input" } {
-      lappend inputs $port
-    } else {
-      lappend outputs $port
-    }
-  }
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -from $inputs -slack_max 1e9 -group_path_count 10000 \
-                  -endpoint_path_count 1] {
-    lappend ends [get_property $path endpoint]
-  }
-  foreach path [find_timing_paths -path_delay max -to $outputs -slack_max 1e9 -group_path_count 10000 \
-                  -endpoint_path_count 10000] {
-    lappend ends [get_property $path startpoint]
-  }
-  set pins {}
-  foreach end $ends {
-    foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
-      set clocks [get_property $pin clocks]
-      if { $clocks ne "" && [get_property [lindex $clocks 0] name] eq $clock && $pin ni $pins } {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
-if { [env_var_exists_and_non_empty ROUTE_ECO_PORT_EARLY] } {
-  set clock_pins [all_registers -clock $::env(ROUTE_ECO_PORT_CLOCK) -clock_pins]
-  set mean [expr { [tcl::mathop::+ {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
-                   / [llength $clock_pins] }]
-  set port_registers [eco_port_registers $::env(ROUTE_ECO_PORT_CLOCK) $::env(ROUTE_ECO_PORT_PATHS)]
-  puts [format "eco: %d registers on port paths, mean arrival %.3f ns" [llength $port_registers] $mean]
-  set index 0
-  foreach pin $port_registers {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $mean - $arrival <= $::env(ROUTE_ECO_PORT_EARLY) } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [eco_centre [$iterm getInst]] x y
-    set name eco_port_clock_$index
-    insert_buffer -buffer_cell $::env(ROUTE_ECO_PORT_DELAY) -net [sta::db_to_sta_net [$iterm getNet]] \
-      -load_pins $pin -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name $name -net_name ${name}_clock
-    set buffer [[eco_driver [$iterm getNet]] getInst]
-    $buffer setDoNotTouch 1
-    puts [format "eco: port register %s at %.3f ns, mean %.3f ns: %s in front" \
-      [get_full_name $pin] $arrival $mean [$buffer getName]]
-    incr index
-    incr changes
   }
 }
 
@@ -994,19 +872,14 @@ proc eco_reroute { snapshot work } {
 }
 
 # A driver sized up to the first of the given cells that lowers the count
-# of pins over the slew limit, or with a target pin or port, that target's
-# own slew and no more pins over, and leaves the total negative slack no
-# worse
-proc eco_try_sizes { inst masters { target "" } } {
+# of pins over the slew limit and leaves the total negative slack no worse
+proc eco_try_sizes { inst masters } {
   set old [[$inst getMaster] getName]
   set count [sta::max_slew_violation_count]
   set total [sta::total_negative_slack -max]
-  set slew [expr { $target eq "" ? 0.0 : [get_property $target slew_max] }]
   foreach master $masters {
     replace_cell $inst $master
-    set better [expr { $target eq "" ? [sta::max_slew_violation_count] < $count
-                       : [get_property $target slew_max] < $slew && [sta::max_slew_violation_count] <= $count }]
-    if { $better && [sta::total_negative_slack -max] >= $total - 0.001 } {
+    if { [sta::max_slew_violation_count] < $count && [sta::total_negative_slack -max] >= $total - 0.001 } {
       return $master
     }
     replace_cell $inst $old
@@ -1030,19 +903,6 @@ proc eco_mend_slews { work rules dbu stem } {
   }
   report_check_types -max_slew -violators > $work/${stem}_limits.rpt
   set last [eco_limit_pins $work/${stem}_limits.rpt]
-  # The ECO's extraction reads the wire to an output port lighter than
-  # sign-off does (scan_out[10], 487 um from its driver, under 0.65 ns here
-  # and 0.752 ns at sign-off on the derivative's tenth layout), so ports
-  # over ROUTE_ECO_PORT_SLEW have their drivers sized as well
-  set port_of [dict create]
-  foreach port [all_outputs] {
-    if { [get_property $port slew_max] > $::env(ROUTE_ECO_PORT_SLEW) } {
-      dict set port_of [get_full_name $port] $port
-      if { [get_full_name $port] ni $last } {
-        lappend last [get_full_name $port]
-      }
-    }
-  }
   if { $last != {} } {
     set snapshot [eco_snapshot]
     global_route -start_incremental
@@ -1056,41 +916,21 @@ proc eco_mend_slews { work rules dbu stem } {
       lappend mended $net
       set inst [[eco_driver $net] getInst]
       set master [[$inst getMaster] getName]
-      # Cells and nets kept as built, such as the reset tree's, are still
-      # sized: the test-mode mux in front of the tree's heads came to 1.0 ns
-      # at drive 1, and one of the tree's buffers to 0.7545 ns, on trial
-      # layouts of the derivative. The tree's own cells wait for the last
-      # pass, so that the routed repair works on the tree as built.
-      set kept [$inst isDoNotTouch]
-      if { $kept && $stem ne "last" } {
-        puts "eco: $pin over the limit, driven by [$inst getName] ($master), kept as it is until the last pass"
+      if { [$inst isDoNotTouch] || [$net isDoNotTouch] } {
+        puts "eco: $pin over the limit, driven by [$inst getName] ($master), kept as it is: left"
         continue
       }
-      $inst setDoNotTouch 0
       set library_cell [get_lib_cells -of_objects [sta::db_to_sta_inst $inst]]
       set repeater [expr { [get_property $library_cell is_buffer] || [get_property $library_cell is_inverter] }]
       set one [eco_bigger $master]
       set two [expr { $one eq "" ? "" : [eco_bigger $one] }]
       set sizes [expr { $repeater ? [list $two $one] : [list $one $two] }]
-      # Ports and pins of kept cells have to come down themselves: a kept
-      # link of the reset tree is one net that the count would not see fall
-      set target ""
-      if { [dict exists $port_of $pin] } {
-        set target [dict get $port_of $pin]
-      } elseif { $kept } {
-        set target [sta::db_to_sta_pin [[ord::get_db_block] findITerm $pin]]
-      }
-      set sized [eco_try_sizes $inst [lsearch -all -inline -not -exact $sizes ""] $target]
-      $inst setDoNotTouch $kept
+      set sized [eco_try_sizes $inst [lsearch -all -inline -not -exact $sizes ""]]
       if { $sized ne "" } {
         puts "eco: $pin over the limit: [$inst getName] from $master to $sized"
         continue
       }
-      if { $kept || [$net isDoNotTouch] } {
-        puts "eco: $pin over the limit, driven by [$inst getName] ($master), kept as it is: left"
-        continue
-      }
-      if { !$repeater || $one ne "" || [$net getWire] eq "NULL" || [dict exists $port_of $pin] } {
+      if { !$repeater || $one ne "" || [$net getWire] eq "NULL" } {
         puts "eco: $pin over the limit, driven by [$inst getName] ($master): left"
         continue
       }
