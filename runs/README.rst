@@ -428,3 +428,63 @@ names its record.
      - 0 (sign-off routing and DRC)
      - 6.91
      - ``signoff_l12.rst``
+   * - Release 1.0 and twelve-lane layout 9 from a clean clone (``make signoff`` in parts, ``--release``)
+     - 7e7857e
+     - sign-off, SIGNOFF PASS for the frozen design (29 checks), the ECO (30) and layout 9 (29), ``record`` 18 of 18 each
+     - 0.000 (sign-off)
+     - 0
+     - +0.078, +0.054, +0.145 (sign-off)
+     - 155 tracks; 10,830 tracks on 8,506 edges
+     - 0 (sign-off routing and DRC)
+     - 3.64; 6.91
+     - ``release_check.rst``
+   * - Twelve-lane layout 10: tree built to a 0.4 ns bound on skew (slack, clocks, electrical only)
+     - 7e7857e with the changes uncommitted
+     - sign-off subset; slack, clocks and electrical open
+     - -0.030 (sign-off)
+     - -0.030
+     - +0.136 (sign-off)
+     - 9,375 tracks on 6,790 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Twelve-lane layout 11: reset mux sized, extra rounds of routed repair (slack, clocks, electrical only)
+     - 7e7857e with the changes uncommitted
+     - sign-off subset; slack passed, clocks and electrical open
+     - 0.000 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - 9,375 tracks on 6,790 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Twelve-lane layout 12: clock leaf split, port register clock buffer, port drivers (slack, clocks, electrical only)
+     - 880f33a
+     - sign-off subset; slack and clocks passed, electrical open (1 pin)
+     - 0.000 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 9,375 tracks on 6,790 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Twelve-lane layout 13: kept cells sized by their own pin (slack, clocks, electrical only)
+     - 880f33a with the changes uncommitted
+     - sign-off subset; slack, clocks and electrical passed
+     - 0.000 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 9,375 tracks on 6,790 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``
+   * - Twelve-lane layout 14: the reset tree's buffers sized in the last pass (slack, clocks, electrical only)
+     - 7d37795
+     - sign-off subset; slack, clocks and electrical passed; own routed skew 1.201 ns at ss (over 1.0), not taken
+     - 0.000 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 9,375 tracks on 6,790 edges
+     - 0 (router)
+     - 6.91
+     - ``closure_l12.rst``

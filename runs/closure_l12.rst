@@ -343,10 +343,99 @@ SIGNOFF PASS with 29 checks (``runs/signoff_l12.rst``):
      - +0.144 ns
      - +0.145 ns
 
-The tree builder's own estimate of the tree, which layouts 8 and 9 share,
-still spreads by 1.307 ns at ss, over the project's own 1.0 ns
-(``make l12-skew``). Routed, after the copies, and extracted with
+The own check's estimate of the tree, which layouts 8 and 9 share, still
+spreads by 1.307 ns at ss, over the project's own 1.0 ns
+(``make l12-skew``); its cause is in the next section. Routed, after the copies, and extracted with
 sign-off's parasitics it spreads by 0.833 ns (``make skew-routed``).
+
+The tree's spread and the bound on skew
+---------------------------------------
+
+The own skew check on the tree's database (``make l12-skew``) read
+1.307 ns at ss on layouts 8 and 9, where the tree builder's own report
+gave 4.22 to 4.42 ns of latency and 0.195 ns of skew. Measured the way the
+check measures it, the tree as the builder left it (a snapshot before the
+hooks that follow it) spread over only 4.32 to 4.59 ns. The spread comes
+from the SRAM clocks. Each lane's gate is moved up the trunk and the trim
+hangs its isolating buffer on a top trunk net, so the top nets gained
+branches (``clkbuf_0_clk_sample`` from 2 loads to 4,
+``clkbuf_1_0_0_clk_sample`` from 3 to 5). Replayed one step at a time on
+the snapshot, the moves and the trim made every register 1.0 to 1.6 ns
+later. In layout 9's database C1's units sit at about 5.85 ns and the
+lanes and compare stages at 6.55 to 6.72 ns, with a few pre-summer groups
+at the west end at 7.04 ns.
+
+The tree builder takes a bound on skew, which it keeps with a reserve for
+routing. At 0.4 ns it built another tree on the same placement: 1,741 leaf
+buffers against 2,246, 0.238 ns by its own figures, and after the same
+SRAM steps ``make l12-skew`` read 5.710 to 6.281 ns at ss (0.571 ns) and
+0.316 ns at ff. A bound with leaves of at most 24 sinks was also built
+(0.131 ns by its own figures), but its latency rose to 5.15 to 5.28 ns,
+0.8 ns more, and it was taken no further.
+
+The bounded tree changed what the routed ECO met, and each layout below was
+judged with sign-off's ``slack``, ``clocks`` and ``electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Slack
+     - Clocks
+     - Electrical
+   * - 10
+     - tree built to a 0.4 ns bound (commit 2d4e60a); the ECO passes over
+       paths that end at an output port when it collects chained buffers
+       (it stopped on one before)
+     - setup -0.030 ns on one code tree quad, whose gated clock came
+       1.02 ns before its launch
+     - port skew 0.524 ns (``u_presum.g_entry[404]``, 5.331 ns against a
+       mean of 5.855 ns); 3 clock pins at 158 ps at tt on a ``clkbuf_16``
+       leaf with three loads on long wires
+     - 4 pins, the reset tree's test-mode mux at drive 1 (1.002 ns)
+   * - 11
+     - the ECO sizes the driver of a net kept as built (the mux to
+       ``mux2i_4``); the last routed repair gets its extra rounds for a
+       closing miss
+     - met
+     - as layout 10
+     - ``scan_out[10]`` at 0.752 ns, 487 um from a ``buf_4``, read under
+       0.65 ns by the ECO's extraction
+   * - 12
+     - the ECO splits a clock leaf whose driver has no larger size, gives
+       port-path registers over 0.45 ns ahead of the mean a clock buffer
+       of their own (one), and sizes drivers of output ports over 0.5 ns
+       (two) (commit 880f33a)
+     - met
+     - met
+     - 1 pin, a link of the reset tree at 0.7545 ns
+   * - 13
+     - a size for a net kept as built pays when the pin itself comes down,
+       and the reset tree's own buffers are sized in the last pass
+     - met
+     - met (port skew 0.460 ns at ss, clock pins 124.8 ps at tt)
+     - met; the mux came to ``mux2i_2``, and the routed repair took
+       other turns than on layout 12
+   * - 14
+     - as layout 12, with the reset tree's own buffers sized in the last
+       pass alone (commit 7d37795)
+     - met
+     - met (port skew 0.462 ns at ss, clock pins 124.9 ps at tt)
+     - met
+
+A clean clone of 7d37795 rebuilt layout 14 byte for byte (DEF MD5
+f021f6c6856bf6e64df86731a3229d71). Its own checks, with the parasitics of
+its sign-off subset, passed but for one: the skew on the tree's database
+passed (0.571 ns), and the routed tree, extracted with sign-off's
+parasitics, spread over 5.577 to 6.777 ns at ss, 1.201 ns against the
+limit of 1.0 ns (``make skew-routed``). Routed, C1's units came to about
+5.8 ns and the lanes, compare stages and detector to 6.4 to 6.7 ns, so the
+split that the bound removed from the estimate came back with the routed
+top nets. The ninth layout's tree spreads by 0.833 ns routed, so it stays
+the derivative's layout, and commits afb70a2 and 2ccfd15 take the bound
+and the ECO steps of layouts 12 to 14 out again. The own check on the
+tree's database stays a listed miss (``l12_tree_skew``).
 
 Not tried
 ---------

@@ -90,3 +90,52 @@ derivative's settings), rebuilt both layouts with ``make route eco`` in
 
     14daa129122ce0d565f89796624bfe2d  build/flow/results/sky130hd/bullace_acq/base/6_final.def
     e50d1779d8c8be0d56beea0633b59cf0  build/eco/results/sky130hd/bullace_acq/eco/6_final.def
+
+``make signoff`` from a clean clone of 7e7857e
+----------------------------------------------
+
+A clean clone of commit 7e7857e (build folder a link to a folder outside
+it, as for every run here) ran the steps of ``make signoff`` with
+``SIGNOFF_ARGS=--release``, as two commands run one after the other: the
+release 1.0 part (the frozen layout, its release run, ``make
+own-checks``, ``make handoff``, then ``make signoff-eco``) and then ``make
+l12-signoff``. The split let the derivative's part start once release 1.0
+had passed, beside layout trials of the derivative.
+
+::
+
+    14daa129122ce0d565f89796624bfe2d  build/flow/results/sky130hd/bullace_acq/base/6_final.def
+    e50d1779d8c8be0d56beea0633b59cf0  build/eco/results/sky130hd/bullace_acq/eco/6_final.def
+    0c98e4c6398df107be502b79e10c375a  build/l12/flow/results/sky130hd/bullace_acq_l12/base/6_final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Time
+   * - Frozen design, ``--release``
+     - SIGNOFF PASS, 29 checks passed, ``record`` 18 of 18
+     - 41 minutes, after 4.3 minutes of layout
+   * - Frozen design, ``make own-checks`` and ``make handoff``
+     - pass
+     - 2 minutes
+   * - ECO, ``--release``, ``make eco-checks``, ``make handoff-eco``
+     - SIGNOFF PASS, 30 checks passed, ``record`` 18 of 18; no banned
+       instance among 256,338, 3,327 of 142,189 instances touched
+       (2.34%)
+     - 40 minutes with the ECO's layout
+   * - Derivative, ``make l12-signoff`` (layout, ``--release``, own
+       checks, hand-off views)
+     - SIGNOFF PASS, 29 checks passed, ``record`` 18 of 18; own checks
+       all pass but ``make l12-skew`` (1.307 ns at ss, listed as
+       ``l12_tree_skew``), so make ends with status 2
+     - 68 minutes, about 20 of them layout
+
+The lock check reported itself not applicable in the clone; it passed in
+the release runs of commits 51dec77 and 7461e26. Later
+commits change the derivative's records, a Makefile dependency that only
+the derivative's routed stage and settings use, and one test in the
+derivative's routed ECO that no path of its ninth layout reaches. A clean
+clone of commit 2ccfd15 rebuilt the derivative's layout with ``make
+l12-layout`` in 760 s with the same MD5 sum.

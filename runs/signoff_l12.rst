@@ -104,6 +104,30 @@ in 7.5 minutes and failed on one check:
    * - ``make l12-bench-long``
      - pass, 1,017 cycles
 
+Release run from a clean clone
+------------------------------
+
+``make l12-signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+7e7857e rebuilt layout 9 (the same DEF MD5, 0c98e4c6...) and ran the
+release run on it in about 50 minutes, beside layout trials of the
+derivative (``runs/release_check.rst``):
+
+::
+
+    PASS  bench        12 of 12 items passed, 70 s
+    PASS  gatesim      16 of 16 items passed, 570 s
+    PASS  electrical   19 of 19 items passed, 781 s
+    PASS  slack        48 of 48 items passed, 788 s
+    PASS  clocks       16 of 16 items passed, 1071 s
+    PASS  lvs          10 of 10 items passed, 1767 s
+    PASS  drc          3 of 3 items passed, 2984 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bullace_acq_l12: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its own checks gave the figures of the table above again, the skew check
+on the tree's database failing at ss with 1.307 ns, and ``make
+l12-handoff`` wrote the hand-off views.
+
 Release run
 -----------
 

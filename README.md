@@ -120,10 +120,16 @@ reset, gating, straps, banned cells, skew, insertion delay and SRAM lead
 on the routed layout with sign-off's parasitics, the SRAM margins at ss and
 ff, layout slack and the 4,096-symbol run pass. **One own check misses**:
 the skew check on the clock-tree database reads 1.307 ns at ss against the
-project's 1.0 ns, from the tree builder's estimate before routing, which
-the ECO's copies changed afterwards (`signoff/pending`,
-`l12_tree_skew`). `make signoff` has not yet been run end to end from a
-clean checkout at this commit.
+project's 1.0 ns. The tree builder balanced the tree to 0.195 ns, and the
+SRAM gates that the clock lead moves up the trunk, with their isolating
+buffers, add branches to the top trunk nets and leave the lanes about
+0.7 ns after C1. A tree built to a 0.4 ns bound passed this check
+(0.571 ns) but spread over 1.201 ns once routed, against the ninth
+layout's 0.833 ns, so the ninth layout stays and the miss is listed
+(`signoff/pending`, `l12_tree_skew`; `runs/closure_l12.rst`). From a clean
+clone of commit 7e7857e, the steps of `make signoff SIGNOFF_ARGS=--release`
+rebuilt all three layouts with their recorded DEF MD5 sums and passed all
+three release runs (`runs/release_check.rst`).
 
 Figures of the derivative come from that whole sign-off of commit 67992ec
 unless the row names another run.
@@ -150,27 +156,34 @@ unless the row names another run.
 
 ## Release 1.1
 
-Release 1.1 is commit 7461e26, beside the unchanged release 1.0, and later
-commits change records and documents only. It releases the twelve-lane
-derivative's ninth layout. From a checkout of 7461e26, on the layout that
-`make l12-layout` built at commit 67992ec:
+Release 1.1 is commit 7461e26, beside the unchanged release 1.0. It
+releases the twelve-lane derivative's ninth layout. Later commits change
+records and documents, and tried a bounded clock tree that commits afb70a2
+and 2ccfd15 took out again; a clean clone of 2ccfd15 rebuilds the same
+ninth layout (`runs/release_check.rst`). From a checkout of 7461e26, on
+the layout that `make l12-layout` built at commit 67992ec:
 
 | Configuration | Command | Result |
 |---|---|---|
 | Twelve-lane derivative | `signoff run signoff/bullace_acq_l12.toml --release` | SIGNOFF PASS, 30 checks passed, `record` 18 of 18 |
 
+From a clean clone of commit 7e7857e, which differs from 7461e26 in
+records and documents, `make l12-signoff SIGNOFF_ARGS=--release` rebuilt
+the same layout and its release run passed again (29 checks, `record` 18
+of 18; the lock check reported itself not applicable there), as did both
+release runs of release 1.0 from the same clone
+(`runs/release_check.rst`).
+
 What is open in release 1.1:
 
 - the own skew check on the derivative's clock-tree database (1.307 ns at
-  ss against 1.0 ns, the tree builder's estimate; 0.833 ns routed with
-  sign-off's parasitics), listed as `l12_tree_skew`;
-- `make signoff` of all three configurations from one clean checkout was
-  not run at this commit. The derivative's sign-off ran on `build/l12`, and
-  a clean clone of 67992ec rebuilt its DEF and both release 1.0 DEFs with
-  the same MD5 sums;
+  ss against 1.0 ns; 0.833 ns routed with sign-off's parasitics), listed as
+  `l12_tree_skew` with its cause and the three attempts at it;
 - global route overflow against the adjusted capacity (10,830 tracks on
   8,506 edges, none short of raw tracks, detailed route clean);
-- the bench's 107 s against the 40 s aim.
+- the bench's time against the 40 s aim: 107 s in the recorded run and
+  70 s in the clean clone's release run, both on a machine busy with other
+  jobs.
 
 `make l12-handoff` wrote the derivative's hand-off views of this layout
 (GDS, LEF, netlist, Liberty at ss, tt and ff each in a session of its own,
