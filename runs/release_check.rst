@@ -138,4 +138,7 @@ commits change the derivative's records, a Makefile dependency that only
 the derivative's routed stage and settings use, and one test in the
 derivative's routed ECO that no path of its ninth layout reaches. A clean
 clone of commit 2ccfd15 rebuilt the derivative's layout with ``make
-l12-layout`` in 760 s with the same MD5 sum.
+l12-layout`` in 760 s with the same MD5 sum, and both release 1.0 layouts
+with ``make route eco`` in 236 s with the sums above. A first run of that
+``make route eco`` stopped in the ECO's final report when the disk filled
+with layout trials, and was run again from an empty build folder.

@@ -235,8 +235,8 @@ l12-equivalence`), the banned-cell check on that netlist with its spoiled
 cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
 design and bench checks. Its layout, whole sign-off, own checks and
 hand-off views are left to `make signoff`. A clean-checkout CI run of
-commit fbd7aac (`.ci/run` with an empty HOME) passed its 18 steps in
-866 s.
+commit 31643a5 (`.ci/run` with an empty HOME) passed its 18 steps in
+676 s.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
