@@ -433,7 +433,8 @@ limit of 1.0 ns (``make skew-routed``). Routed, C1's units came to about
 5.8 ns and the lanes, compare stages and detector to 6.4 to 6.7 ns, so the
 split that the bound removed from the estimate came back with the routed
 top nets. The ninth layout's tree spreads by 0.833 ns routed, so it stays
-the derivative's layout, and commits afb70a2 and 2ccfd15 take the bound
+the derivative's layout (a whole sign-off of layout 14, started from the
+clean clone, was stopped at that point), and commits afb70a2 and 2ccfd15 take the bound
 and the ECO steps of layouts 12 to 14 out again. The own check on the
 tree's database stays a listed miss (``l12_tree_skew``).
 
