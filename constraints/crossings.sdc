@@ -46,13 +46,14 @@ set fabric_side [get_cells {
 set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk_sample] -to $fabric_side
 set_false_path -hold -from [get_clocks clk_sample] -to $fabric_side
 
-# rst_sample_n is asynchronous. It reaches the reset synchronizers of both
-# domains, and in scan mode every sample register through the bypass. The
-# bound is the sample period, the shorter of the two.
+# rst_sample_n is asynchronous. In the sample domain it clears the reset
+# synchronizer at once and is released through it. The fabric takes it as data,
+# assertion and release alike, through a two-flop synchronizer of its own. In
+# scan mode it reaches every sample register through the bypass. The bound is
+# the sample period, the shorter of the two.
 set_max_delay $sample_period -ignore_clock_latency -from [get_ports rst_sample_n]
 set_false_path -hold -from [get_ports rst_sample_n]
 
-# rst_fabric_n reaches the sample domain only through its reset synchronizer
-# there, which releases the sample side of every crossing.
-set_max_delay $sample_period -ignore_clock_latency -from [get_ports rst_fabric_n] -to [get_clocks clk_sample]
-set_false_path -hold -from [get_ports rst_fabric_n] -to [get_clocks clk_sample]
+# rst_fabric_n reaches the sample domain only through fabric registers that it
+# clears (the enable, the window request and the configuration), so its paths
+# there are bounded above with the rest of clk_fabric's.

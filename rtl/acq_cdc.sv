@@ -1,5 +1,5 @@
-// We keep every crossing between clk_fabric and clk_sample here, apart from the reset
-// synchronizers in the top. Single bits pass two-flop synchronizers, a result crosses as
+// We keep every crossing between clk_fabric and clk_sample here, apart from the
+// fabric's synchronizer of the sample reset in the top. Single bits pass two-flop synchronizers, a result crosses as
 // held registers announced by a toggle, and a window read runs a four-phase request and
 // acknowledge handshake. A read that times out after 64 fabric cycles keeps its request
 // up until the late acknowledge has come and gone, so that answer never reaches a later read.
@@ -9,7 +9,7 @@ module acq_cdc #(
   input  logic                  clk_fabric,
   input  logic                  rst_fabric_n,
   input  logic                  clk_sample,
-  input  logic                  rst_sample_side_n,
+  input  logic                  rst_sample_n,
 
   input  logic                  ctrl_enable,
   output logic                  enable_sync,
@@ -44,7 +44,7 @@ module acq_cdc #(
   // Enable to the sample domain
   acq_sync u_enable_sync (
     .clk   (clk_sample),
-    .rst_n (rst_sample_side_n),
+    .rst_n (rst_sample_n),
     .d     (ctrl_enable),
     .q     (enable_sync)
   );
@@ -53,8 +53,8 @@ module acq_cdc #(
   logic running_sample;
   logic busy_sample;
 
-  always_ff @(posedge clk_sample or negedge rst_sample_side_n) begin
-    if (!rst_sample_side_n) begin
+  always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
       running_sample <= 1'b0;
       busy_sample    <= 1'b0;
     end else begin
@@ -76,8 +76,8 @@ module acq_cdc #(
   logic [31:0]           held_noise;
   logic [LANES-1:0][8:0] held_offset;
 
-  always_ff @(posedge clk_sample or negedge rst_sample_side_n) begin
-    if (!rst_sample_side_n) begin
+  always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
       result_toggle <= 1'b0;
     end else if (result_loaded) begin
       result_toggle <= ~result_toggle;
@@ -93,9 +93,10 @@ module acq_cdc #(
   end
 
   // Result toggle, fabric side
-  logic toggle_sync;
-  logic toggle_seen;
-  logic reset_recent;
+  logic       toggle_sync;
+  logic       toggle_late;
+  logic       toggle_seen;
+  logic [3:0] quiet;
 
   acq_sync u_toggle_sync (
     .clk   (clk_fabric),
@@ -106,18 +107,22 @@ module acq_cdc #(
 
   always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
-      toggle_seen  <= 1'b0;
-      reset_recent <= 1'b0;
+      toggle_late <= 1'b0;
+      toggle_seen <= 1'b0;
+      quiet       <= '0;
     end else begin
-      toggle_seen  <= toggle_sync;
-      reset_recent <= sample_in_reset;
+      toggle_late <= toggle_sync;
+      toggle_seen <= toggle_late;
+      quiet       <= sample_in_reset ? '0 : {quiet[2:0], 1'b1};
     end
   end
 
-  // Toggle changes are ignored until a cycle after sample_in_reset falls. A sample
-  // reset clears the toggle, and after a short reset the cleared value can still be
-  // in the synchronizer when sample_in_reset ends.
-  assign status_update = (toggle_sync != toggle_seen) && !sample_in_reset && !reset_recent;
+  // A sample reset clears the toggle, and a fabric reset clears this side's
+  // copy of it, so either can show a change that is no result. Changes are
+  // taken only after four cycles clear of both resets. The extra stage makes
+  // the change that a sample reset causes arrive no earlier than
+  // sample_in_reset, whose synchronizer may resolve one edge apart.
+  assign status_update = (toggle_late != toggle_seen) && quiet[3] && !sample_in_reset;
   assign status_word   = held_word;
   assign status_noise  = held_noise;
   assign status_offset = held_offset;
@@ -233,13 +238,13 @@ module acq_cdc #(
 
   acq_sync u_request_sync (
     .clk   (clk_sample),
-    .rst_n (rst_sample_side_n),
+    .rst_n (rst_sample_n),
     .d     (request),
     .q     (request_sync)
   );
 
-  always_ff @(posedge clk_sample or negedge rst_sample_side_n) begin
-    if (!rst_sample_side_n) begin
+  always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
       request_seen <= 1'b0;
       reading      <= 1'b0;
       rd_req       <= 1'b0;

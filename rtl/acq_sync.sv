@@ -1,5 +1,6 @@
 module acq_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH   = 1,
+  parameter bit CLEARED = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,11 +10,19 @@ module acq_sync #(
 
   logic [WIDTH-1:0] stage1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= '0;
-      q      <= '0;
-    end else begin
+  if (CLEARED) begin : g_cleared
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage1 <= '0;
+        q      <= '0;
+      end else begin
+        stage1 <= d;
+        q      <= stage1;
+      end
+    end
+  end else begin : g_free
+    // rst_n is left unused here
+    always_ff @(posedge clk) begin
       stage1 <= d;
       q      <= stage1;
     end

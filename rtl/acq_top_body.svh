@@ -23,9 +23,7 @@
 
   // resets
   logic rst_n;
-  logic fabric_reset_sample_n;
   logic sample_reset_fabric_n;
-  logic cdc_sample_rst_n;
   logic sample_in_reset;
 
   acq_reset_sync u_sample_reset (
@@ -35,24 +33,20 @@
     .rst_out_n (rst_n)
   );
 
-  acq_reset_sync u_fabric_reset_sample (
-    .clk       (clk_sample),
-    .rst_in_n  (rst_fabric_n),
-    .test_mode (scan_mode),
-    .rst_out_n (fabric_reset_sample_n)
+  // Each domain sees the other's reset only as data on its own clock. The
+  // fabric reads rst_sample_n through this synchronizer, which no reset
+  // clears, so that it stays right across a fabric reset. The sample domain
+  // sees a fabric reset only as the enable and window request falling.
+  acq_sync #(
+    .CLEARED (1'b0)
+  ) u_sample_reset_fabric (
+    .clk   (clk_fabric),
+    .rst_n (1'b1),
+    .d     (rst_sample_n),
+    .q     (sample_reset_fabric_n)
   );
 
-  acq_reset_sync u_sample_reset_fabric (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_sample_n),
-    .test_mode (scan_mode),
-    .rst_out_n (sample_reset_fabric_n)
-  );
-
-  // Either reset clears the sample side of the crossings. Both inputs are
-  // released on clk_sample, so the AND is safe.
-  assign cdc_sample_rst_n = rst_n & fabric_reset_sample_n;
-  assign sample_in_reset  = ~sample_reset_fabric_n;
+  assign sample_in_reset = ~sample_reset_fabric_n;
 
   // input stage and pre-summer
   logic [3:0][29:0]  sample_word;
@@ -547,7 +541,7 @@
     .clk_fabric        (clk_fabric),
     .rst_fabric_n      (rst_fabric_n),
     .clk_sample        (clk_sample),
-    .rst_sample_side_n (cdc_sample_rst_n),
+    .rst_sample_n      (rst_n),
     .ctrl_enable       (ctrl_enable),
     .enable_sync       (enable_sync),
     .busy              (busy),
