@@ -96,7 +96,8 @@ module acq_cdc #(
   logic       toggle_sync;
   logic       toggle_late;
   logic       toggle_seen;
-  logic [3:0] quiet;
+  logic [3:0] settle;
+  logic       settled;
 
   acq_sync u_toggle_sync (
     .clk   (clk_fabric),
@@ -109,11 +110,11 @@ module acq_cdc #(
     if (!rst_fabric_n) begin
       toggle_late <= 1'b0;
       toggle_seen <= 1'b0;
-      quiet       <= '0;
+      settle      <= '0;
     end else begin
       toggle_late <= toggle_sync;
       toggle_seen <= toggle_late;
-      quiet       <= sample_in_reset ? '0 : {quiet[2:0], 1'b1};
+      settle      <= sample_in_reset ? '0 : {settle[2:0], 1'b1};
     end
   end
 
@@ -122,7 +123,8 @@ module acq_cdc #(
   // taken only after four cycles clear of both resets. The extra stage makes
   // the change that a sample reset causes arrive no earlier than
   // sample_in_reset, whose synchronizer may resolve one edge apart.
-  assign status_update = (toggle_late != toggle_seen) && quiet[3] && !sample_in_reset;
+  assign settled       = settle[3];
+  assign status_update = (toggle_late != toggle_seen) && settled && !sample_in_reset;
   assign status_word   = held_word;
   assign status_noise  = held_noise;
   assign status_offset = held_offset;
@@ -139,6 +141,7 @@ module acq_cdc #(
   logic [3:0] request_lane;
   logic [8:0] request_lag;
   logic       read_open;
+  logic       start_waiting;
   logic [5:0] read_timer;
   logic       answer_busy_taken;
   logic       acknowledge_sync;
@@ -160,6 +163,7 @@ module acq_cdc #(
       request_lane      <= '0;
       request_lag       <= '0;
       read_open         <= 1'b0;
+      start_waiting     <= 1'b0;
       read_timer        <= '0;
       answer_busy_taken <= 1'b0;
       win_done          <= 1'b0;
@@ -175,26 +179,34 @@ module acq_cdc #(
 
       if (sample_in_reset) begin
         // withdraw and wait out the reset
-        request   <= 1'b0;
-        handshake <= HANDSHAKE_RELEASE;
-        read_open <= 1'b0;
-        if (read_open || win_start) begin
+        request       <= 1'b0;
+        handshake     <= HANDSHAKE_RELEASE;
+        read_open     <= 1'b0;
+        start_waiting <= 1'b0;
+        if (read_open || win_start || start_waiting) begin
           win_done  <= 1'b1;
           win_error <= 1'b1;
         end
       end else begin
         case (handshake)
+          // After either reset the acknowledge synchronizer needs a few
+          // cycles to show an acknowledge that the reset cut, so a read
+          // waits until the settle has passed before its request goes out.
           HANDSHAKE_IDLE: begin
-            if (win_start && !acknowledge_sync) begin
-              handshake    <= HANDSHAKE_REQUEST;
-              request      <= 1'b1;
-              request_lane <= win_lane;
-              request_lag  <= win_lag;
-              read_open    <= 1'b1;
-              read_timer   <= '0;
-            end else if (win_start) begin
-              win_done  <= 1'b1;
-              win_error <= 1'b1;
+            if ((win_start || start_waiting) && !settled) begin
+              start_waiting <= 1'b1;
+            end else if ((win_start || start_waiting) && !acknowledge_sync) begin
+              start_waiting <= 1'b0;
+              handshake     <= HANDSHAKE_REQUEST;
+              request       <= 1'b1;
+              request_lane  <= win_lane;
+              request_lag   <= win_lag;
+              read_open     <= 1'b1;
+              read_timer    <= '0;
+            end else if (win_start || start_waiting) begin
+              start_waiting <= 1'b0;
+              win_done      <= 1'b1;
+              win_error     <= 1'b1;
             end
           end
 
@@ -235,6 +247,7 @@ module acq_cdc #(
   logic request_sync;
   logic request_seen;
   logic reading;
+  logic stale;
 
   acq_sync u_request_sync (
     .clk   (clk_sample),
@@ -243,20 +256,27 @@ module acq_cdc #(
     .q     (request_sync)
   );
 
+  // A fabric reset withdraws the request at any point of the handshake,
+  // and the fabric's acknowledge synchronizer restarts from 0. A lane read
+  // whose request falls before its answer comes is therefore answered to
+  // nobody, and a new request waits until that read has ended.
   always_ff @(posedge clk_sample or negedge rst_sample_n) begin
     if (!rst_sample_n) begin
       request_seen <= 1'b0;
       reading      <= 1'b0;
+      stale        <= 1'b0;
       rd_req       <= 1'b0;
       rd_lane      <= '0;
       rd_lag       <= '0;
       acknowledge  <= 1'b0;
       answer_busy  <= 1'b0;
     end else begin
-      request_seen <= request_sync;
-      rd_req       <= 1'b0;
+      rd_req <= 1'b0;
 
-      if (request_sync && !request_seen) begin
+      if (!request_sync) begin
+        request_seen <= 1'b0;
+      end else if (!request_seen && !reading) begin
+        request_seen <= 1'b1;
         if (busy) begin
           answer_busy <= 1'b1;
           acknowledge <= 1'b1;
@@ -269,9 +289,14 @@ module acq_cdc #(
       end
 
       if (reading && rd_valid) begin
-        reading     <= 1'b0;
-        answer_busy <= 1'b0;
-        acknowledge <= 1'b1;
+        reading <= 1'b0;
+        stale   <= 1'b0;
+        if (!stale && request_sync) begin
+          answer_busy <= 1'b0;
+          acknowledge <= 1'b1;
+        end
+      end else if (reading && !request_sync) begin
+        stale <= 1'b1;
       end
 
       if (acknowledge && !request_sync) begin
