@@ -46,11 +46,11 @@ set fabric_side [get_cells {
 set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk_sample] -to $fabric_side
 set_false_path -hold -from [get_clocks clk_sample] -to $fabric_side
 
-# rst_sample_n is asynchronous. In the sample domain it clears the reset
-# synchronizer at once and is released through it. The fabric takes it as data,
-# assertion and release alike, through a two-flop synchronizer of its own. In
-# scan mode it reaches every sample register through the bypass. The bound is
-# the sample period, the shorter of the two.
+# rst_sample_n is asynchronous. It clears a reset synchronizer in each domain
+# at once and is released through it. In the fabric domain two more flops pass
+# that synchronizer's output on, so fabric logic sees assertion and release at
+# clk_fabric edges. In scan mode it reaches every sample register through the
+# bypass. The bound is the sample period, the shorter of the two.
 set_max_delay $sample_period -ignore_clock_latency -from [get_ports rst_sample_n]
 set_false_path -hold -from [get_ports rst_sample_n]
 

@@ -34,15 +34,26 @@
   );
 
   // Each domain sees the other's reset only as data on its own clock. The
-  // fabric reads rst_sample_n through this synchronizer, which no reset
-  // clears, so that it stays right across a fabric reset. The sample domain
-  // sees a fabric reset only as the enable and window request falling.
+  // fabric's reset synchronizer catches a pulse of any width on
+  // rst_sample_n, and two more flops give its assertion a clk_fabric edge
+  // too. None of the four is cleared by the fabric reset, so the fabric's
+  // view stays right across one. The sample domain sees a fabric reset only
+  // as the enable and window request falling.
+  logic sample_reset_caught_n;
+
+  acq_reset_sync u_sample_reset_fabric (
+    .clk       (clk_fabric),
+    .rst_in_n  (rst_sample_n),
+    .test_mode (scan_mode),
+    .rst_out_n (sample_reset_caught_n)
+  );
+
   acq_sync #(
     .CLEARED (1'b0)
-  ) u_sample_reset_fabric (
+  ) u_sample_reset_fabric_sync (
     .clk   (clk_fabric),
     .rst_n (1'b1),
-    .d     (rst_sample_n),
+    .d     (sample_reset_caught_n),
     .q     (sample_reset_fabric_n)
   );
 

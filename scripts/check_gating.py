@@ -18,7 +18,7 @@ LATCH = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+$")
 # control its state and pin registers on the free clock, about a quarter of
 # each, so every other unit must have FLOOR of its flops gated. Every SRAM
 # clock pin and read latch must be gated.
-FREE_UNITS = ("u_input", "u_sample_reset", "u_sample_reset_fabric", "u_cdc", "u_ahb")
+FREE_UNITS = ("u_input", "u_sample_reset", "u_sample_reset_fabric", "u_sample_reset_fabric_sync", "u_cdc", "u_ahb")
 FLOOR = 0.75
 OVERALL = 0.90
 

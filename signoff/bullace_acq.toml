@@ -48,20 +48,11 @@ scheme = "qualified"
 from = ["u_regs.cfg_*", "u_cdc.request_lane", "u_cdc.request_lag", "u_cdc.held_*", "u_cdc.answer_data", "u_cdc.answer_busy"]
 reason = "held words taken on an enable that follows from the synchronized enable, request, result toggle or acknowledge of their own domain; configuration writes are refused while the engine is enabled"
 
-# The fabric takes rst_sample_n as data, so its one way into that domain comes
-# first
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_sample_n"]
-to = ["u_sample_reset_fabric.*"]
-modes = ["func"]
-reason = "the fabric takes the sample reset, assertion and release alike, through a two-flop synchronizer of its own that no reset clears"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_sample_n"]
 modes = ["func"]
-reason = "in the sample domain the reset is asserted asynchronously at its reset synchronizer and released through it"
+reason = "asserted asynchronously at a reset synchronizer in each domain and released through it; in the fabric domain two more flops pass that synchronizer's output on, so fabric logic sees assertion and release at clk_fabric edges"
 
 # rst_fabric_n is released in step with clk_fabric and resets only fabric
 # registers; the sample domain sees it as the enable and window request

@@ -19,12 +19,12 @@ export FLOORPLAN_HALO = 50 15
 # FLOORPLAN_LANE_DEPTH deep.
 export FLOORPLAN_REGIONS = outer fabric
 
-# The fabric's synchronizer of the sample reset stands at the north-west
+# The fabric's synchronizers of the sample reset stand at the north-west
 # corner under the AHB pins, in the free west end of row N's band. The bus
 # slave and the registers stay in C1: held here too, they drew the registers
 # across row M and global route overflowed on over 40,000 edges.
 export FLOORPLAN_FABRIC_BOX = 110 440
-export FLOORPLAN_FABRIC_UNITS = u_sample_reset_fabric
+export FLOORPLAN_FABRIC_UNITS = u_sample_reset_fabric u_sample_reset_fabric_sync
 export FLOORPLAN_LANE_DEPTH = 140
 # C2 is deeper than its cells need, for row M's write nets, whose pins face
 # it, so its cells stand below the block's 50% floor (make l12-check)
