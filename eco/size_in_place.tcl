@@ -61,6 +61,10 @@ proc eco_fits {inst width spans ends} {
   set y [$box yMin]
   set left [$box xMin]
   set right [expr {$left + $width}]
+  # buffers that the repair has just added are not on a row until legalized
+  if {![dict exists $ends $y] || ![dict exists $spans $y]} {
+    return 0
+  }
   if {$right > [dict get $ends $y]} {
     return 0
   }
