@@ -151,6 +151,31 @@ sim-reset:
 	if [ -n "$$failed" ]; then echo "sim-reset: FAIL in$$failed"; exit 1; fi; \
 	echo "sim-reset: pass, $(RESET_RUNS) with no unknown control output after reset"
 
+# A reset that reaches the other domain's registers on either side of one of
+# its clock edges, emulated in two lockstep copies of the design. The time
+# limit catches a simulator that hangs before the bench's own watchdog.
+SPLIT_CASES ?= a b c d e
+SPLIT_RTL ?= $(RTL_FILES)
+SPLIT_BENCH := tb/sram_model.sv tb/reset_split/reset_split_tb.sv
+
+.PHONY: reset-split
+reset-split:
+	@mkdir -p $(CHECK_DIR)/reset_split
+	@failed=; \
+	for case in $(SPLIT_CASES); do \
+	  log=$(CHECK_DIR)/reset_split/$$case.log; \
+	  timeout 900 poppy sim $(KIT_MODELS) $(SPLIT_RTL) $(SPLIT_BENCH) --top reset_split_tb --seed $(SIM_SEED) \
+	    --threads $(THREADS) --build-threads $(THREADS) +case=$$case > $$log 2>&1; \
+	  code=$$?; \
+	  grep -E "^reset_split $$case: (PASS|FAIL)" $$log || echo "reset_split $$case: no verdict"; \
+	  if [ $$code -ne 0 ] || ! grep -q "^reset_split $$case: PASS" $$log || grep -q "^reset_split $$case: FAIL" $$log; then \
+	    failed="$$failed $$case"; \
+	    echo "$$case: exit $$code, log $$log"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset-split: FAIL in$$failed"; exit 1; fi; \
+	echo "reset-split: pass, cases $(SPLIT_CASES)"
+
 # Scan shift through every chain of a placed DEF, from the netlist written out
 # of it, in four states
 .PHONY: scan-shift
