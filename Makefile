@@ -143,7 +143,7 @@ STRAP_DEF ?= $(RESULTS)/2_floorplan.def
 SKEW_DEF ?= $(RESULTS)/4_cts.def
 EXPECT := tests/cases/expect.sh
 
-.PHONY: scan-shift-cases sim-reset-cases gating gating-cases straps straps-cases skew skew-cases
+.PHONY: scan-shift-cases sim-reset-cases reset-split-cases gating gating-cases straps straps-cases skew skew-cases
 
 scan-shift: $(SCAN_DEF)
 
@@ -164,6 +164,37 @@ sim-reset-cases:
 	$(EXPECT) acquired_reset 2 'fe_acquired x' \
 	  $(MAKE) --no-print-directory sim-reset CHECK_DIR=$(CHECK_DIR)/spoiled RESET_RUNS=resets \
 	  RESET_RTL="$(addprefix $(CHECK_DIR)/spoiled/,$(RTL_FILES))"
+
+# The crossings of f3f1e76 must fail cases a to c, the window handshake of
+# 44c949c case d, and the fabric view of the sample reset of e7b5772 case e
+SPLIT_SPOILED := $(CHECK_DIR)/spoiled/old_crossings
+SPLIT_SPOILED_RUN = $(MAKE) --no-print-directory reset-split CHECK_DIR=$(SPLIT_SPOILED) \
+  SPLIT_RTL="$(addprefix $(SPLIT_SPOILED)/,$(RTL_FILES))"
+HANDSHAKE_SPOILED := $(CHECK_DIR)/spoiled/old_handshake
+HANDSHAKE_SPOILED_RUN = $(MAKE) --no-print-directory reset-split CHECK_DIR=$(HANDSHAKE_SPOILED) \
+  SPLIT_RTL="$(addprefix $(HANDSHAKE_SPOILED)/,$(RTL_FILES))"
+PULSE_SPOILED := $(CHECK_DIR)/spoiled/short_pulse
+PULSE_SPOILED_RUN = $(MAKE) --no-print-directory reset-split CHECK_DIR=$(PULSE_SPOILED) \
+  SPLIT_RTL="$(addprefix $(PULSE_SPOILED)/,$(RTL_FILES))"
+
+reset-split-cases:
+	rm -rf $(SPLIT_SPOILED) $(HANDSHAKE_SPOILED) $(PULSE_SPOILED)
+	mkdir -p $(SPLIT_SPOILED)/rtl $(HANDSHAKE_SPOILED)/rtl $(PULSE_SPOILED)/rtl
+	cp $(RTL_FILES) $(RTL_INCLUDES) $(SPLIT_SPOILED)/rtl/
+	cp $(RTL_FILES) $(RTL_INCLUDES) $(HANDSHAKE_SPOILED)/rtl/
+	cp $(RTL_FILES) $(RTL_INCLUDES) $(PULSE_SPOILED)/rtl/
+	patch -s -p1 -d $(SPLIT_SPOILED) < tests/cases/reset_split/old_crossings.patch
+	patch -s -p1 -d $(HANDSHAKE_SPOILED) < tests/cases/reset_split/old_handshake.patch
+	patch -s -p1 -d $(PULSE_SPOILED) < tests/cases/reset_split/short_pulse.patch
+	! cmp -s rtl/acq_top_body.svh $(SPLIT_SPOILED)/rtl/acq_top_body.svh
+	! cmp -s rtl/acq_cdc.sv $(HANDSHAKE_SPOILED)/rtl/acq_cdc.sv
+	! cmp -s rtl/acq_top_body.svh $(PULSE_SPOILED)/rtl/acq_top_body.svh
+	$(EXPECT) old_crossings_fold 2 'reset_split a: FAIL, fe_agc_hold still 1' $(SPLIT_SPOILED_RUN) SPLIT_CASES=a
+	$(EXPECT) old_crossings_ring 2 'reset_split b: FAIL, no result within' $(SPLIT_SPOILED_RUN) SPLIT_CASES=b
+	$(EXPECT) old_crossings_window 2 'reset_split c: FAIL, hreadyout still 0' $(SPLIT_SPOILED_RUN) SPLIT_CASES=c
+	$(EXPECT) old_handshake_stale 2 'reset_split d: FAIL, read of lag 45 after a fabric reset .* got OKAY with' \
+	  $(HANDSHAKE_SPOILED_RUN) SPLIT_CASES=d
+	$(EXPECT) short_pulse 2 'reset_split e: FAIL, the fabric never saw a 3 ns sample reset' $(PULSE_SPOILED_RUN) SPLIT_CASES=e
 
 gating: $(GATING_NETLIST)
 	python3 scripts/check_gating.py $(GATING_NETLIST)
@@ -348,6 +379,7 @@ ECO_LOGS := $(ECO_WORK)/logs/sky130hd/bullace_acq/eco
 ECO_THREADS ?= 4
 ECO_TREE_CLOCK_DELAY = sky130_fd_sc_hd__clkbuf_2
 ECO_SETUP_MARGIN = 0.08
+ECO_LAST_SETUP_MARGIN = 0.02
 ECO_HOLD_MARGIN = 0.1
 ECO_RULES_slow := $(abspath $(KIT_DIR))/rcx/rules.openrcx.sky130A.max.calibre
 ECO_RULES_fast := $(abspath $(KIT_DIR))/rcx/rules.openrcx.sky130A.min.calibre
@@ -377,7 +409,7 @@ $(ECO_RESULTS)/5_route.odb: $(wildcard $(RESULTS)/6_final.odb) $(KIT_DIR)/dont_u
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_START_DB=$(abspath $(RESULTS))/6_final.odb ECO_SDC=$(abspath $(SDC)) \
 	  ECO_TREE_CLOCK_DELAY=$(ECO_TREE_CLOCK_DELAY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_LAST_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_BANNED=$(abspath $(KIT_DIR))/dont_use.txt ECO_WORK=$(abspath $(ECO_WORK))/repair \
 	  ECO_RULES_SLOW=$(ECO_RULES_slow) ECO_RULES_FAST=$(ECO_RULES_fast) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco

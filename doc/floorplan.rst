@@ -363,11 +363,9 @@ the detector and no command crosses the die in one cycle. The broadcast
 from the code tree reaches each row through its registered copy
 ``g_row[j]``. Row N's lanes, their stage and their copy are held in C2 by a
 placement region until the clock tree is built, and cells that the
-placer's repair adds inside the region join it. The two reset
-synchronizers of the fabric side are held at the north-west corner under
-the AHB pins, in the free west end of row N's band, so that
-``rst_fabric_n`` reaches its synchronizer in the sample domain within its
-port budget.
+placer's repair adds inside the region join it. The fabric's
+synchronizers of ``rst_sample_n`` are held at the north-west corner under
+the AHB pins, in the free west end of row N's band.
 
 The halos are 50 um beside each SRAM and 15 um above and below it. The
 100 um gaps carry row M's write nets, whose pins face C2, and the traffic

@@ -169,17 +169,25 @@ them against each other. The block is timed with 5% on-chip variation
 on cells and wires, and 10% on the SRAMs.
 
 ``rst_sample_n`` is active low and asynchronous. It may be asserted and
-released at any time. It clears the sample domain at once, and each domain
-releases it through a two-flop reset synchronizer of its own. ``nb_start`` is
-ignored until the end of the third ``clk_sample`` cycle after the release.
+released at any time. It clears the sample domain at once and is released
+there through a two-flop reset synchronizer. The fabric domain catches it in
+a reset synchronizer of its own, which holds a pulse of any width, and passes
+that through two more flops, so fabric logic sees assertion and release only
+at ``clk_fabric`` edges. STATUS.SAMPLE_RESET rises two ``clk_fabric`` edges
+after the pin falls and falls four edges after it rises.
+``nb_start`` is ignored at the first four rising edges of ``clk_sample``
+after ``rst_sample_n`` rises and taken from the fifth.
 
 ``rst_fabric_n`` is the AHB reset. It resets the fabric registers directly
 and must therefore be released in step with ``clk_fabric`` within its budget
-above,
-as an AHB system does for every slave, and it is timed for recovery and
-removal. It reaches the sample domain through a reset synchronizer there.
-The effects of each reset are tabled in *Bullace-ACQ interface*, Resets.
-Neither reset clears the SRAM banks.
+above, as an AHB system does for every slave, and it is timed for recovery
+and removal. It clears no register of the sample domain, which sees a fabric
+reset only as the enable and the window request falling through their
+synchronizers. The effects of each reset are tabled in *Bullace-ACQ
+interface*, Resets. Neither reset clears the SRAM banks.
+
+``clk_sample`` may stop while the engine is idle. Window reads then end by
+the time-out, and STATUS.RUNNING keeps its last value.
 
 Every crossing between the domains lies inside the block:
 
@@ -196,16 +204,17 @@ Every crossing between the domains lies inside the block:
      - held word, taken on a qualifier that has passed a synchronizer in the
        receiving domain. Configuration writes are refused while the engine is
        enabled.
-   * - ``rst_sample_n`` into both domains, ``rst_fabric_n`` into the sample
-       domain
+   * - ``rst_sample_n`` into the sample domain
      - reset synchronizer
+   * - ``rst_sample_n`` into the fabric domain
+     - reset synchronizer and two more flops, none cleared by the fabric
+       reset
 
 Each crossing is bounded by one period of the capturing clock, with clock
 latency ignored and hold not checked, and the same bound of one
-``clk_sample`` period applies from the ``rst_sample_n`` pin and from
-``rst_fabric_n`` into the sample domain. The chip needs nothing for these
-paths beyond treating the clocks as unrelated, but see Hand-off views for
-how the timing views show the two resets.
+``clk_sample`` period applies from the ``rst_sample_n`` pin. The chip needs
+nothing for these paths beyond treating the clocks as unrelated, but see
+Hand-off views for how the timing views show the two resets.
 
 SRAM clock lead
 ---------------
@@ -412,8 +421,8 @@ buffer.
 
 ``scan_en`` selects shift at every scan flop through a three-level buffer
 tree and opens every clock gate. ``scan_mode`` opens every clock gate too,
-holds every SRAM deselected and bypasses the three reset synchronizers, so
-that in test both resets act straight from their pins. Both must be 0 in
+holds every SRAM deselected and bypasses both reset synchronizers, so that
+in test both resets act straight from their pins. Both must be 0 in
 functional operation. Capture, with ``scan_mode`` at 1 and ``scan_en`` at
 0, has no timing mode of its own. Both controls are held constant in each
 signed-off mode. The timing of their own transitions is checked only by the

@@ -31,7 +31,8 @@ edge.
      - 1
      - async
      - Sample-domain reset, active low, asserted asynchronously and released
-       through a two-flop reset synchronizer
+       through a two-flop reset synchronizer. The fabric domain catches it in
+       a reset synchronizer of its own and passes that through two more flops.
    * - ``fe_sample``
      - in
      - 30
@@ -144,9 +145,10 @@ preamble is SYMBOLS symbols of 508 chips, so it ends with chip 508 x SYMBOLS
 it in that word are ignored.
 
 A strobe in any other cycle is ignored: while disabled, while busy (an
-acquisition is running or its result is still waiting for the result slot),
-during a sample-domain reset and in the first three cycles after
-``rst_sample_n`` rises. A strobe is never queued.
+acquisition is running or its result is still waiting for the result slot)
+and during a sample-domain reset. ``nb_start`` is ignored at the first four
+rising edges of ``clk_sample`` after ``rst_sample_n`` rises and taken from
+the fifth. A strobe is never queued.
 
 The configuration registers are copied into the sample domain in the cycle
 that starts the acquisition, and the copy is used until its result is
@@ -161,13 +163,16 @@ When the engine finishes, it produces one result. The result is loaded into
 the result slot (``res_valid`` rises) at most 1,600 cycles after the cycle
 that carried the last preamble word. If the slot is still full, the engine
 keeps the result, stays busy, and loads it in the cycle after the slot's word
-is taken. ``fe_acquired`` rises with the loading of a result whose DETECTED
-bit is 1 and stays 1 until the next accepted strobe or a sample-domain reset.
+is taken, so ``res_valid`` rises again two cycles after the transfer.
+``fe_acquired`` rises two cycles after ``res_valid`` rises with a result
+whose DETECTED bit is 1. It falls in cycle T + 3 of the next accepted strobe,
+as ``fe_agc_hold`` rises, and at once in a sample-domain reset.
 
 Clearing CTRL.ENABLE aborts a running acquisition within four ``clk_sample``
 cycles of the enable reaching the sample domain through its synchronizer.
 An aborted acquisition produces no result, and ``fe_agc_hold`` falls. A
-result already in the slot is not affected.
+result already in the slot is not affected. A finished result that waits for
+a full slot is dropped as well.
 
 Drift lanes
 -----------
@@ -361,10 +366,13 @@ Registers
 
 STATUS.RUNNING is the sample domain's enable as it reports it back,
 STATUS.BUSY its busy flag, and STATUS.SAMPLE_RESET is 1 while the sample
-domain is in reset, from ``rst_sample_n`` falling until two ``clk_fabric``
-edges after it rises. DETECTED, SEQUENCE, RESULT_LO, RESULT_HI, NOISE_FLOOR
-and LANE_OFFSET are updated together, a few cycles of either clock after the
-result is loaded into the result slot. RUNNING and BUSY pass through
+domain is in reset as the fabric sees it. It rises at the second
+``clk_fabric`` edge after ``rst_sample_n`` falls, even after a pulse shorter
+than a cycle, and falls at the fourth edge after it rises, or one edge later
+where a synchronizer flop resolves late.
+DETECTED, SEQUENCE, RESULT_LO, RESULT_HI, NOISE_FLOOR and LANE_OFFSET are
+updated together, within six ``clk_fabric`` cycles after ``res_valid`` rises
+with the result. RUNNING and BUSY pass through
 two-flop synchronizers and lag the sample domain by up to three
 ``clk_fabric`` cycles.
 
@@ -374,7 +382,7 @@ Configuration writes
 A write to a register marked cfg is refused with ERROR while CTRL.ENABLE is 1
 or STATUS.RUNNING is 1. A write of SYMBOLS whose bits [12:0] lie outside
 16 to 4,096 is refused with ERROR (higher bits are ignored, as in every
-register). A CTRL write that sets ENABLE to 1 is refused with ERROR while
+register). A CTRL write with bit 0 at 1 is refused with ERROR while
 STATUS.SAMPLE_RESET is 1, and every other CTRL write is accepted. Because the
 response comes after the write data, the decision for a write always sees the
 effect of every earlier write, so the order of a configuration write and an
@@ -401,8 +409,10 @@ again, so every read sees a complete handshake:
      - ERROR
    * - STATUS.SAMPLE_RESET is 1 when the read arrives or while it waits
      - ERROR, at once
+   * - The answer has come when STATUS.SAMPLE_RESET rises
+     - OKAY with the word
    * - No answer within 64 ``clk_fabric`` cycles of the request
-     - ERROR
+     - ERROR, ending in the 68th ``clk_fabric`` cycle after the address phase
    * - A previous request's acknowledge has not yet come and gone
      - ERROR, at once
 
@@ -410,7 +420,12 @@ After a timeout the slave keeps its request, lane and lag until the
 acknowledge arrives, and then withdraws the request. Until that acknowledge
 has risen and fallen again, every window read gets ERROR at once, so a late
 answer is never taken for a later read. A sample-domain reset ends a pending
-request: the slave withdraws it while STATUS.SAMPLE_RESET is 1.
+request: the slave withdraws it while STATUS.SAMPLE_RESET is 1. A fabric
+reset withdraws it too, and the sample domain then answers the read that
+the reset cut to nobody. A window read that arrives in the first four
+``clk_fabric`` cycles after ``rst_fabric_n`` rises or STATUS.SAMPLE_RESET
+falls sends its request after the fourth, so it can take up to four more
+wait states.
 
 The window shows the banks as the last acquisition left them, indexed by
 lag: word (k, l) is lane k's partial sum at bank address (l + o_k) mod 508.
@@ -432,17 +447,24 @@ Resets
    * - ``rst_sample_n`` low alone
      - Any acquisition is aborted. ``res_valid``, ``fe_agc_hold`` and
        ``fe_acquired`` fall at once (asynchronously). SEQUENCE returns to
-       0. ``nb_start`` is ignored until the end of the third cycle after
-       ``rst_sample_n`` rises.
-     - STATUS.SAMPLE_RESET is 1, RUNNING and BUSY are 0. Window reads get
-       ERROR, and a pending one is withdrawn. Registers keep their values,
-       including the last result.
+       0. ``nb_start`` is ignored at the first four rising edges of
+       ``clk_sample`` after ``rst_sample_n`` rises and taken from the fifth.
+     - From the second ``clk_fabric`` edge, STATUS.SAMPLE_RESET is 1,
+       RUNNING and BUSY are 0. Window reads get ERROR, and a pending one is
+       withdrawn. Registers keep their values, including the last result. A
+       result update that has not reached the registers when
+       STATUS.SAMPLE_RESET rises is discarded.
    * - ``rst_fabric_n`` low alone
-     - The synchronized enable falls, so a running acquisition is aborted. A
-       word in the result slot stays valid until it is transferred. The
-       sample side of every crossing returns to idle.
-     - Every register returns to its reset value, ENABLE included. The slave
-       takes a transfer in the first cycle after ``rst_fabric_n`` rises.
+     - ENABLE falls at once and reaches the sample domain through the
+       enable's synchronizer, at the second ``clk_sample`` edge, so a running
+       acquisition is aborted as when ENABLE is cleared. A finished result
+       that waits for a full slot is dropped as well. A word in the result
+       slot stays valid until it is transferred. The window request falls
+       too, so the sample side of every crossing returns to idle.
+     - Every register returns to its reset value, ENABLE included. A result
+       update that has not reached the registers when ``rst_fabric_n`` falls
+       is discarded. The slave takes a transfer in the first cycle after
+       ``rst_fabric_n`` rises.
 
 The banks are not cleared by either reset.
 

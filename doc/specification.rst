@@ -39,8 +39,8 @@ Software writes the code, the preamble length and the detection settings
 over AHB-Lite while the engine is disabled, then sets CTRL.ENABLE. When the
 narrowband modem has found the packet it pulses ``nb_start`` with its clock
 offset estimate on ``nb_offset``, and the engine copies the configuration,
-raises ``fe_agc_hold`` and takes the preamble. At most 1,204 cycles after the
-last preamble sample the result appears on the result link, and
+raises ``fe_agc_hold`` and takes the preamble. At most 1,204 cycles with five
+lanes after the last preamble sample the result appears on the result link, and
 ``fe_acquired`` rises if a preamble was detected. Software can then read
 each lane's partial sums through the accumulator window, indexed by lag.
 
@@ -153,7 +153,7 @@ fold and waits for it.
        and the registered AND of the lanes' done flags
      - 14
    * - Detector: best lane, threshold product, first-path command
-     - 9
+     - 6 + ceil(log2 LANES), 9 for five lanes
    * - First-path pass (FP_WINDOW + 1 lags plus 6 cycles of pipeline)
      - 262 at FP_WINDOW 255
    * - Result to the slot and ``res_valid``
@@ -253,8 +253,11 @@ In scan shift mode both clocks run at 40 ns.
 system in step with ``clk_fabric``, so it is used directly and timed for
 recovery and removal. The AHB slave then leaves reset at the same edge as
 the bus and takes a transfer in the first cycle after it. Each domain sees
-the other's reset through a reset synchronizer, so that every handshake
-returns to idle on either reset.
+the other's reset only as data that has passed a synchronizer on its own
+clock. The fabric catches ``rst_sample_n`` in a reset synchronizer and
+passes it through two more flops, and the sample domain sees a fabric reset
+as the enable and the window request falling through theirs. Every handshake thus returns to idle on either reset, and no
+register takes the other domain's reset in the middle of its cycle.
 
 Configuration registers live in the fabric domain. Writes to them are
 refused while the engine is enabled on either side, and the sample domain

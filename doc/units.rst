@@ -464,8 +464,16 @@ Fabric register outputs: ``cfg_symbols[12:0]``, ``cfg_spacing[7:0]``,
 acq_cdc
 -------
 
-Parameter: ``LANES``. It holds every synchronizer except the reset
-synchronizers, which are in the top.
+Parameter: ``LANES``. It holds every synchronizer except those of
+``rst_sample_n``, which are in the top: a reset synchronizer in each domain,
+and in the fabric domain two more flops behind it. No reset of one domain
+clears a register of the other. A fabric reset reaches the sample side only
+as ``ctrl_enable`` and the window request falling. The sample side answers a
+lane read whose request fell before its answer came to nobody, and takes a
+new request only once that read has ended. The fabric side takes result
+toggles, and sends window requests, only four cycles clear of either reset,
+because a reset can leave a change in the toggle or acknowledge
+synchronizers that belongs to no result or read.
 
 .. list-table::
    :header-rows: 1
@@ -499,10 +507,10 @@ synchronizers, which are in the top.
    * - ``sample_in_reset``
      - fabric
      - from the top's synchronizer of ``rst_sample_n``
-   * - ``rst_sample_side_n``
+   * - ``rst_sample_n``
      - sample
-     - the sample reset combined with the top's synchronizer of
-       ``rst_fabric_n``: resets the sample side of every crossing
+     - the synchronized sample reset, which resets the sample side of every
+       crossing
 
 acq_regs and acq_ahb
 --------------------

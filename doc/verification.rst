@@ -522,6 +522,63 @@ lags after the lag that was in the lanes' input registers at that moment.
 They must all read alike, so a lane that lets one more sum through after
 the abort fails the run.
 
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A zero-delay simulation cannot show a reset that reaches two registers of
+the other clock domain at different edges, so ``make reset-split`` runs a
+testbench of its own beside the bench (``tb/reset_split``). It runs two
+copies of the five-lane block from the same stimulus. In one the reset
+falls 0.2 ns before an edge E of the other domain's clock, in the other
+0.2 ns after it, and E lies at least 1 ns from every edge of the reset's own
+clock. Right after E the registers named below are copied from the late
+copy into the early one, which then runs on alone and is checked against
+the interface specification. In a design where each domain sees the other's
+reset only through a synchronizer, only that synchronizer's first stage
+differs at E, so the copy changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reset and the registers copied
+     - Expected
+   * - a
+     - ``rst_fabric_n`` about 300 cycles into fold 0 of ``short16``;
+       ``u_control.ps_valid`` and ``abort``
+     - ``fe_agc_hold`` 0 within a few cycles of the abort, no result
+   * - b
+     - ``rst_fabric_n`` while the short last fold passes the ring (lag
+       about 100); ``u_control.tap_valid``, ``tap_lag`` and ``ring_shift``.
+       SYMBOLS, CODE and ENABLE are then written again and the modem strobes
+     - a right result within the latency bound
+   * - c
+     - ``rst_sample_n`` while a WINDOW read waits for its answer;
+       ``u_cdc.win_done`` and ``win_error``
+     - the read ends with ERROR at once, and the next window read is OKAY
+   * - d
+     - a short ``rst_fabric_n`` (2 ns, or one to three ``clk_fabric``
+       cycles) at offsets of 0.5 to 59.5 ns after a WINDOW read's request
+       rises, then a read of another lag in the first cycle after the
+       release
+     - the second read ends with its own word or with ERROR, never with
+       another word
+   * - e
+     - after a result and a fabric reset that clears it, ``rst_sample_n``
+       pulses of 3, 12 and 25 ns, each starting 5 ns after a ``clk_fabric``
+       edge; no register copied
+     - the fabric sees every pulse as a sample reset, and RESULT_LO,
+       RESULT_HI and STATUS read 0 after it
+
+``make reset-split-cases`` applies three patches from
+``tests/cases/reset_split`` to copies of the RTL. The first restores the
+reset synchronizers that cleared the other domain's registers at once, and
+cases a to c must fail on it. The second restores the window handshake in
+which a fabric reset could hand a later read the answer of the read that it
+cut, and case d must fail on it. The third restores the two-flop
+synchronizer that took ``rst_sample_n`` as data and missed a pulse shorter
+than a ``clk_fabric`` cycle, and case e must fail on it.
+
 Figures
 ~~~~~~~
 

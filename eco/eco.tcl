@@ -115,6 +115,38 @@ check_placement -verbose
 # Routed ECO under the new capacitance
 eco_extract $rules $work/eco
 eco_report_timing "ECO routed, scaled extraction"
+
+# Last misses. The repair above judges changed nets by their estimated
+# wires, and on the layout of the repaired reset crossings one path still
+# missed setup by 0.018 ns at ss and three pins sat on the 0.75 ns slew limit
+# once routed. So the repair runs again against the extracted wires, and
+# only the nets that it changes are routed again. One round left a lane's
+# accumulate path 0.001 ns short with no margin, and 0.086 ns short with a
+# margin of 0.02 ns, whose new buffers the router took round, so up to three
+# rounds run while a miss remains.
+set round 0
+while {$round < 3 && ([sta::worst_slack -max] < 0 || [sta::max_slew_violation_count] > 0)} {
+  incr round
+  set routed [eco_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set locked [eco_lock $routed]
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_LAST_SETUP_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS)
+  eco_report_timing "last misses, round $round, wires estimated where changed"
+  detailed_placement
+  eco_destroy_touched_wires $routed
+  global_route -end_incremental
+  eco_route $work/route_drc.rpt eco_free_replacement
+  eco_antennas sky130_fd_sc_hd__diode_2 $work/route_drc.rpt eco_free_replacement
+  eco_release $locked
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  eco_extract $rules $work/eco_last
+  eco_report_timing "last misses, round $round, scaled extraction"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/eco_limits.rpt
 
 write_db $::env(RESULTS_DIR)/5_route.odb

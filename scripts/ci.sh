@@ -68,6 +68,8 @@ logs=build/flow/logs/sky130hd/bullace_acq/base
 results=build/flow/results/sky130hd/bullace_acq/base
 
 step model-self-test python3 model/test_model.py
+step reset-split make reset-split
+step reset-split-spoiled make reset-split-cases
 step slack-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack --pending /dev/null'
 step route-check-spoiled bash -c '! python3 scripts/check_slack.py tests/cases/check_slack_route --pending /dev/null'
 background signoff-function signoff run $config --only lock,design,bench,mutants,coverage --out $work/function

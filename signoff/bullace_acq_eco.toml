@@ -34,15 +34,13 @@ rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 start = "$frozen/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_087895_",  # a2111oi_2, now nor3 and a21boi
-  "_089148_",  # a2111oi_2, now nor3 and a21boi
-  "_135621_",  # a2111oi_2, now nor3 and a21boi
-  "_142040_",  # a2111oi_2, now nor3 and a21boi
-  "_142092_",  # a2111oi_2, now nor3 and a21boi
-  "_103754_",  # o2111ai_1, now nand3 and o21bai
-  "_142044_",  # o2111ai_1, now nand3 and o21bai
-  "_132359_",  # o2111ai_1, now nand3 and o21bai
-  "_142041_",  # o2111ai_2, now nand3 and o21bai
+  "_090706_",  # a2111oi_2, now nor3 and a21boi
+  "_117548_",  # a2111oi_2, now nor3 and a21boi
+  "_086167_",  # o2111ai_1, now nand3 and o21bai
+  "_088984_",  # o2111ai_1, now nand3 and o21bai
+  "_105934_",  # o2111ai_1, now nand3 and o21bai
+  "_106232_",  # o2111ai_1, now nand3 and o21bai
+  "_113396_",  # o2111ai_1, now nand3 and o21bai
 ]
 reason = "the kit update bans a2111oi and o2111ai; each banned cell is replaced by two allowed cells of the same function, named after it with _eco0 and _eco1"
 
@@ -81,20 +79,11 @@ scheme = "qualified"
 from = ["u_regs.cfg_*", "u_cdc.request_lane", "u_cdc.request_lag", "u_cdc.held_*", "u_cdc.answer_data", "u_cdc.answer_busy"]
 reason = "held words taken on an enable that follows from the synchronized enable, request, result toggle or acknowledge of their own domain; configuration writes are refused while the engine is enabled"
 
-# The fabric takes rst_sample_n as data, so its one way into that domain comes
-# first
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_sample_n"]
-to = ["u_sample_reset_fabric.*"]
-modes = ["func"]
-reason = "the fabric takes the sample reset, assertion and release alike, through a two-flop synchronizer of its own that no reset clears"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_sample_n"]
 modes = ["func"]
-reason = "in the sample domain the reset is asserted asynchronously at its reset synchronizer and released through it"
+reason = "asserted asynchronously at a reset synchronizer in each domain and released through it; in the fabric domain two more flops pass that synchronizer's output on, so fabric logic sees assertion and release at clk_fabric edges"
 
 # rst_fabric_n is released in step with clk_fabric and resets only fabric
 # registers; the sample domain sees it as the enable and window request

@@ -548,7 +548,9 @@ proc eco_repeater_cone { net } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [eco_repeater $master] } {
+      # An antenna load is an inverter that drives nothing, so it ends
+      # the cone like any other load
+      if { [eco_repeater $master] && [[eco_driver_of $inst] getNet] ne "NULL" } {
         lappend repeaters $inst
         lappend queue [list [[eco_driver_of $inst] getNet] [expr { $parity ^ [eco_inverter $master] }]]
       } else {
