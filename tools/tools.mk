@@ -154,8 +154,9 @@ sim-reset:
 # A reset that reaches the other domain's registers on either side of one of
 # its clock edges, emulated in two lockstep copies of the design. The time
 # limit catches a simulator that hangs before the bench's own watchdog.
-SPLIT_CASES ?= a b c d e
+SPLIT_CASES ?= a b c d e f g h
 SPLIT_RTL ?= $(RTL_FILES)
+SPLIT_DEFINES ?=
 SPLIT_BENCH := tb/sram_model.sv tb/reset_split/reset_split_tb.sv
 
 .PHONY: reset-split
@@ -164,7 +165,7 @@ reset-split:
 	@failed=; \
 	for case in $(SPLIT_CASES); do \
 	  log=$(CHECK_DIR)/reset_split/$$case.log; \
-	  timeout 900 poppy sim $(KIT_MODELS) $(SPLIT_RTL) $(SPLIT_BENCH) --top reset_split_tb --seed $(SIM_SEED) \
+	  timeout 900 poppy sim $(KIT_MODELS) $(SPLIT_RTL) $(SPLIT_BENCH) $(SPLIT_DEFINES) --top reset_split_tb --seed $(SIM_SEED) \
 	    --threads $(THREADS) --build-threads $(THREADS) +case=$$case > $$log 2>&1; \
 	  code=$$?; \
 	  grep -E "^reset_split $$case: (PASS|FAIL)" $$log || echo "reset_split $$case: no verdict"; \
