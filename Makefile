@@ -165,36 +165,46 @@ sim-reset-cases:
 	  $(MAKE) --no-print-directory sim-reset CHECK_DIR=$(CHECK_DIR)/spoiled RESET_RUNS=resets \
 	  RESET_RTL="$(addprefix $(CHECK_DIR)/spoiled/,$(RTL_FILES))"
 
-# The crossings of f3f1e76 must fail cases a to c, the window handshake of
-# 44c949c case d, and the fabric view of the sample reset of e7b5772 case e
-SPLIT_SPOILED := $(CHECK_DIR)/spoiled/old_crossings
-SPLIT_SPOILED_RUN = $(MAKE) --no-print-directory reset-split CHECK_DIR=$(SPLIT_SPOILED) \
-  SPLIT_RTL="$(addprefix $(SPLIT_SPOILED)/,$(RTL_FILES))"
-HANDSHAKE_SPOILED := $(CHECK_DIR)/spoiled/old_handshake
-HANDSHAKE_SPOILED_RUN = $(MAKE) --no-print-directory reset-split CHECK_DIR=$(HANDSHAKE_SPOILED) \
-  SPLIT_RTL="$(addprefix $(HANDSHAKE_SPOILED)/,$(RTL_FILES))"
-PULSE_SPOILED := $(CHECK_DIR)/spoiled/short_pulse
-PULSE_SPOILED_RUN = $(MAKE) --no-print-directory reset-split CHECK_DIR=$(PULSE_SPOILED) \
-  SPLIT_RTL="$(addprefix $(PULSE_SPOILED)/,$(RTL_FILES))"
+# Each patch of tests/cases/reset_split brings back one earlier form of the
+# crossings in a copy of the RTL, and the case that it must fail runs on that
+# copy: the crossings of f3f1e76 cases a to c, the window handshake of
+# 44c949c case d, the fabric view of the sample reset of e7b5772 case e, and
+# the words cleared by the other domain's reset of a6805f8 cases f to h.
+SPLIT_SPOILED = $(CHECK_DIR)/spoiled/$(1)
+SPLIT_SPOILED_RUN = $(MAKE) --no-print-directory reset-split CHECK_DIR=$(call SPLIT_SPOILED,$(1)) \
+  SPLIT_RTL="$(addprefix $(call SPLIT_SPOILED,$(1))/,$(RTL_FILES))" SPLIT_CASES=$(2) $(3)
+# The forms of f3f1e76 and e7b5772 read rst_sample_n through one two-flop
+# synchronizer, which the bench must not name
+TWO_STAGE_VIEW := SPLIT_DEFINES=-DSPLIT_TWO_STAGE_VIEW
+
+# patch, file that it changes
+define SPLIT_PATCH
+	rm -rf $(call SPLIT_SPOILED,$(1))
+	mkdir -p $(call SPLIT_SPOILED,$(1))/rtl
+	cp $(RTL_FILES) $(RTL_INCLUDES) $(call SPLIT_SPOILED,$(1))/rtl/
+	patch -s -p1 -d $(call SPLIT_SPOILED,$(1)) < tests/cases/reset_split/$(1).patch
+	! cmp -s rtl/$(2) $(call SPLIT_SPOILED,$(1))/rtl/$(2)
+endef
 
 reset-split-cases:
-	rm -rf $(SPLIT_SPOILED) $(HANDSHAKE_SPOILED) $(PULSE_SPOILED)
-	mkdir -p $(SPLIT_SPOILED)/rtl $(HANDSHAKE_SPOILED)/rtl $(PULSE_SPOILED)/rtl
-	cp $(RTL_FILES) $(RTL_INCLUDES) $(SPLIT_SPOILED)/rtl/
-	cp $(RTL_FILES) $(RTL_INCLUDES) $(HANDSHAKE_SPOILED)/rtl/
-	cp $(RTL_FILES) $(RTL_INCLUDES) $(PULSE_SPOILED)/rtl/
-	patch -s -p1 -d $(SPLIT_SPOILED) < tests/cases/reset_split/old_crossings.patch
-	patch -s -p1 -d $(HANDSHAKE_SPOILED) < tests/cases/reset_split/old_handshake.patch
-	patch -s -p1 -d $(PULSE_SPOILED) < tests/cases/reset_split/short_pulse.patch
-	! cmp -s rtl/acq_top_body.svh $(SPLIT_SPOILED)/rtl/acq_top_body.svh
-	! cmp -s rtl/acq_cdc.sv $(HANDSHAKE_SPOILED)/rtl/acq_cdc.sv
-	! cmp -s rtl/acq_top_body.svh $(PULSE_SPOILED)/rtl/acq_top_body.svh
-	$(EXPECT) old_crossings_fold 2 'reset_split a: FAIL, fe_agc_hold still 1' $(SPLIT_SPOILED_RUN) SPLIT_CASES=a
-	$(EXPECT) old_crossings_ring 2 'reset_split b: FAIL, no result within' $(SPLIT_SPOILED_RUN) SPLIT_CASES=b
-	$(EXPECT) old_crossings_window 2 'reset_split c: FAIL, hreadyout still 0' $(SPLIT_SPOILED_RUN) SPLIT_CASES=c
+	$(call SPLIT_PATCH,old_crossings,acq_top_body.svh)
+	$(call SPLIT_PATCH,old_handshake,acq_cdc.sv)
+	$(call SPLIT_PATCH,short_pulse,acq_top_body.svh)
+	$(call SPLIT_PATCH,old_busy_answer,acq_cdc.sv)
+	$(call SPLIT_PATCH,old_lane_reset,acq_cdc.sv)
+	$(call SPLIT_PATCH,old_config_copy,acq_regs.sv)
+	$(EXPECT) old_crossings_fold 2 'reset_split a: FAIL, fe_agc_hold still 1' $(call SPLIT_SPOILED_RUN,old_crossings,a,$(TWO_STAGE_VIEW))
+	$(EXPECT) old_crossings_ring 2 'reset_split b: FAIL, no result within' $(call SPLIT_SPOILED_RUN,old_crossings,b,$(TWO_STAGE_VIEW))
+	$(EXPECT) old_crossings_window 2 'reset_split c: FAIL, hreadyout still 0' $(call SPLIT_SPOILED_RUN,old_crossings,c,$(TWO_STAGE_VIEW))
 	$(EXPECT) old_handshake_stale 2 'reset_split d: FAIL, read of lag 45 after a fabric reset .* got OKAY with' \
-	  $(HANDSHAKE_SPOILED_RUN) SPLIT_CASES=d
-	$(EXPECT) short_pulse 2 'reset_split e: FAIL, the fabric never saw a 3 ns sample reset' $(PULSE_SPOILED_RUN) SPLIT_CASES=e
+	  $(call SPLIT_SPOILED_RUN,old_handshake,d)
+	$(EXPECT) short_pulse 2 'reset_split e: FAIL, the fabric never saw a 3 ns sample reset' $(call SPLIT_SPOILED_RUN,short_pulse,e,$(TWO_STAGE_VIEW))
+	$(EXPECT) old_busy_answer 2 "reset_split f: FAIL, busy window read across a sample reset ended OKAY with .*, the idle read's word" \
+	  $(call SPLIT_SPOILED_RUN,old_busy_answer,f)
+	$(EXPECT) old_config_copy 2 'reset_split g: FAIL, the configuration copy took the fabric reset at the edge: u_config.symbols' \
+	  $(call SPLIT_SPOILED_RUN,old_config_copy,g)
+	$(EXPECT) old_lane_reset 2 'reset_split h: FAIL, the window lane and lag took the fabric reset at the edge: u_cdc.rd_lane u_cdc.rd_lag' \
+	  $(call SPLIT_SPOILED_RUN,old_lane_reset,h)
 
 gating: $(GATING_NETLIST)
 	python3 scripts/check_gating.py $(GATING_NETLIST)

@@ -24,8 +24,9 @@ set sample_side [get_cells {
 }]
 
 # Synchronizer first stages, the window lane and lag held under the request,
-# and the configuration copy, which is taken only after the synchronized enable
-# rose and while writes to the registers are refused.
+# and the configuration copy, which is taken only while the synchronized enable
+# is high, from a held configuration that the fabric changes only after the
+# enable that it sends has been low for four cycles.
 set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $sample_side
 set_false_path -hold -from [get_clocks clk_fabric] -to $sample_side
 
@@ -54,6 +55,9 @@ set_false_path -hold -from [get_clocks clk_sample] -to $fabric_side
 set_max_delay $sample_period -ignore_clock_latency -from [get_ports rst_sample_n]
 set_false_path -hold -from [get_ports rst_sample_n]
 
-# rst_fabric_n reaches the sample domain only through fabric registers that it
-# clears (the enable, the window request and the configuration), so its paths
-# there are bounded above with the rest of clk_fabric's.
+# rst_fabric_n reaches the sample domain only through the enable and the window
+# request, which it clears and which pass synchronizers there, so its paths
+# there are bounded above with the rest of clk_fabric's. The fabric words that
+# the sample domain takes as data, the held configuration and the window lane
+# and lag, have no reset, and the sample words that the fabric takes have none
+# either.

@@ -149,6 +149,13 @@ module acq_cdc #(
   logic       answer_busy;
   logic [31:0] answer_data;
 
+  // A request goes out from idle once the settle has passed and the last
+  // acknowledge has fallen
+  logic send_request;
+
+  assign send_request = !sample_in_reset && handshake == HANDSHAKE_IDLE
+                     && (win_start || start_waiting) && settled && !acknowledge_sync;
+
   acq_sync u_acknowledge_sync (
     .clk   (clk_fabric),
     .rst_n (rst_fabric_n),
@@ -160,8 +167,6 @@ module acq_cdc #(
     if (!rst_fabric_n) begin
       handshake         <= HANDSHAKE_IDLE;
       request           <= 1'b0;
-      request_lane      <= '0;
-      request_lag       <= '0;
       read_open         <= 1'b0;
       start_waiting     <= 1'b0;
       read_timer        <= '0;
@@ -195,12 +200,10 @@ module acq_cdc #(
           HANDSHAKE_IDLE: begin
             if ((win_start || start_waiting) && !settled) begin
               start_waiting <= 1'b1;
-            end else if ((win_start || start_waiting) && !acknowledge_sync) begin
+            end else if (send_request) begin
               start_waiting <= 1'b0;
               handshake     <= HANDSHAKE_REQUEST;
               request       <= 1'b1;
-              request_lane  <= win_lane;
-              request_lag   <= win_lag;
               read_open     <= 1'b1;
               read_timer    <= '0;
             end else if (win_start || start_waiting) begin
@@ -269,7 +272,6 @@ module acq_cdc #(
       rd_lane      <= '0;
       rd_lag       <= '0;
       acknowledge  <= 1'b0;
-      answer_busy  <= 1'b0;
     end else begin
       rd_req <= 1'b0;
 
@@ -278,7 +280,6 @@ module acq_cdc #(
       end else if (!request_seen && !reading) begin
         request_seen <= 1'b1;
         if (busy) begin
-          answer_busy <= 1'b1;
           acknowledge <= 1'b1;
         end else begin
           rd_req  <= 1'b1;
@@ -292,7 +293,6 @@ module acq_cdc #(
         reading <= 1'b0;
         stale   <= 1'b0;
         if (!stale && request_sync) begin
-          answer_busy <= 1'b0;
           acknowledge <= 1'b1;
         end
       end else if (reading && !request_sync) begin
@@ -302,6 +302,25 @@ module acq_cdc #(
       if (acknowledge && !request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The words that the other domain takes as data have no reset, so that
+  // neither reset changes them while the other clock may be taking them.
+  // The fabric takes the answer only while the acknowledge is up, and the
+  // sample domain takes the lane and lag only while the request is up.
+  always_ff @(posedge clk_fabric) begin
+    if (send_request) begin
+      request_lane <= win_lane;
+      request_lag  <= win_lag;
+    end
+  end
+
+  always_ff @(posedge clk_sample) begin
+    if (request_sync && !request_seen && !reading && busy) begin
+      answer_busy <= 1'b1;
+    end else if (reading && rd_valid && !stale && request_sync) begin
+      answer_busy <= 1'b0;
     end
   end
 

@@ -28,9 +28,10 @@ module acq_config (
   output logic [18:0]   rate_step
 );
 
-  // Copy of the fabric registers. The path from them is a qualified
-  // crossing, because take needs the synchronized enable and configuration
-  // writes are refused while the engine is enabled.
+  // Copy of the fabric's held configuration. The path from it is a qualified
+  // crossing, because take needs the synchronized enable, and the fabric
+  // changes the held configuration only after the enable that it sends here
+  // has been low for long enough that no start can follow it.
   logic        copy_clk;
   logic [7:0]  spacing;
   logic [15:0] offset;

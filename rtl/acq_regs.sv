@@ -1,7 +1,8 @@
 // Register map, reset values and the refusal rules of the fabric registers.
 // acq_ahb presents one access in the first cycle of its data phase, and we
 // answer in that cycle with an error or read data, or flag a window read.
-// Configuration and result registers sit behind their own clock gates.
+// Configuration and result registers and the configuration held for the
+// sample domain sit behind their own clock gates.
 module acq_regs #(
   parameter int LANES = 14
 ) (
@@ -124,6 +125,18 @@ module acq_regs #(
   assign is_ctrl    = word_address == ADDRESS_CTRL;
   assign is_symbols = word_address == ADDRESS_SYMBOLS;
 
+  // Registers as written and read back. The sample domain takes its copy
+  // from the held copy below instead.
+  logic         reg_enable;
+  logic [12:0]  reg_symbols;
+  logic [7:0]   reg_spacing;
+  logic [3:0]   reg_corr_shift;
+  logic [7:0]   reg_threshold_scale;
+  logic [31:0]  reg_detect_min;
+  logic [7:0]   reg_fp_window;
+  logic [15:0]  reg_noise_min;
+  logic [253:0] reg_code;
+
   // Refusal rules
   logic running;
   logic symbols_range_ok;
@@ -139,7 +152,7 @@ module acq_regs #(
       if (read_only) begin
         refused = 1'b1;
       end
-      if (configuration && (ctrl_enable || running)) begin
+      if (configuration && (reg_enable || running)) begin
         refused = 1'b1;
       end
       if (is_symbols && !symbols_range_ok) begin
@@ -168,36 +181,82 @@ module acq_regs #(
 
   always_ff @(posedge write_clk or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
-      ctrl_enable         <= 1'b0;
-      cfg_symbols         <= 13'd64;
-      cfg_spacing         <= 8'd40;
-      cfg_corr_shift      <= 4'd2;
-      cfg_threshold_scale <= 8'd192;
-      cfg_detect_min      <= 32'd256;
-      cfg_fp_window       <= 8'd64;
-      cfg_noise_min       <= 16'd1;
-      cfg_code            <= '0;
+      reg_enable          <= 1'b0;
+      reg_symbols         <= 13'd64;
+      reg_spacing         <= 8'd40;
+      reg_corr_shift      <= 4'd2;
+      reg_threshold_scale <= 8'd192;
+      reg_detect_min      <= 32'd256;
+      reg_fp_window       <= 8'd64;
+      reg_noise_min       <= 16'd1;
+      reg_code            <= '0;
     end else if (accepted_write) begin
       case (word_address)
-        ADDRESS_CTRL:            ctrl_enable         <= write_data[0];
-        ADDRESS_SYMBOLS:         cfg_symbols         <= write_data[12:0];
-        ADDRESS_SPACING:         cfg_spacing         <= write_data[7:0];
-        ADDRESS_CORR_SHIFT:      cfg_corr_shift      <= write_data[3:0];
-        ADDRESS_THRESHOLD_SCALE: cfg_threshold_scale <= write_data[7:0];
-        ADDRESS_DETECT_MIN:      cfg_detect_min      <= write_data;
-        ADDRESS_FP_WINDOW:       cfg_fp_window       <= write_data[7:0];
-        ADDRESS_NOISE_MIN:       cfg_noise_min       <= write_data[15:0];
+        ADDRESS_CTRL:            reg_enable          <= write_data[0];
+        ADDRESS_SYMBOLS:         reg_symbols         <= write_data[12:0];
+        ADDRESS_SPACING:         reg_spacing         <= write_data[7:0];
+        ADDRESS_CORR_SHIFT:      reg_corr_shift      <= write_data[3:0];
+        ADDRESS_THRESHOLD_SCALE: reg_threshold_scale <= write_data[7:0];
+        ADDRESS_DETECT_MIN:      reg_detect_min      <= write_data;
+        ADDRESS_FP_WINDOW:       reg_fp_window       <= write_data[7:0];
+        ADDRESS_NOISE_MIN:       reg_noise_min       <= write_data[15:0];
         default: begin
           for (int word = 0; word < 7; word++) begin
             if (code_area && code_index == 3'(word)) begin
-              cfg_code[32*word +: 32] <= write_data;
+              reg_code[32*word +: 32] <= write_data;
             end
           end
           if (code_area && code_index == 3'd7) begin
-            cfg_code[253:224] <= write_data[29:0];
+            reg_code[253:224] <= write_data[29:0];
           end
         end
       endcase
+    end
+  end
+
+  // Enable and configuration to the sample domain
+  //
+  // The fabric reset clears the registers above at once, while the sample
+  // domain sees it only when the falling enable has passed its synchronizer,
+  // and may start an acquisition and copy the configuration meanwhile. So the
+  // sample domain copies a held configuration that no reset clears. It follows
+  // the registers only after the enable sent to the sample domain has been low
+  // for four cycles clear of the fabric reset, when the enable's fall has
+  // passed the synchronizer and the start that follows it, and the enable is
+  // sent again only then, in the same cycle as the last change of the copy.
+  logic [3:0] quiet;
+  logic       settled;
+  logic       held_clk;
+
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      quiet       <= '0;
+      ctrl_enable <= 1'b0;
+    end else begin
+      quiet       <= ctrl_enable ? '0 : {quiet[2:0], 1'b1};
+      ctrl_enable <= reg_enable && (ctrl_enable || settled);
+    end
+  end
+
+  assign settled = quiet[3];
+
+  acq_clock_gate u_held_gate (
+    .clk         (clk_fabric),
+    .enable      (settled),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (settled) begin
+      cfg_symbols         <= reg_symbols;
+      cfg_spacing         <= reg_spacing;
+      cfg_corr_shift      <= reg_corr_shift;
+      cfg_threshold_scale <= reg_threshold_scale;
+      cfg_detect_min      <= reg_detect_min;
+      cfg_fp_window       <= reg_fp_window;
+      cfg_noise_min       <= reg_noise_min;
+      cfg_code            <= reg_code;
     end
   end
 
@@ -227,7 +286,7 @@ module acq_regs #(
   logic [255:0]     code_padded;
   logic [15:0][8:0] offset_table;
 
-  assign code_padded = {2'b00, cfg_code};
+  assign code_padded = {2'b00, reg_code};
 
   always_comb begin
     offset_table            = '0;
@@ -237,7 +296,7 @@ module acq_regs #(
   always_comb begin
     read_data = '0;
     case (word_address)
-      ADDRESS_CTRL:            read_data[0]     = ctrl_enable;
+      ADDRESS_CTRL:            read_data[0]     = reg_enable;
       ADDRESS_STATUS: begin
         read_data[0]    = running;
         read_data[1]    = status_busy && !sample_in_reset;
@@ -245,13 +304,13 @@ module acq_regs #(
         read_data[3]    = result_word[22];
         read_data[15:8] = result_word[31:24];
       end
-      ADDRESS_SYMBOLS:         read_data[12:0]  = cfg_symbols;
-      ADDRESS_SPACING:         read_data[7:0]   = cfg_spacing;
-      ADDRESS_CORR_SHIFT:      read_data[3:0]   = cfg_corr_shift;
-      ADDRESS_THRESHOLD_SCALE: read_data[7:0]   = cfg_threshold_scale;
-      ADDRESS_DETECT_MIN:      read_data        = cfg_detect_min;
-      ADDRESS_FP_WINDOW:       read_data[7:0]   = cfg_fp_window;
-      ADDRESS_NOISE_MIN:       read_data[15:0]  = cfg_noise_min;
+      ADDRESS_SYMBOLS:         read_data[12:0]  = reg_symbols;
+      ADDRESS_SPACING:         read_data[7:0]   = reg_spacing;
+      ADDRESS_CORR_SHIFT:      read_data[3:0]   = reg_corr_shift;
+      ADDRESS_THRESHOLD_SCALE: read_data[7:0]   = reg_threshold_scale;
+      ADDRESS_DETECT_MIN:      read_data        = reg_detect_min;
+      ADDRESS_FP_WINDOW:       read_data[7:0]   = reg_fp_window;
+      ADDRESS_NOISE_MIN:       read_data[15:0]  = reg_noise_min;
       ADDRESS_INFO:            read_data[3:0]   = 4'(LANES);
       ADDRESS_RESULT_LO:       read_data        = result_word[31:0];
       ADDRESS_RESULT_HI:       read_data        = result_word[63:32];

@@ -60,17 +60,19 @@ reason = "single-bit levels and toggles through two-flop synchronizers"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_*", "u_cdc.request_lane", "u_cdc.request_lag", "u_cdc.held_*", "u_cdc.answer_data", "u_cdc.answer_busy"]
-reason = "held words taken on an enable that follows from the synchronized enable, request, result toggle or acknowledge of their own domain; configuration writes are refused while the engine is enabled"
+reason = "held words taken on an enable that follows from the synchronized enable, request, result toggle or acknowledge of their own domain; none of them has a reset, and the held configuration follows the registers only after the enable sent to the sample domain has been low for four clk_fabric cycles clear of the fabric reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_sample_n"]
 modes = ["func"]
-reason = "asserted asynchronously at a reset synchronizer in each domain and released through it; in the fabric domain two more flops pass that synchronizer's output on, so fabric logic sees assertion and release at clk_fabric edges"
+reason = "asserted asynchronously at a reset synchronizer in each domain and released through it; in the fabric domain two more flops pass that synchronizer's output on, so fabric logic sees assertion and release at clk_fabric edges; the sample words that the fabric takes as data have no reset"
 
 # rst_fabric_n is released in step with clk_fabric and resets only fabric
 # registers; the sample domain sees it as the enable and window request
-# falling, through their synchronizers above.
+# falling, through their synchronizers above, and the fabric words that it
+# takes as data (the held configuration, the window lane and lag) have no
+# reset.
 [[crossing]]
 scheme = "other"
 from = ["rst_sample_n"]

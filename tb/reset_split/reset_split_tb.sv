@@ -462,7 +462,9 @@ module reset_split_tb;
     wait_status(SAMPLE_RESET, 1'b0, status);
   endtask
 
-  // Registers compared at the edge and copied after it
+  // Registers compared at the edge and copied after it. The earlier forms of
+  // the RTL in tests/cases/reset_split that read rst_sample_n through one
+  // two-flop synchronizer are run with SPLIT_TWO_STAGE_VIEW defined.
   string differed;
 
   `define SPLIT_COMPARE(name) \
@@ -503,6 +505,9 @@ module reset_split_tb;
   function automatic void compare_window();
     differed = "";
     `SPLIT_COMPARE(u_sample_reset_fabric.stage1)
+`ifndef SPLIT_TWO_STAGE_VIEW
+    `SPLIT_COMPARE(u_sample_reset_fabric_sync.stage1)
+`endif
     `SPLIT_COMPARE(sample_in_reset)
     `SPLIT_COMPARE(u_cdc.handshake)
     `SPLIT_COMPARE(u_cdc.request)
@@ -510,6 +515,8 @@ module reset_split_tb;
     `SPLIT_COMPARE(u_cdc.read_timer)
     `SPLIT_COMPARE(u_cdc.win_done)
     `SPLIT_COMPARE(u_cdc.win_error)
+    `SPLIT_COMPARE(u_cdc.u_acknowledge_sync.stage1)
+    `SPLIT_COMPARE(u_cdc.answer_busy_taken)
     `SPLIT_COMPARE(u_ahb.phase)
     `SPLIT_COMPARE(u_ahb.hreadyout)
     `SPLIT_COMPARE(u_ahb.hresp)
@@ -867,6 +874,171 @@ module reset_split_tb;
     for (int pulse = 0; pulse < PULSE_COUNT; pulse++) short_sample_reset_step(PULSE_NS[pulse]);
   endtask
 
+
+  // Case f: sample reset in the cycle after a busy answer's acknowledge has
+  // reached the fabric, with the reset's assertion taken at E by the
+  // acknowledge synchronizer and not by the fabric's view of the sample
+  // reset. The read was answered busy, so it must end with ERROR.
+  localparam int BUSY_LAG          = 5;
+  localparam int BUSY_READ_CYCLES  = 20;
+  localparam int BUSY_PHASE_CYCLES = 400;
+
+  task automatic run_busy_window_reset();
+    bus_response_t response;
+    logic [31:0]   status;
+    logic [31:0]   idle_word;
+    real           edge_ns;
+    bit            split_done = 1'b0;
+    int            limit;
+    int            waited     = 0;
+
+    configure(16);
+    strobe();
+    limit = strobe_cycle + preamble_words - 1 + MAX_LATENCY;
+    wait (results > 0 || sample_cycle > limit);
+    if (results == 0) begin
+      fail($sformatf("no result within %0d cycles of the strobe", limit - strobe_cycle));
+      return;
+    end
+    read_register(window_address(BUSY_LAG), idle_word);
+    note($sformatf("idle read of lag %0d OKAY with %h", BUSY_LAG, idle_word));
+
+    strobe();
+    wait_sample_cycles(BUSY_READ_CYCLES);
+    // The fabric edges a few cycles on must keep clear of clk_sample
+    do begin
+      @(posedge clk_fabric);
+      waited++;
+    end while (edge_distance($realtime + 4.0 * FABRIC_PERIOD_NS, 0.0, SAMPLE_PERIOD_NS / 2.0) < EDGE_CLEARANCE_NS + 0.5
+               && waited < BUSY_PHASE_CYCLES);
+
+    fork
+      bus_transfer(1'b0, window_address(BUSY_LAG), 'x, STUCK_CYCLES, response);
+      begin
+        waited = 0;
+        do begin
+          @(negedge clk_fabric);
+          waited++;
+        end while (!(early.u_cdc.acknowledge_sync && early.u_cdc.handshake.name() == "HANDSHAKE_REQUEST")
+                   && waited < 20);
+        edge_ns = $realtime + FABRIC_PERIOD_NS / 2.0;
+        if (waited >= 20 || early.u_cdc.answer_busy !== 1'b1 || early.busy !== 1'b1) begin
+          fail("the window read was never seen answered busy with its acknowledge at the fabric");
+        end else if (edge_distance(edge_ns, 0.0, SAMPLE_PERIOD_NS / 2.0) < EDGE_CLEARANCE_NS) begin
+          fail($sformatf("clk_sample edge within %0.1f ns of the fabric edge at %0.3f ns", EDGE_CLEARANCE_NS, edge_ns));
+        end else begin
+          #(FABRIC_PERIOD_NS / 2.0 - SPLIT_NS) early_rst_sample_n = 1'b0;
+          #(SPLIT_NS);
+          #(SPLIT_NS) late_rst_sample_n = 1'b0;
+          #(SPLIT_NS);
+          if (last_fabric_edge_ns < edge_ns - 0.01 || !clk_fabric)
+            fail($sformatf("clk_fabric edge expected at %0.3f ns, last one at %0.3f ns", edge_ns, last_fabric_edge_ns));
+          compare_window();
+`ifndef SPLIT_TWO_STAGE_VIEW
+          `SPLIT_TAKE_LATE(u_sample_reset_fabric_sync.stage1)
+`else
+          fail("case f needs the fabric's reset synchronizer and the two flops after it");
+`endif
+          split_done = 1'b1;
+          #(300.0 - 3.0 * SPLIT_NS) {early_rst_sample_n, late_rst_sample_n} = 2'b11;
+        end
+      end
+    join
+
+    if (!split_done) return;
+    if (!response.ended) begin
+      fail($sformatf("hreadyout still 0 %0d clk_fabric cycles after the read", STUCK_CYCLES));
+      return;
+    end
+    if (!response.error)
+      fail($sformatf("busy window read across a sample reset ended OKAY with %h%s", response.data,
+                     (response.data === idle_word) ? ", the idle read's word" : ""));
+    note($sformatf("busy window read ended with %s %0.1f clk_fabric cycles after the reset",
+                   response.error ? "ERROR" : "OKAY", (response.end_ns - edge_ns) / FABRIC_PERIOD_NS));
+    wait_status(SAMPLE_RESET, 1'b0, status);
+  endtask
+
+  // Cases g and h: a fabric reset split at the clk_sample edge at which the
+  // sample domain takes a fabric word as data, the configuration at a start
+  // in g and the window lane and lag in h. Each copy must take the same word,
+  // whichever side of the edge the reset fell.
+  localparam int  SPLIT_TRIES  = 40;
+  localparam int  TAKE_LANE    = 3;
+  localparam int  TAKE_LAG     = 201;
+
+  function automatic void compare_taken(input string what);
+    differed = "";
+    `SPLIT_COMPARE(u_config.symbols)
+    `SPLIT_COMPARE(u_config.corr_shift)
+    `SPLIT_COMPARE(u_config.threshold_scale)
+    `SPLIT_COMPARE(u_config.detect_min)
+    `SPLIT_COMPARE(u_config.fp_window)
+    `SPLIT_COMPARE(u_config.noise_min)
+    `SPLIT_COMPARE(u_config.code)
+    `SPLIT_COMPARE(u_cdc.rd_lane)
+    `SPLIT_COMPARE(u_cdc.rd_lag)
+    if (differed != "") fail($sformatf("%s took the fabric reset at the edge:%s differ between the copies", what, differed));
+    else note($sformatf("%s equal in both copies", what));
+  endfunction
+
+  task automatic run_config_take();
+    int edge_cycle;
+    int tries = 0;
+
+    configure(16);
+    // the strobe goes out after edge k, so the copy is taken at edge k + 2
+    do @(posedge clk_sample);
+    while (edge_distance($realtime + 2.0 * SAMPLE_PERIOD_NS, FABRIC_START_NS, FABRIC_PERIOD_NS / 2.0) < EDGE_CLEARANCE_NS
+           && ++tries < BUSY_PHASE_CYCLES);
+    #(DRIVE_DELAY_NS / 2.0) strobe_request = 1'b1;
+    split_fabric_reset(edge_cycle);
+    if (strobe_cycle != edge_cycle - 2 || late.u_config.symbols !== 13'd16) begin
+      fail($sformatf("the configuration copy was not taken at the split edge (strobe in cycle %0d, edge %0d, symbols %0d)",
+                     strobe_cycle, edge_cycle, late.u_config.symbols));
+      return;
+    end
+    compare_taken("the configuration copy");
+    #(100.0 - 3.0 * SPLIT_NS) {early_rst_fabric_n, late_rst_fabric_n} = 2'b11;
+    wait_sample_cycles(20);
+  endtask
+
+  task automatic run_window_take();
+    bus_response_t response;
+    logic [31:0]   status;
+    real           edge_ns;
+    bit            split_done = 1'b0;
+
+    write_register(CTRL, 32'd0);
+    for (int tries = 0; tries < SPLIT_TRIES && !split_done; tries++) begin
+      wait_status(SAMPLE_RESET, 1'b0, status);
+      fork
+        bus_transfer(1'b0, WINDOW | 16'(TAKE_LANE << 11) | 16'(4 * TAKE_LAG), 'x, BUS_WAITS, response);
+        begin
+          // the lane and lag are taken at the edge after request_sync rises
+          do @(negedge clk_sample);
+          while (!(early.u_cdc.request_sync && !early.u_cdc.request_seen && !early.u_cdc.reading));
+          edge_ns = $realtime + SAMPLE_PERIOD_NS / 2.0;
+          if (edge_distance(edge_ns, FABRIC_START_NS, FABRIC_PERIOD_NS / 2.0) >= EDGE_CLEARANCE_NS) begin
+            #(SAMPLE_PERIOD_NS / 2.0 - SPLIT_NS) early_rst_fabric_n = 1'b0;
+            #(SPLIT_NS);
+            #(SPLIT_NS) late_rst_fabric_n = 1'b0;
+            #(SPLIT_NS);
+            if (last_sample_edge_ns < edge_ns - 0.01 || !clk_sample)
+              fail($sformatf("clk_sample edge expected at %0.3f ns, last one at %0.3f ns", edge_ns, last_sample_edge_ns));
+            if (late.u_cdc.rd_lane !== 4'(TAKE_LANE) || late.u_cdc.rd_lag !== 9'(TAKE_LAG))
+              fail($sformatf("the late copy took lane %0d and lag %0d at the split edge", late.u_cdc.rd_lane, late.u_cdc.rd_lag));
+            compare_taken("the window lane and lag");
+            split_done = 1'b1;
+            #(100.0 - 3.0 * SPLIT_NS) {early_rst_fabric_n, late_rst_fabric_n} = 2'b11;
+          end
+        end
+      join
+      // let the clocks' phase move on before the next try
+      if (!split_done) repeat (70) @(posedge clk_fabric);
+    end
+    if (!split_done) fail($sformatf("no try of %0d found the edge clear of clk_fabric", SPLIT_TRIES));
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", split_case)) split_case = "none";
     if (load_case("tests/cases/short16.txt")) begin
@@ -877,7 +1049,10 @@ module reset_split_tb;
         "c":     run_window_reset();
         "d":     run_stale_window();
         "e":     run_short_sample_reset();
-        default: fail("unknown case, give +case=a, b, c, d or e");
+        "f":     run_busy_window_reset();
+        "g":     run_config_take();
+        "h":     run_window_take();
+        default: fail("unknown case, give +case=a, b, c, d, e, f, g or h");
       endcase
     end
     finish_run();
