@@ -202,8 +202,10 @@ Every crossing between the domains lies inside the block:
    * - Configuration copy, window lane and lag, result word, noise floor,
        lane offsets, window answer
      - held word, taken on a qualifier that has passed a synchronizer in the
-       receiving domain. Configuration writes are refused while the engine is
-       enabled.
+       receiving domain. None of these words has a reset. The configuration
+       is copied from a held copy that changes only after the enable sent to
+       the sample domain has been low for four ``clk_fabric`` cycles clear of
+       the fabric reset.
    * - ``rst_sample_n`` into the sample domain
      - reset synchronizer
    * - ``rst_sample_n`` into the fabric domain

@@ -152,8 +152,12 @@ the fifth. A strobe is never queued.
 
 The configuration registers are copied into the sample domain in the cycle
 that starts the acquisition, and the copy is used until its result is
-produced. Writes to them are refused while the engine is enabled, so the copy
-always equals the registers.
+produced. The sample domain copies them from a held copy in the fabric,
+which follows the registers only while the enable sent to the sample domain
+is low and has been for four ``clk_fabric`` cycles clear of the fabric
+reset. Writes to the registers are refused while the engine is enabled, so
+an acquisition that runs to its result uses the registers as they stood when
+ENABLE was set.
 
 ``fe_agc_hold`` follows the preamble words three cycles late: with T the
 cycle of the accepted strobe and NW = ceil(508 x SYMBOLS / 5) the number of
@@ -388,6 +392,12 @@ response comes after the write data, the decision for a write always sees the
 effect of every earlier write, so the order of a configuration write and an
 ENABLE change is exactly the bus order.
 
+The fabric sends ENABLE to the sample domain from a register of its own. It
+rises at the first ``clk_fabric`` edge after CTRL.ENABLE is set, but no
+earlier than the fifth edge after it last fell or after ``rst_fabric_n``
+rose, and falls at the first edge after CTRL.ENABLE is cleared, or at once
+with ``rst_fabric_n``.
+
 Accumulator window
 ~~~~~~~~~~~~~~~~~~
 
@@ -464,7 +474,10 @@ Resets
      - Every register returns to its reset value, ENABLE included. A result
        update that has not reached the registers when ``rst_fabric_n`` falls
        is discarded. The slave takes a transfer in the first cycle after
-       ``rst_fabric_n`` rises.
+       ``rst_fabric_n`` rises. The configuration held for the sample domain
+       keeps its value until the fifth ``clk_fabric`` edge after
+       ``rst_fabric_n`` rises, and ENABLE set again reaches the sample domain
+       from that edge on.
 
 The banks are not cleared by either reset.
 

@@ -256,14 +256,21 @@ the bus and takes a transfer in the first cycle after it. Each domain sees
 the other's reset only as data that has passed a synchronizer on its own
 clock. The fabric catches ``rst_sample_n`` in a reset synchronizer and
 passes it through two more flops, and the sample domain sees a fabric reset
-as the enable and the window request falling through theirs. Every handshake thus returns to idle on either reset, and no
-register takes the other domain's reset in the middle of its cycle.
+as the enable and the window request falling through theirs. The words that
+one domain takes as data from the other (the held configuration, the window
+lane and lag, the held result and the window answer) have no reset. Every
+handshake thus returns to idle on either reset, and no register takes the
+other domain's reset in the middle of its cycle.
 
 Configuration registers live in the fabric domain. Writes to them are
-refused while the engine is enabled on either side, and the sample domain
-copies the whole configuration in the cycle that starts an acquisition,
-qualified by its synchronized enable, so a register write can never meet an
-acquisition in progress. Status and results cross by a toggle handshake
+refused while the engine is enabled on either side. The fabric keeps a held
+copy of them for the sample domain, which follows the registers only once
+the enable sent to the sample domain has been low for four ``clk_fabric``
+cycles clear of the fabric reset, and the enable goes out again only then,
+in the cycle of the held copy's last change. The sample domain copies the
+held configuration in the cycle that starts an acquisition, qualified by its
+synchronized enable, so neither a register write nor a fabric reset can
+meet an acquisition in progress. Status and results cross by a toggle handshake
 with held data. A window read uses a four-phase request and acknowledge
 handshake with a held lane and lag, and after a timeout the fabric side keeps
 its request until the late acknowledge has come and gone, so a late answer is

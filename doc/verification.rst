@@ -569,15 +569,40 @@ differs at E, so the copy changes nothing.
        edge; no register copied
      - the fabric sees every pulse as a sample reset, and RESULT_LO,
        RESULT_HI and STATUS read 0 after it
+   * - f
+     - after a result and an idle WINDOW read of lane 0, lag 5, the modem
+       strobes again and the same read is made 20 cycles later; the sample
+       domain answers it busy. ``rst_sample_n`` falls in the cycle after the
+       fabric's acknowledge synchronizer shows the answer;
+       ``u_sample_reset_fabric_sync.stage1``
+     - the read ends with ERROR
+   * - g
+     - ``rst_fabric_n`` at the ``clk_sample`` edge at which a start copies
+       the configuration; none
+     - the configuration copy is equal in both copies
+   * - h
+     - ``rst_fabric_n`` at the ``clk_sample`` edge at which the sample
+       domain takes a WINDOW read's lane and lag; none
+     - the lane and lag are equal in both copies
 
-``make reset-split-cases`` applies three patches from
+In cases g and h no register is copied, so any difference between the
+copies after E is a sample register that took the fabric reset in the
+middle of its cycle.
+
+``make reset-split-cases`` applies six patches from
 ``tests/cases/reset_split`` to copies of the RTL. The first restores the
 reset synchronizers that cleared the other domain's registers at once, and
 cases a to c must fail on it. The second restores the window handshake in
 which a fabric reset could hand a later read the answer of the read that it
 cut, and case d must fail on it. The third restores the two-flop
 synchronizer that took ``rst_sample_n`` as data and missed a pulse shorter
-than a ``clk_fabric`` cycle, and case e must fail on it.
+than a ``clk_fabric`` cycle, and case e must fail on it. The last three
+give the sample reset back to ``answer_busy`` (case f), let the sample
+domain copy the configuration registers with no held copy between (case g),
+and give the fabric reset back to the window lane and lag (case h). The
+first and third forms have no ``u_sample_reset_fabric_sync``, so the bench
+is built for them with ``SPLIT_TWO_STAGE_VIEW`` defined, which leaves out
+the lines that name it.
 
 Figures
 ~~~~~~~
