@@ -34,13 +34,10 @@ rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 start = "$frozen/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_090706_",  # a2111oi_2, now nor3 and a21boi
-  "_117548_",  # a2111oi_2, now nor3 and a21boi
-  "_086167_",  # o2111ai_1, now nand3 and o21bai
-  "_088984_",  # o2111ai_1, now nand3 and o21bai
-  "_105934_",  # o2111ai_1, now nand3 and o21bai
-  "_106232_",  # o2111ai_1, now nand3 and o21bai
-  "_113396_",  # o2111ai_1, now nand3 and o21bai
+  "_094808_",  # a2111oi_2, now nor3 and a21boi
+  "_108783_",  # a2111oi_2, now nor3 and a21boi
+  "_108786_",  # o2111ai_1, now nand3 and o21bai
+  "_111586_",  # o2111ai_1, now nand3 and o21bai
 ]
 reason = "the kit update bans a2111oi and o2111ai; each banned cell is replaced by two allowed cells of the same function, named after it with _eco0 and _eco1"
 

@@ -641,6 +641,26 @@ proc eco_reset_subtree { pins name } {
 # A load further than ROUTE_ECO_RESET_REACH um from its driver is reached
 # through repeaters spaced along an L from the driver: on thin layers the
 # tree's top links of 1 to 2 mm slewed at up to 1.41 ns on a trial layout.
+# The L runs x first unless more of its repeater points then fall under an
+# SRAM or its halo than y first: on the layout of the repaired reset
+# crossings the x-first L of the tree's top link ran along an SRAM row, each
+# repeater was pushed back to the driver, and the last one drove 2.0 mm of
+# wire at 1.86 ns.
+proc eco_reset_reach_point { x y lx ly along x_first } {
+  set dx [expr { abs($lx - $x) }]
+  set dy [expr { abs($ly - $y) }]
+  if { $x_first } {
+    if { $along <= $dx } {
+      return [list [expr { $x + ($lx > $x ? $along : -$along) }] $y]
+    }
+    return [list $lx [expr { $y + ($ly > $y ? $along - $dx : $dx - $along) }]]
+  }
+  if { $along <= $dy } {
+    return [list $x [expr { $y + ($ly > $y ? $along : -$along) }]]
+  }
+  return [list [expr { $x + ($lx > $x ? $along - $dy : $dy - $along) }] $ly]
+}
+
 proc eco_reset_reach { load x y net name } {
   set reach [expr { $::env(ROUTE_ECO_RESET_REACH) * [[ord::get_db_block] getDbUnitsPerMicron] }]
   lassign [eco_centre $load] lx ly
@@ -650,18 +670,22 @@ proc eco_reset_reach { load x y net name } {
     $load connect $net
     return
   }
-  # From the load back toward the driver, x first
+  set blocked [dict create 1 0 0 0]
+  foreach x_first {1 0} {
+    for { set index 1 } { $index <= $count } { incr index } {
+      set along [expr { $distance * $index / double($count + 1) }]
+      lassign [eco_reset_reach_point $x $y $lx $ly $along $x_first] px py
+      if { [eco_blocked $px $py] } {
+        dict incr blocked $x_first
+      }
+    }
+  }
+  set x_first [expr { [dict get $blocked 0] < [dict get $blocked 1] ? 0 : 1 }]
+  # From the load back toward the driver
   set driven $load
   for { set index $count } { $index >= 1 } { incr index -1 } {
     set along [expr { $distance * $index / double($count + 1) }]
-    set dx [expr { abs($lx - $x) }]
-    if { $along <= $dx } {
-      set px [expr { $x + ($lx > $x ? $along : -$along) }]
-      set py $y
-    } else {
-      set px $lx
-      set py [expr { $y + ($ly > $y ? $along - $dx : $dx - $along) }]
-    }
+    lassign [eco_reset_reach_point $x $y $lx $ly $along $x_first] px py
     lassign [eco_free_point $px $py $x $y] px py
     set repeater [eco_new_cell $::env(ROUTE_ECO_RESET_LEAF_BUFFER) ${name}_$index $px $py]
     set repeater_net [odb::dbNet_create [ord::get_db_block] ${name}_${index}_net]
