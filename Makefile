@@ -80,6 +80,7 @@ REPAIR_ENV = REPAIR_WORK=$(abspath $(FLOW_WORK))/repair REPAIR_HOLD_MARGIN=$(REP
   REPAIR_RULES_FAST=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route/post_route_repair.tcl flow/route/incremental.tcl \
+    flow/place/port_buffers.tcl \
     $(if $(ROUTE_ECO),$(ROUTE_ECO) $(ROUTE_ECO_ROUTED_REPAIR))
 	$(ORFS) do-5_2_route
 	mkdir -p $(FLOW_WORK)/repair

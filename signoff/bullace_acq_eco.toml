@@ -35,7 +35,6 @@ start = "$frozen/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   "_094808_",  # a2111oi_2, now nor3 and a21boi
-  "_108783_",  # a2111oi_2, now nor3 and a21boi
   "_108786_",  # o2111ai_1, now nand3 and o21bai
   "_111586_",  # o2111ai_1, now nand3 and o21bai
 ]

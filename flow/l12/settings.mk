@@ -90,3 +90,8 @@ export REPAIR_CASE_ZERO = scan_mode
 export ROUTE_ECO_FUNCTIONAL_CASE = scan_en
 # The banned cells that the ECO replaces, the kit update's list
 export ROUTE_ECO_BANNED = $(PLATFORM_DIR)/../dont_use.txt
+
+# Input ports that the timing-driven placement left with no buffer get one
+# again before the placed block is repaired, and their nets are kept from
+# then on (flow/place/port_buffers.tcl)
+export PRE_RESIZE_TCL = $(FLOW_SOURCE)/place/port_buffers_hook.tcl

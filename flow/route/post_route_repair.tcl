@@ -66,6 +66,26 @@ for { set round 1 } { 1 } { incr round } {
   eco_release $locked
 }
 
+# An input port that an earlier repair left with no buffer gets one again,
+# routed like a round's changes (flow/place/port_buffers.tcl)
+source $::env(FLOW_SOURCE)/place/port_buffers.tcl
+if { [llength [port_buffers_missing]] > 0 } {
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  port_buffers_mend
+  set locked [eco_lock $snapshot]
+  detailed_placement
+  eco_destroy_touched_wires $snapshot
+  global_route -end_incremental
+  eco_route $work/route_drc.rpt free_cell
+  eco_antennas sky130_fd_sc_hd__diode_2 $work/route_drc.rpt free_cell
+  eco_release $locked
+  eco_extract $rules $work/port_buffers
+  eco_report_timing "port buffers put back, routed and extracted"
+} else {
+  port_buffers_mend
+}
+
 # The antenna cure leaves diodes against a conb_1, inside the padding that
 # legalisation keeps round it, which sign-off's DRC passes. The last check
 # goes without the padding.

@@ -13,6 +13,3 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/place/scan_stitch.tcl
 # A clock gate with more flops than this gets scan runs of its own
 export SCAN_RUN_FANOUT = 1000
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/place/tie_padding.tcl
-# Input ports that the timing-driven placement left with no buffer get one
-# again, and their nets are kept from then on
-export PRE_RESIZE_TCL = $(FLOW_SOURCE)/place/port_buffers.tcl
