@@ -68,7 +68,20 @@ for { set round 1 } { 1 } { incr round } {
 
 # An input port that an earlier repair left with no buffer gets one again,
 # routed like a round's changes (flow/place/port_buffers.tcl)
+# A net that the derivative kept at placement is left out: its buffer may
+# since have been sized into a delay buffer by hold repair, which no longer
+# matches the placement's test.
 source $::env(FLOW_SOURCE)/place/port_buffers.tcl
+rename port_buffers_missing port_buffers_missing_any
+proc port_buffers_missing {} {
+  set missing {}
+  foreach net [port_buffers_missing_any] {
+    if { ![$net isDoNotTouch] } {
+      lappend missing $net
+    }
+  }
+  return $missing
+}
 if { [llength [port_buffers_missing]] > 0 } {
   set snapshot [eco_snapshot]
   global_route -start_incremental
