@@ -632,6 +632,25 @@ module reset_split_tb;
     if (fe_agc_hold !== 1'b0) fail($sformatf("fe_agc_hold %b with ENABLE cleared", fe_agc_hold));
   endtask
 
+  // Sample reset split at the clk_fabric edge at edge_ns, half a cycle on
+  // from now, when no clk_sample edge is near it. Returns 0 at once if one
+  // is, and otherwise just after the edge, with the window registers compared.
+  task automatic split_sample_reset_at(input real edge_ns, output bit split);
+    split = 1'b0;
+    if (edge_distance(edge_ns, 0.0, SAMPLE_PERIOD_NS / 2.0) < EDGE_CLEARANCE_NS) begin
+      fail($sformatf("clk_sample edge within %0.1f ns of the fabric edge at %0.3f ns", EDGE_CLEARANCE_NS, edge_ns));
+      return;
+    end
+    #(FABRIC_PERIOD_NS / 2.0 - SPLIT_NS) early_rst_sample_n = 1'b0;
+    #(SPLIT_NS);
+    #(SPLIT_NS) late_rst_sample_n = 1'b0;
+    #(SPLIT_NS);
+    if (last_fabric_edge_ns < edge_ns - 0.01 || !clk_fabric)
+      fail($sformatf("clk_fabric edge expected at %0.3f ns, last one at %0.3f ns", edge_ns, last_fabric_edge_ns));
+    compare_window();
+    split = 1'b1;
+  endtask
+
   // Case c: sample reset while a window read waits for its acknowledge, with
   // read_open taking the reset branch at F and win_done and win_error not
   task automatic run_window_reset();
@@ -658,20 +677,13 @@ module reset_split_tb;
         if (waited >= 20 || {early.u_cdc.acknowledge, early.u_cdc.u_acknowledge_sync.stage1,
                              early.u_cdc.acknowledge_sync} !== 3'b000) begin
           fail("the window read was never seen waiting in HANDSHAKE_REQUEST with no acknowledge on its way");
-        end else if (edge_distance(edge_ns, 0.0, SAMPLE_PERIOD_NS / 2.0) < EDGE_CLEARANCE_NS) begin
-          fail($sformatf("clk_sample edge within %0.1f ns of the fabric edge at %0.3f ns", EDGE_CLEARANCE_NS, edge_ns));
         end else begin
-          #(FABRIC_PERIOD_NS / 2.0 - SPLIT_NS) early_rst_sample_n = 1'b0;
-          #(SPLIT_NS);
-          #(SPLIT_NS) late_rst_sample_n = 1'b0;
-          #(SPLIT_NS);
-          if (last_fabric_edge_ns < edge_ns - 0.01 || !clk_fabric)
-            fail($sformatf("clk_fabric edge expected at %0.3f ns, last one at %0.3f ns", edge_ns, last_fabric_edge_ns));
-          compare_window();
-          `SPLIT_TAKE_LATE(u_cdc.win_done)
-          `SPLIT_TAKE_LATE(u_cdc.win_error)
-          split_done = 1'b1;
-          #(300.0 - 3.0 * SPLIT_NS) {early_rst_sample_n, late_rst_sample_n} = 2'b11;
+          split_sample_reset_at(edge_ns, split_done);
+          if (split_done) begin
+            `SPLIT_TAKE_LATE(u_cdc.win_done)
+            `SPLIT_TAKE_LATE(u_cdc.win_error)
+            #(300.0 - 3.0 * SPLIT_NS) {early_rst_sample_n, late_rst_sample_n} = 2'b11;
+          end
         end
       end
     join
@@ -924,23 +936,16 @@ module reset_split_tb;
         edge_ns = $realtime + FABRIC_PERIOD_NS / 2.0;
         if (waited >= 20 || early.u_cdc.answer_busy !== 1'b1 || early.busy !== 1'b1) begin
           fail("the window read was never seen answered busy with its acknowledge at the fabric");
-        end else if (edge_distance(edge_ns, 0.0, SAMPLE_PERIOD_NS / 2.0) < EDGE_CLEARANCE_NS) begin
-          fail($sformatf("clk_sample edge within %0.1f ns of the fabric edge at %0.3f ns", EDGE_CLEARANCE_NS, edge_ns));
         end else begin
-          #(FABRIC_PERIOD_NS / 2.0 - SPLIT_NS) early_rst_sample_n = 1'b0;
-          #(SPLIT_NS);
-          #(SPLIT_NS) late_rst_sample_n = 1'b0;
-          #(SPLIT_NS);
-          if (last_fabric_edge_ns < edge_ns - 0.01 || !clk_fabric)
-            fail($sformatf("clk_fabric edge expected at %0.3f ns, last one at %0.3f ns", edge_ns, last_fabric_edge_ns));
-          compare_window();
+          split_sample_reset_at(edge_ns, split_done);
+          if (split_done) begin
 `ifndef SPLIT_TWO_STAGE_VIEW
-          `SPLIT_TAKE_LATE(u_sample_reset_fabric_sync.stage1)
+            `SPLIT_TAKE_LATE(u_sample_reset_fabric_sync.stage1)
 `else
-          fail("case f needs the fabric's reset synchronizer and the two flops after it");
+            fail("case f needs the fabric's reset synchronizer and the two flops after it");
 `endif
-          split_done = 1'b1;
-          #(300.0 - 3.0 * SPLIT_NS) {early_rst_sample_n, late_rst_sample_n} = 2'b11;
+            #(300.0 - 3.0 * SPLIT_NS) {early_rst_sample_n, late_rst_sample_n} = 2'b11;
+          end
         end
       end
     join
