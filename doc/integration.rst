@@ -504,15 +504,17 @@ insertion delay is in them as clock tree paths of each clock pin. They are
 written without drivers because the model would otherwise count the driving
 cell into every arc, and the chip's own drivers come on top.
 The frozen design's slow view gives ``clk_sample`` a ``minimum_period`` of
-9.931 ns, against the 10.016 ns period.
+9.770 ns, against the 10.016 ns period (views of the layout with DEF MD5
+f77f1fbf..., written by ``make handoff`` after its whole sign-off).
 
 The model leaves out exceptions that name ``-to`` or ``-through`` points,
 and therefore does not carry the block's bounds on the reset paths.
-``rst_fabric_n`` shows setup and hold checks against ``clk_sample`` as well
-as ``clk_fabric``, and ``rst_sample_n`` shows setup checks against both
-clocks. The chip should give these paths the block's own treatment, one
-``clk_sample`` period from the pin and no hold check, and hold
-``rst_fabric_n`` to its ``clk_fabric`` budget alone.
+``rst_fabric_n`` shows setup and hold checks against ``clk_fabric`` alone,
+its budget, since it clears no register of the sample domain.
+``rst_sample_n`` shows setup checks against both clocks, because it clears
+a reset synchronizer in each domain. The chip should give its paths the
+block's own treatment, one ``clk_sample`` period from the pin and no hold
+check.
 
 ``block.sdc`` sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
 which sets the budgets from the mean clock arrival, and a tool that reads

@@ -488,3 +488,33 @@ names its record.
      - 0 (router)
      - 6.91
      - ``closure_l12.rst``
+   * - Five-lane layout of the repaired reset crossings, RTL alone
+     - e696c2b
+     - whole sign-off; SIGNOFF FAIL on electrical alone (port buffers of hwdata[8] and hwdata[9])
+     - 0.000 (sign-off)
+     - 0
+     - +0.135 (sign-off)
+     -
+     - 0 (router)
+     - 3.67
+     - ``reset_crossings.rst``
+   * - Derivative of the repaired reset crossings, first (slack, electrical only)
+     - e696c2b
+     - sign-off subset; slack and electrical failed
+     - -0.414 (sign-off)
+     - -23.23
+     - +0.128 (sign-off)
+     -
+     - 0 (router)
+     - 6.93
+     - ``reset_crossings.rst``
+   * - Five-lane layout with its port buffers put back on the routed block
+     - bcc169d
+     - whole sign-off; SIGNOFF PASS, 29 checks, recorded
+     - 0.000 (sign-off)
+     - 0
+     - +0.135 (sign-off)
+     - 123 tracks on 123 edges
+     - 0 (router)
+     - 3.67
+     - ``reset_crossings.rst``

@@ -1,20 +1,20 @@
 name,figure,value
 bullace_acq,bench_latency_cycles,708
 bullace_acq,bench_sample_rate_msps,499.2
-bullace_acq,cell_area_um2,1.23986e+06
-bullace_acq,core_area_um2,3.41652e+06
-bullace_acq,die_area_um2,3.64348e+06
-bullace_acq,die_aspect_ratio,1.49992
-bullace_acq,excepted_endpoints,4992
-bullace_acq,exceptions,12
-bullace_acq,hold_slack_ns,0.078038
+bullace_acq,cell_area_um2,1.21794e+06
+bullace_acq,core_area_um2,3.45043e+06
+bullace_acq,die_area_um2,3.67202e+06
+bullace_acq,die_aspect_ratio,1.50118
+bullace_acq,excepted_endpoints,3802
+bullace_acq,exceptions,10
+bullace_acq,hold_slack_ns,0.134797
 bullace_acq,max_delays_ns,70.016
 bullace_acq,period_ns,10.016
-bullace_acq,power_mw,194.54
+bullace_acq,power_mw,189.438
 bullace_acq,setup_slack_ns,0
-bullace_acq,synth_cells,90108
-bullace_acq,timed_endpoints,88186
-bullace_acq,wire_length_um,4.56162e+06
+bullace_acq,synth_cells,91237
+bullace_acq,timed_endpoints,90308
+bullace_acq,wire_length_um,4.52683e+06
 bullace_acq_eco,bench_latency_cycles,708
 bullace_acq_eco,bench_sample_rate_msps,499.2
 bullace_acq_eco,cell_area_um2,1.25493e+06

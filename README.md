@@ -13,51 +13,62 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 ![Routed layout](runs/routed.png)
 
-**Status: the frozen design and the ECO to the late kit update are both
-signed off.** The RTL is frozen at commit d722eab. `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit da1bcc8 rebuilt the
-frozen layout (the same DEF, byte for byte, as the one signed off at commit
-e1c04c5) and gave **SIGNOFF PASS** for `bullace_acq` with 29 checks passed.
-Every own check of that run passed: floorplan, scan shift through every
-chain, four-state reset, clock gating, straps, skew, insertion delay and
-SRAM lead, and the layout slack. The same run then made the ECO on the
-updated kit (banned mux4, a2111oi, o2111ai, clkbuf_1 and clkinv_1, met1 to
-met3 capacitance +15%) and gave **SIGNOFF PASS with 30 checks passed** for
-`bullace_acq_eco`; `make eco-checks` found no banned instance, 3,327 of
-142,189 instances touched (2.34%) besides the banned cells' replacements,
-and proved the ECO's routed netlist equal to the RTL
-(`runs/eco_closure.rst`). Global route overflow against the router's
-adjusted capacity (155 tracks on 154 edges, detailed route clean) stays on
-the project's own pending list.
+**Status: the frozen design of the repaired reset crossings is signed off;
+its ECO to the late kit update and its twelve-lane derivative are not yet.**
+The RTL is that of commit e696c2b, which repairs the reset crossings between
+the two clock domains (`runs/reset_crossings.rst`). `make route` at commit
+bcc169d built the frozen layout (DEF MD5 f77f1fbf305419cf0fd15f4da8cd7944),
+and `signoff run signoff/bullace_acq.toml --record` on it gave **SIGNOFF
+PASS** for `bullace_acq` with 29 checks passed. Every own check passed on
+it (`make own-checks`: floorplan, scan shift through every chain, four-state
+reset, clock gating, straps, skew, insertion delay and SRAM lead, and the
+layout slack), and `make handoff` wrote its views. `make eco` then made the
+ECO on the updated kit (banned mux4, a2111oi, o2111ai, clkbuf_1 and
+clkinv_1, met1 to met3 capacitance +15%; DEF MD5
+c1482811108ce6d21119895a2c4cf2c6); `make eco-checks` found no banned
+instance among 257,160, 3,475 of 135,719 instances touched (2.56%) besides
+1,072 for the banned cells, and proved the ECO's routed netlist equal to the
+RTL. The ECO's whole sign-off (`signoff/bullace_acq_eco.toml`) is described
+in `runs/reset_crossings.rst` as far as it ran. Global route overflow
+against the router's adjusted capacity (123 tracks on 123 edges, detailed
+route clean) stays on the project's own pending list.
+
+Releases 1.0 and 1.1 below are layouts of the RTL before the repair, and
+their figures are those of that RTL. No release of the repaired RTL has
+been made.
+
+The ECO and metal-change scripts of the earlier layouts (`eco/`,
+`flow/route/route_eco.tcl`) are the ones that the new layouts run; none
+became unneeded.
 
 ## Targets
 
-Figures of the frozen design come from the whole sign-off of commit
-e1c04c5 (`runs/signoff_final.rst`), which the run of commit da1bcc8 repeated
-on the same layout with the same figures. Figures of the ECO come from its
-whole sign-off in the run of commit da1bcc8 (`runs/eco_closure.rst`).
-A row that names another run takes its figure from there.
+Figures of the frozen design come from its whole sign-off on the layout
+of commit bcc169d (`runs/reset_crossings.rst`). Figures of the ECO come
+from the runs of the earlier RTL (commit da1bcc8, `runs/eco_closure.rst`)
+until its sign-off on the repaired RTL has passed, and are marked so. A row
+that names another run takes its figure from there.
 
-| Target | Specification | Frozen design | ECO on the updated kit |
+| Target | Specification | Frozen design | ECO on the updated kit (earlier RTL, run of da1bcc8) |
 |---|---|---|---|
-| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read) | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read; +0.029 ns elsewhere, at an SRAM's `csb1`, an estimate) |
-| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.078 ns (ff) | met, worst +0.054 ns (ff) |
+| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read, an estimate) | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read; +0.029 ns elsewhere, at an SRAM's `csb1`, an estimate) |
+| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.135 ns (ff) | met, worst +0.054 ns (ff) |
 | Fabric clock | 20 ns, 0.6 ns setup uncertainty | met | met |
 | Scan shift mode | both clocks at 40 ns | met | met |
-| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.385 ns at ss (at most 0.5) | met, port skew 0.482 ns at ss |
-| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 708 on the workload in sign-off's bench (run of da1bcc8, and the release check at 1a1a0d1); 1,204 worst case at 5n + 1 symbols and FP_WINDOW 255 (`+test=latency` in the four-state simulator at commit e1771d3); 1,013 on the 4,096-symbol run (`+test=long`, same simulator and commit) | same RTL |
+| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.201 ns at ss (at most 0.5) | met, port skew 0.482 ns at ss |
+| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 708 on the workload in sign-off's bench of this run; 1,204 worst case at 5n + 1 symbols and FP_WINDOW 255 (`+test=latency` in the four-state simulator at commit e1771d3, earlier RTL); 1,013 on the 4,096-symbol run (`+test=long`, same simulator and commit) | same RTL |
 | Sample rate | 499.2 MS/s | 499.2 MS/s | same RTL |
-| Outline | 1.5:1, 55% starting utilization, 3.60 to 3.68 mm2 | 2,337.72 x 1,558.56 um (3.643 mm2), aspect 1.4999, 54.95% | same outline (frozen) |
-| Cells | about 90,000 | 90,108 synthesized at LANES = 5 | same netlist with 7,321 banned instances replaced, 476 cells sized in place, one clock buffer and 2,847 hold buffers |
+| Outline | 1.5:1, 55% starting utilization, 3.60 to 3.68 mm2 | 2,347.84 x 1,564.00 um (3.672 mm2), aspect 1.5012, 54.91% (`make check`) | same outline (frozen) |
+| Cells | about 90,000 | 91,237 synthesized at LANES = 5 | same netlist with 7,321 banned instances replaced, 476 cells sized in place, one clock buffer and 2,847 hold buffers |
 | Routing layers | signals on met1 to met4, met5 straps on the chip's pitch | as specified; met5 straps 3.2 um, each net every 180 um | as specified |
-| Static IR drop | 3% per rail, 8 mW a SRAM | 0.247% (VPWR), 0.144% (VGND) | 0.247% (VPWR), 0.144% (VGND) |
-| Power on the workload (tt) | not limited | 194.5 mW | 200.1 mW |
+| Static IR drop | 3% per rail, 8 mW a SRAM | 0.253% (VPWR), 0.145% (VGND), estimates | 0.247% (VPWR), 0.144% (VGND) |
+| Power on the workload (tt) | not limited | 189.4 mW, an estimate | 200.1 mW |
 | Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner | 0 pins over |
 | DRC, LVS, antennas | clean | clean | clean |
 | Banned cells after the ECO | none | not applicable | 0 of 7,321 (`make eco-checks`) |
 | Instances touched by the ECO | under 5% | not applicable | 3,327 of 142,189 (2.34%), besides 7,339 for the banned cells (`make eco-checks`) |
-| Bench time, seven runs | under 40 s | 67 s in the bench check of the da1bcc8 run, with CI running beside it, and 47 s for the bench at d6911a0 on a loaded machine (over) | same bench |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 18 of 20 in the run of da1bcc8 (`runs/mutants.rst`); 99.4% lines, 98.5% branches | same bench |
+| Bench time, seven runs | under 40 s | 67 s in the bench check of this run, with other layout runs beside it (over) | same bench |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 18 of 20 in this run; 98.9% lines, 97.4% branches | same bench |
 
 SRAM timing, power and drop rest on the macro's typical-only model (derated
 by 10%), so every SRAM figure above is an estimate. The design is one flat
@@ -105,8 +116,21 @@ of four, and each row of four lanes reports through a compare stage beside
 it (`doc/floorplan.rst`, *Twelve-lane derivative*;
 `runs/floorplan_twelve_lanes.rst`).
 
-**Status: SIGNOFF PASS, one own check open, so not yet signed off.**
-`signoff run signoff/bullace_acq_l12.toml
+**Status: the derivative of the repaired RTL is not signed off.** `make
+l12-layout` at commit 2340dea built its layout (DEF MD5
+46b653d5e68203fcfb69ad711256f5b8), and `signoff run
+signoff/bullace_acq_l12.toml --only slack,electrical` on it failed both:
+setup at ss in the functional mode by 0.160 ns (23 endpoints, the code
+tree's group code to its quad registers) and 24 pins over the 0.75 ns slew
+limit at ss (worst 1.06 ns, at a repair buffer). Its whole sign-off, own
+checks and hand-off were not run. An earlier layout of the same RTL
+(DEF 7478335e...) had missed setup by 0.414 ns and slew at the sample reset
+tree's top link, which the reset tree's routing now avoids
+(`runs/reset_crossings.rst`). Both misses are listed in `signoff/pending`
+as `l12_reset_crossings_closure`.
+
+Before the repair, on the earlier RTL, the derivative's status was SIGNOFF
+PASS with one own check open: `signoff run signoff/bullace_acq_l12.toml
 --record` on its ninth layout, built by `make l12-layout` at commit
 67992ec (DEF MD5 0c98e4c6...), gave **SIGNOFF PASS with 29 checks
 passed** (`runs/signoff_l12.rst`), and a clean clone of that commit
@@ -131,8 +155,8 @@ clone of commit 7e7857e, the steps of `make signoff SIGNOFF_ARGS=--release`
 rebuilt all three layouts with their recorded DEF MD5 sums and passed all
 three release runs (`runs/release_check.rst`).
 
-Figures of the derivative come from that whole sign-off of commit 67992ec
-unless the row names another run.
+Figures of the derivative below come from that whole sign-off of commit
+67992ec, on the RTL before the repair, unless the row names another run.
 
 | Target | Specification | Twelve-lane derivative |
 |---|---|---|
@@ -228,6 +252,12 @@ routed DEF has its scan chains stitched. An SRAM turned or moved out of its
 row also fails the floorplan check. The routed proof takes about half a
 minute and the layout checks about 7 minutes, most of it in the routing
 check.
+
+CI runs the reset-split bench (`make reset-split`, cases a to h, each with
+a reset that reaches the other domain on either side of one of its clock
+edges) and sees each case fail on the earlier form of the RTL that it was
+written against (`make reset-split-cases`, patches in
+`tests/cases/reset_split`).
 
 CI also takes the twelve-lane derivative through synthesis on the updated
 kit (`make l12-synth`), the proof of its netlist against the RTL (`make
