@@ -174,7 +174,8 @@ there through a two-flop reset synchronizer. The fabric domain catches it in
 a reset synchronizer of its own, which holds a pulse of any width, and passes
 that through two more flops, so fabric logic sees assertion and release only
 at ``clk_fabric`` edges. STATUS.SAMPLE_RESET rises two ``clk_fabric`` edges
-after the pin falls and falls four edges after it rises.
+after the pin falls and falls four edges after it rises, each time or one
+edge later where a synchronizer flop resolves late.
 ``nb_start`` is ignored at the first four rising edges of ``clk_sample``
 after ``rst_sample_n`` rises and taken from the fifth.
 

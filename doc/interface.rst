@@ -360,7 +360,8 @@ Registers
      - 0
      - Code elements 16w to 16w+15, element i in bits [2(i mod 16)+1 :
        2(i mod 16)]: 00 is 0, 01 is +1, 11 is -1, 10 is 0. Element 127 does
-       not exist: bits [31:30] of CODE 7 read as 0.
+       not exist: bits [31:30] of CODE 7 read as 0. CODE reads back as
+       written.
    * - 0x8000 + 0x800k + 4l
      - WINDOW k, l
      - ro
@@ -372,8 +373,8 @@ STATUS.RUNNING is the sample domain's enable as it reports it back,
 STATUS.BUSY its busy flag, and STATUS.SAMPLE_RESET is 1 while the sample
 domain is in reset as the fabric sees it. It rises at the second
 ``clk_fabric`` edge after ``rst_sample_n`` falls, even after a pulse shorter
-than a cycle, and falls at the fourth edge after it rises, or one edge later
-where a synchronizer flop resolves late.
+than a cycle, and falls at the fourth edge after it rises, each time or one
+edge later where a synchronizer flop resolves late.
 DETECTED, SEQUENCE, RESULT_LO, RESULT_HI, NOISE_FLOOR and LANE_OFFSET are
 updated together, within six ``clk_fabric`` cycles after ``res_valid`` rises
 with the result. RUNNING and BUSY pass through
@@ -419,7 +420,8 @@ again, so every read sees a complete handshake:
      - ERROR
    * - STATUS.SAMPLE_RESET is 1 when the read arrives or while it waits
      - ERROR, at once
-   * - The answer has come when STATUS.SAMPLE_RESET rises
+   * - The acknowledge has risen and fallen again when STATUS.SAMPLE_RESET
+       rises
      - OKAY with the word
    * - No answer within 64 ``clk_fabric`` cycles of the request
      - ERROR, ending in the 68th ``clk_fabric`` cycle after the address phase
@@ -459,14 +461,16 @@ Resets
        ``fe_acquired`` fall at once (asynchronously). SEQUENCE returns to
        0. ``nb_start`` is ignored at the first four rising edges of
        ``clk_sample`` after ``rst_sample_n`` rises and taken from the fifth.
-     - From the second ``clk_fabric`` edge, STATUS.SAMPLE_RESET is 1,
+     - From the second ``clk_fabric`` edge, or one edge later where a
+       synchronizer flop resolves late, STATUS.SAMPLE_RESET is 1,
        RUNNING and BUSY are 0. Window reads get ERROR, and a pending one is
        withdrawn. Registers keep their values, including the last result. A
        result update that has not reached the registers when
        STATUS.SAMPLE_RESET rises is discarded.
    * - ``rst_fabric_n`` low alone
      - ENABLE falls at once and reaches the sample domain through the
-       enable's synchronizer, at the second ``clk_sample`` edge, so a running
+       enable's synchronizer, at the second ``clk_sample`` edge or one edge
+       later where a synchronizer flop resolves late, so a running
        acquisition is aborted as when ENABLE is cleared. A finished result
        that waits for a full slot is dropped as well. A word in the result
        slot stays valid until it is transferred. The window request falls
