@@ -518,3 +518,23 @@ names its record.
      - 0 (router)
      - 3.67
      - ``reset_crossings.rst``
+   * - ECO on the updated kit of the repaired reset crossings
+     - bcc169d
+     - whole sign-off; SIGNOFF PASS, 30 checks, recorded
+     - 0.000 (sign-off)
+     - 0
+     - +0.154 (sign-off)
+     -
+     - 0 (router)
+     - 3.67
+     - ``reset_crossings.rst``
+   * - Derivative of the repaired reset crossings, second (slack, electrical only)
+     - 2340dea
+     - sign-off subset; slack and electrical failed
+     - -0.160 (sign-off)
+     - -1.49
+     - +0.087 (sign-off)
+     - 9,689 edges over by 13,397 tracks
+     - 0 (router)
+     - 6.93
+     - ``reset_crossings.rst``

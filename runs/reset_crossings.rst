@@ -209,3 +209,33 @@ equal to the RTL.
 ``runs/routed.png`` is ``make pictures`` of the frozen layout above (DEF
 MD5 f77f1fbf...). ``runs/routed_l12.png`` still shows the derivative's
 ninth layout, of the earlier RTL.
+
+``signoff run signoff/bullace_acq_eco.toml --record -j 6`` on that ECO:
+
+.. code-block:: text
+
+   SIGNOFF PASS bullace_acq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: bench_latency_cycles=708 bench_sample_rate_msps=499.2 synth_cells=91237 die_area_um2=3.672e+06
+            core_area_um2=3.4504e+06 cell_area_um2=1.2324e+06 wire_length_um=4.5624e+06 power_mw=194.85
+            period_ns=10.016 setup_slack_ns=0 hold_slack_ns=0.15409 timed_endpoints=90308 exceptions=10
+            excepted_endpoints=3802 max_delays_ns=70.016 die_aspect_ratio=1.5012
+   PASS  slack: 48 of 48 items passed
+         setup/func/ss_100C_1v60: 0 ns (at least 0), g_lane[0].u_lane.u_bank.u_macro/dout1[0] to g_lane[0].u_lane.u_bank.g_hold[0].u_latch/D
+         hold/func/ff_n40C_1v95: 0.15409 ns (at least 0), g_lane[4].u_lane.parts_q[7]$_DFF_P_/Q to g_lane[4].u_lane.square_q[7]$_DFF_P_/D
+   PASS  electrical: 19 of 19 items passed
+         slew/func/ss_100C_1v60: 0 pins over; worst g_lane[3].u_lane.u_bank.u_macro/addr1[6] 0.5437 ns (at most 0.75)
+   PASS  clocks: port_skew/func/ss_100C_1v60/clk_sample 0.34098 ns (at most 0.5)
+   PASS  frozen: 5 of 5 items passed
+   PASS  ir: drop/VGND 0.14456 %, drop/VPWR 0.25278 % (at most 3)
+   PASS  power: total 194.8 mW on the run test=workload, mode func, corner tt_025C_1v80
+   PASS  mutants, coverage, bench, drc, lvs, routing, antenna, and every other check run
+
+``make handoff-eco`` then wrote the ECO's views.
+
+CI
+--
+
+A clean clone of commit 194ff07, ``.ci/run`` with an empty HOME: 20 steps
+passed, 0 failed, in 1,733 s, beside the ECO's sign-off. A first attempt in
+another folder was spoiled by a stopped earlier start that still wrote into
+it, and is not counted.

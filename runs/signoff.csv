@@ -17,20 +17,20 @@ bullace_acq,timed_endpoints,90308
 bullace_acq,wire_length_um,4.52683e+06
 bullace_acq_eco,bench_latency_cycles,708
 bullace_acq_eco,bench_sample_rate_msps,499.2
-bullace_acq_eco,cell_area_um2,1.25493e+06
-bullace_acq_eco,core_area_um2,3.41652e+06
-bullace_acq_eco,die_area_um2,3.64348e+06
-bullace_acq_eco,die_aspect_ratio,1.49992
-bullace_acq_eco,excepted_endpoints,4992
-bullace_acq_eco,exceptions,12
-bullace_acq_eco,hold_slack_ns,0.054053
+bullace_acq_eco,cell_area_um2,1.23239e+06
+bullace_acq_eco,core_area_um2,3.45043e+06
+bullace_acq_eco,die_area_um2,3.67202e+06
+bullace_acq_eco,die_aspect_ratio,1.50118
+bullace_acq_eco,excepted_endpoints,3802
+bullace_acq_eco,exceptions,10
+bullace_acq_eco,hold_slack_ns,0.154094
 bullace_acq_eco,max_delays_ns,70.016
 bullace_acq_eco,period_ns,10.016
-bullace_acq_eco,power_mw,200.132
+bullace_acq_eco,power_mw,194.85
 bullace_acq_eco,setup_slack_ns,0
-bullace_acq_eco,synth_cells,90108
-bullace_acq_eco,timed_endpoints,88186
-bullace_acq_eco,wire_length_um,4.59603e+06
+bullace_acq_eco,synth_cells,91237
+bullace_acq_eco,timed_endpoints,90308
+bullace_acq_eco,wire_length_um,4.56235e+06
 bullace_acq_l12,bench_latency_cycles,712
 bullace_acq_l12,bench_sample_rate_msps,499.2
 bullace_acq_l12,cell_area_um2,1.85273e+06

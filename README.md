@@ -13,8 +13,8 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 ![Routed layout](runs/routed.png)
 
-**Status: the frozen design of the repaired reset crossings is signed off;
-its ECO to the late kit update and its twelve-lane derivative are not yet.**
+**Status: the frozen design of the repaired reset crossings and its ECO to
+the late kit update are signed off; its twelve-lane derivative is not yet.**
 The RTL is that of commit e696c2b, which repairs the reset crossings between
 the two clock domains (`runs/reset_crossings.rst`). `make route` at commit
 bcc169d built the frozen layout (DEF MD5 f77f1fbf305419cf0fd15f4da8cd7944),
@@ -28,8 +28,9 @@ clkinv_1, met1 to met3 capacitance +15%; DEF MD5
 c1482811108ce6d21119895a2c4cf2c6); `make eco-checks` found no banned
 instance among 257,160, 3,475 of 135,719 instances touched (2.56%) besides
 1,072 for the banned cells, and proved the ECO's routed netlist equal to the
-RTL. The ECO's whole sign-off (`signoff/bullace_acq_eco.toml`) is described
-in `runs/reset_crossings.rst` as far as it ran. Global route overflow
+RTL, and `signoff run signoff/bullace_acq_eco.toml --record` gave
+**SIGNOFF PASS with 30 checks passed** for `bullace_acq_eco`
+(`runs/reset_crossings.rst`). `make handoff-eco` wrote its views. Global route overflow
 against the router's adjusted capacity (123 tracks on 123 edges, detailed
 route clean) stays on the project's own pending list.
 
@@ -43,30 +44,28 @@ became unneeded.
 
 ## Targets
 
-Figures of the frozen design come from its whole sign-off on the layout
-of commit bcc169d (`runs/reset_crossings.rst`). Figures of the ECO come
-from the runs of the earlier RTL (commit da1bcc8, `runs/eco_closure.rst`)
-until its sign-off on the repaired RTL has passed, and are marked so. A row
-that names another run takes its figure from there.
+Figures of the frozen design and of the ECO come from their whole
+sign-offs on the layouts of commit bcc169d (`runs/reset_crossings.rst`). A
+row that names another run takes its figure from there.
 
-| Target | Specification | Frozen design | ECO on the updated kit (earlier RTL, run of da1bcc8) |
+| Target | Specification | Frozen design | ECO on the updated kit |
 |---|---|---|---|
-| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read, an estimate) | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read; +0.029 ns elsewhere, at an SRAM's `csb1`, an estimate) |
-| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.135 ns (ff) | met, worst +0.054 ns (ff) |
+| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read, an estimate) | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read, an estimate) |
+| Hold, 0.05 ns uncertainty | slack at least 0, fast corner too | met, worst +0.135 ns (ff) | met, worst +0.154 ns (ff) |
 | Fabric clock | 20 ns, 0.6 ns setup uncertainty | met | met |
 | Scan shift mode | both clocks at 40 ns | met | met |
-| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.201 ns at ss (at most 0.5) | met, port skew 0.482 ns at ss |
+| Port budgets | 6.5 ns front end, 4.0 ns modem and result, 9.0 ns AHB | met, port skew 0.201 ns at ss (at most 0.5) | met, port skew 0.341 ns at ss |
 | Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 708 on the workload in sign-off's bench of this run; 1,204 worst case at 5n + 1 symbols and FP_WINDOW 255 (`+test=latency` in the four-state simulator at commit e1771d3, earlier RTL); 1,013 on the 4,096-symbol run (`+test=long`, same simulator and commit) | same RTL |
 | Sample rate | 499.2 MS/s | 499.2 MS/s | same RTL |
 | Outline | 1.5:1, 55% starting utilization, 3.60 to 3.68 mm2 | 2,347.84 x 1,564.00 um (3.672 mm2), aspect 1.5012, 54.91% (`make check`) | same outline (frozen) |
-| Cells | about 90,000 | 91,237 synthesized at LANES = 5 | same netlist with 7,321 banned instances replaced, 476 cells sized in place, one clock buffer and 2,847 hold buffers |
+| Cells | about 90,000 | 91,237 synthesized at LANES = 5 | same netlist with its banned instances replaced; 3,475 of 135,719 instances touched besides 1,072 for the banned cells (`make eco-checks`) |
 | Routing layers | signals on met1 to met4, met5 straps on the chip's pitch | as specified; met5 straps 3.2 um, each net every 180 um | as specified |
-| Static IR drop | 3% per rail, 8 mW a SRAM | 0.253% (VPWR), 0.145% (VGND), estimates | 0.247% (VPWR), 0.144% (VGND) |
-| Power on the workload (tt) | not limited | 189.4 mW, an estimate | 200.1 mW |
+| Static IR drop | 3% per rail, 8 mW a SRAM | 0.253% (VPWR), 0.145% (VGND), estimates | 0.253% (VPWR), 0.145% (VGND), estimates |
+| Power on the workload (tt) | not limited | 189.4 mW, an estimate | 194.8 mW, an estimate |
 | Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner | 0 pins over |
 | DRC, LVS, antennas | clean | clean | clean |
-| Banned cells after the ECO | none | not applicable | 0 of 7,321 (`make eco-checks`) |
-| Instances touched by the ECO | under 5% | not applicable | 3,327 of 142,189 (2.34%), besides 7,339 for the banned cells (`make eco-checks`) |
+| Banned cells after the ECO | none | not applicable | none among 257,160 instances (`make eco-checks`) |
+| Instances touched by the ECO | under 5% | not applicable | 3,475 of 135,719 (2.56%), besides 1,072 for the banned cells (`make eco-checks`) |
 | Bench time, seven runs | under 40 s | 67 s in the bench check of this run, with other layout runs beside it (over) | same bench |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 18 of 20 in this run; 98.9% lines, 97.4% branches | same bench |
 
@@ -265,8 +264,8 @@ l12-equivalence`), the banned-cell check on that netlist with its spoiled
 cases (`make l12-banned`, `make l12-banned-cases`) and sign-off's lock,
 design and bench checks. Its layout, whole sign-off, own checks and
 hand-off views are left to `make signoff`. A clean-checkout CI run of
-commit 31643a5 (`.ci/run` with an empty HOME) passed its 18 steps in
-676 s.
+commit 194ff07 (`.ci/run` with an empty HOME) passed its 20 steps in
+1,733 s, beside the ECO's whole sign-off.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the
 whole sign-off, the project's own checks (`make own-checks`: floorplan, scan
