@@ -72,22 +72,34 @@ REPAIR_SETUP_MARGIN ?= 0.05
 REPAIR_HOLD_MARGIN ?= 0.05
 
 # The derivative adds a routed ECO (flow/route/route_eco.tcl) after the
-# repair; the repaired database stays beside it as 5_2_repaired.odb.
+# repair, and a stage for its last misses (flow/route/route_last.tcl). The
+# databases before them stay as 5_2_repaired.odb and 5_2_eco.odb, so that
+# the last stage can run again alone.
 ROUTE_ECO ?=
+ROUTE_LAST ?=
 REPAIR_ENV = REPAIR_WORK=$(abspath $(FLOW_WORK))/repair REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
   REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
   REPAIR_RULES_SLOW=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
   REPAIR_RULES_FAST=$(REPAIR_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+FILL_AND_ROUTE = $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route/post_route_repair.tcl flow/route/incremental.tcl \
-    flow/place/port_buffers.tcl \
-    $(if $(ROUTE_ECO),$(ROUTE_ECO) $(ROUTE_ECO_ROUTED_REPAIR))
+$(if $(ROUTE_LAST),$(RESULTS)/5_2_eco.odb,$(RESULTS)/5_route.odb): $(RESULTS)/5_1_grt.odb \
+    flow/route/post_route_repair.tcl flow/route/incremental.tcl flow/place/port_buffers.tcl \
+    $(if $(ROUTE_ECO),$(ROUTE_ECO) flow/route/route_eco_procs.tcl $(ROUTE_ECO_ROUTED_REPAIR))
 	$(ORFS) do-5_2_route
 	mkdir -p $(FLOW_WORK)/repair
 	$(REPAIR_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/post_route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
 	$(if $(ROUTE_ECO),cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_repaired.odb)
 	$(if $(ROUTE_ECO),$(REPAIR_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO) RUN_LOG_NAME_STEM=5_2_eco)
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(ROUTE_LAST),cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.odb,$(FILL_AND_ROUTE))
+
+ifneq ($(ROUTE_LAST),)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_eco.odb $(ROUTE_LAST) flow/route/route_eco_procs.tcl \
+    flow/route/incremental.tcl eco/size_in_place.tcl $(ROUTE_ECO_ROUTED_REPAIR) $(FLOW_OWN_SETTINGS)
+	cp $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_route.odb
+	$(REPAIR_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_LAST) RUN_LOG_NAME_STEM=5_2_last
+	$(FILL_AND_ROUTE)
+endif
 
 # The final stage writes the database and the DEF that sign-off reads
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
@@ -541,7 +553,8 @@ L12_VARS = DESIGN=bullace_acq_l12 FLOW_CONFIG=flow/l12/config.mk \
   FLOW_OWN_SETTINGS="flow/l12/config.mk flow/l12/settings.mk tools/place_route.mk" \
   FLOW_WORK=$(L12_WORK)/flow LAYOUT_NETLIST=$(L12_NETLIST) GATING_NETLIST=$(L12_NETLIST) \
   FLOW_PLATFORM=$(KIT_DIR)/platform REPAIR_RULES_DIR=$(abspath $(KIT_DIR))/rcx \
-  CHECK_DIR=$(L12_WORK)/checks FLOOR_SETTINGS="flow flow/l12" ROUTE_ECO=flow/route/route_eco.tcl
+  CHECK_DIR=$(L12_WORK)/checks FLOOR_SETTINGS="flow flow/l12" ROUTE_ECO=flow/route/route_eco.tcl \
+  ROUTE_LAST=flow/route/route_last.tcl
 
 l12-%: $(KIT_DIR)/dont_use.txt
 	$(MAKE) --no-print-directory $(L12_VARS) $*

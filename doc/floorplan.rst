@@ -406,6 +406,19 @@ reset synchronizer's test-mode mux is built again as a tree by location,
 in place of the chains of buffers that the repairs had left. The ECO then
 repairs setup in the functional mode, runs the place-and-route tool's own
 routed repair, and mends the pins still over the slew limit
-(``runs/closure_l12.rst``). ``make l12-route`` builds the layout, ``make l12-check``
+(``runs/closure_l12.rst``).
+
+A last stage (``flow/route/route_last.tcl``) then takes what sign-off's
+parasitics still showed on the layout of the repaired reset crossings. A
+delay cell after the code tree's gate delays its gated branch, whose
+quads took the group codes from the free branch with the capture clock
+about 0.5 ns early. Each input port over the slew limit gets a buffer at
+the first place in front of its pin where a cell can stand. For the AHB
+and scan pins, which stand over the SRAM rows, that is the mouth of the
+nearest gap between SRAMs, and the wire from the pin gets twice the
+spacing. A clock net over the limit gets the strongest clock cell of its
+driver's kind, and the reset tree's long links the tree's larger buffer.
+Two rounds of sizing in place and hold repair, and the place-and-route
+tool's routed repair, close the rest (``runs/reset_crossings.rst``). ``make l12-route`` builds the layout, ``make l12-check``
 and the other ``l12-`` targets run the checks on it, and ``make
 l12-signoff`` runs the whole sign-off, the checks and the hand-off views.

@@ -23,6 +23,16 @@ proc eco_row_ends {} {
   return $ends
 }
 
+# Row segments of each row height, keyed by the rows' y
+proc eco_row_segments {} {
+  set segments [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $segments
+}
+
 proc eco_escape {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -77,6 +87,35 @@ proc eco_fits {inst width spans ends} {
   return 1
 }
 
+# How far the cell must move left to take a larger width with its right
+# edge kept, or 0 where that does not fit in its row segment
+proc eco_fits_left {inst width spans segments} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set right [$box xMax]
+  set left [expr {$right - $width}]
+  if {![dict exists $segments $y] || ![dict exists $spans $y]} {
+    return 0
+  }
+  set inside 0
+  foreach segment [dict get $segments $y] {
+    lassign $segment x0 x1
+    if {$left >= $x0 && $right <= $x1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach span [dict get $spans $y] {
+    lassign $span x0 x1 name
+    if {$name ne [$inst getName] && $x0 < $right && $x1 > $left} {
+      return 0
+    }
+  }
+  return [expr {$width - ([$box xMax] - [$box xMin])}]
+}
+
 # Cells driving the data path of a path end, from the endpoint back to the
 # output of the launching register
 proc eco_path_cells {path_end} {
@@ -98,11 +137,13 @@ proc eco_path_cells {path_end} {
   return $cells
 }
 
-proc eco_size_in_place {margin dont_use {rounds 3}} {
-  set block [ord::get_db_block]
+# With grow_left 1 a cell that has no room on its right may grow to the
+# left instead, where the row has room there
+proc eco_size_in_place {margin dont_use {rounds 3} {grow_left 0}} {
   set db [ord::get_db]
   set spans [eco_row_spans]
   set ends [eco_row_ends]
+  set segments [eco_row_segments]
   set sized {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set tried 0
@@ -118,10 +159,19 @@ proc eco_size_in_place {margin dont_use {rounds 3}} {
       }
     }
     foreach {endpoint names} $work {
-      set endpin [get_pins [eco_escape $endpoint]]
+      # A path to an output port ends on no cell's pin, and its slack is
+      # the port's own budget
+      set endpin [get_pins -quiet [eco_escape $endpoint]]
+      if {$endpin eq ""} {
+        continue
+      }
       foreach name $names {
-        set inst [$block findInst $name]
-        set cell [get_cells [eco_escape $name]]
+        set cell [get_cells -quiet [eco_escape $name]]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
         set master [[$inst getMaster] getName]
         if {[$inst isBlock] || [[$inst getMaster] isSequential]} {
           continue
@@ -131,14 +181,24 @@ proc eco_size_in_place {margin dont_use {rounds 3}} {
           continue
         }
         set width [[$db findMaster $larger] getWidth]
+        set shift 0
         if {![eco_fits $inst $width $spans $ends]} {
-          continue
+          if {$grow_left} {
+            set shift [eco_fits_left $inst $width $spans $segments]
+          }
+          if {$shift == 0} {
+            continue
+          }
         }
         incr tried
         set before_setup [sta::worst_slack -max]
         set before_hold [sta::worst_slack -min]
         set before_end [get_property $endpin slack_max]
+        lassign [$inst getLocation] origin_x origin_y
         replace_cell $cell [get_lib_cells $larger]
+        if {$shift != 0} {
+          $inst setLocation [expr {$origin_x - $shift}] $origin_y
+        }
         set after_end [get_property $endpin slack_max]
         # kept for a gain of 1 ps at its endpoint, with no loss elsewhere
         # and no new hold miss, which the hold repair would pay for
@@ -158,6 +218,9 @@ proc eco_size_in_place {margin dont_use {rounds 3}} {
           dict set spans $y $row
         } else {
           replace_cell $cell [get_lib_cells $master]
+          if {$shift != 0} {
+            $inst setLocation $origin_x $origin_y
+          }
         }
       }
     }

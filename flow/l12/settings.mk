@@ -95,3 +95,14 @@ export ROUTE_ECO_BANNED = $(PLATFORM_DIR)/../dont_use.txt
 # again before the placed block is repaired, and their nets are kept from
 # then on (flow/place/port_buffers.tcl)
 export PRE_RESIZE_TCL = $(FLOW_SOURCE)/place/port_buffers_hook.tcl
+
+# Last misses on the routed block (route/route_last.tcl): a clock delay
+# cell after the code tree's gate, a buffer at each input pin over the
+# slew limit, the strongest clock cell on a clock net over it, and
+# ROUTE_LAST_ROUNDS rounds of sizing on extracted wires before the tool's
+# routed repair
+export ROUTE_LAST_TREE_GATE = u_tree.u_gate.u_cell
+export ROUTE_LAST_TREE_DELAY = sky130_fd_sc_hd__clkdlybuf4s15_1
+export ROUTE_LAST_PORT_BUFFER = sky130_fd_sc_hd__buf_8
+export ROUTE_LAST_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
+export ROUTE_LAST_ROUNDS = 2
