@@ -419,6 +419,11 @@ nearest gap between SRAMs, and the wire from the pin gets twice the
 spacing. A clock net over the limit gets the strongest clock cell of its
 driver's kind, and the reset tree's long links the tree's larger buffer.
 Two rounds of sizing in place and hold repair, and the place-and-route
-tool's routed repair, close the rest (``runs/reset_crossings.rst``). ``make l12-route`` builds the layout, ``make l12-check``
+tool's routed repair, follow. Last, each register that still misses setup
+in the functional mode takes its clock through a delay cell of its own
+(useful skew), where its outputs keep 1.0 ns of slack and its delayed
+clock stays no later than the latest register clock; lane 4's partial
+products, whose sums come from registers 1.1 mm away, needed it
+(``runs/reset_crossings.rst``). ``make l12-route`` builds the layout, ``make l12-check``
 and the other ``l12-`` targets run the checks on it, and ``make
 l12-signoff`` runs the whole sign-off, the checks and the hand-off views.

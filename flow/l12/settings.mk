@@ -100,9 +100,16 @@ export PRE_RESIZE_TCL = $(FLOW_SOURCE)/place/port_buffers_hook.tcl
 # cell after the code tree's gate, a buffer at each input pin over the
 # slew limit, the strongest clock cell on a clock net over it, and
 # ROUTE_LAST_ROUNDS rounds of sizing on extracted wires before the tool's
-# routed repair
+# routed repair; then a delay cell in front of the clock pin of each
+# register that still misses, where its outputs keep ROUTE_LAST_SKEW_ROOM
+# (ns) and its clock stays no later than the latest register clock with
+# ROUTE_LAST_SKEW_DELAY (ns), the cell's delay into one clock pin at ss in
+# the slow Liberty (0.19 ns)
 export ROUTE_LAST_TREE_GATE = u_tree.u_gate.u_cell
 export ROUTE_LAST_TREE_DELAY = sky130_fd_sc_hd__clkdlybuf4s15_1
 export ROUTE_LAST_PORT_BUFFER = sky130_fd_sc_hd__buf_8
 export ROUTE_LAST_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export ROUTE_LAST_ROUNDS = 2
+export ROUTE_LAST_SKEW_CELL = sky130_fd_sc_hd__clkbuf_2
+export ROUTE_LAST_SKEW_ROOM = 1.0
+export ROUTE_LAST_SKEW_DELAY = 0.2

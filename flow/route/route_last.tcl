@@ -244,6 +244,90 @@ if { [env_var_exists_and_non_empty ROUTE_ECO_ROUTED_REPAIR] } {
   }
 }
 
+# Clock delays for the last setup misses
+# Sign-off still found lane 4's partial products up to 0.074 ns short at
+# ss after the routed repair. Their sums come from registers 1.1 mm away,
+# over chains of repeaters that neither sizing nor the routed repair could
+# shorten. A register that still misses in the functional mode takes its
+# clock through a delay cell of its own (useful skew), where its own
+# outputs keep ROUTE_LAST_SKEW_ROOM of setup slack and its delayed clock
+# stays no later than the latest register clock, so that the spread of
+# the tree does not grow. Hold is then repaired with scan free.
+proc last_latest_clock {} {
+  set latest 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival ne "INF" && $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc last_skew_registers { room delay } {
+  set latest [last_latest_clock]
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if { ![$master isSequential] || ![string match *__*df* [$master getName]]
+         || [$inst findITerm CLK] eq "NULL" || $inst in $registers } {
+      continue
+    }
+    set clock_pin [get_pins [eco_escape [$inst getName]]/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if { $arrival eq "" || $arrival eq "INF" || $arrival + $delay > $latest } {
+      continue
+    }
+    set outputs [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+    if { [llength $outputs] == 0 } {
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack }]]
+    if { $worst < $room } {
+      continue
+    }
+    lappend registers $inst
+  }
+  return $registers
+}
+
+set snapshot [eco_snapshot]
+global_route -start_incremental
+set_case_analysis 0 $functional
+set skewed [last_skew_registers $::env(ROUTE_LAST_SKEW_ROOM) $::env(ROUTE_LAST_SKEW_DELAY)]
+unset_case_analysis $functional
+foreach inst $skewed {
+  set name [$inst getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  insert_buffer -buffer_cell $::env(ROUTE_LAST_SKEW_CELL) -net [get_nets [$clock_net getName]] \
+    -load_pins [get_pins [eco_escape $name]/CLK] \
+    -location [lmap coordinate [$inst getLocation] { ord::dbu_to_microns $coordinate }] \
+    -buffer_name last_skew -net_name last_skew_clock
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
+  puts "eco: $name takes its clock through a delay cell"
+}
+if { [llength $skewed] > 0 } {
+  set locked [eco_lock $snapshot]
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) {*}$::env(ROUTED_REPAIR_ARGS)
+  detailed_placement
+  eco_route_touched $snapshot $work
+  eco_release $locked
+  global_connect
+  eco_extract $rules $work/skew
+  last_report "[llength $skewed] registers' clocks delayed, hold repaired, extracted"
+} else {
+  global_route -end_incremental
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/after_limits.rpt
