@@ -423,7 +423,9 @@ tool's routed repair, follow. Last, each register that still misses setup
 in the functional mode takes its clock through a delay cell of its own
 (useful skew), where its outputs keep 1.0 ns of slack and its delayed
 clock stays no later than the latest register clock; lane 4's partial
-products, whose sums come from registers 1.1 mm away, needed it
-(``runs/reset_crossings.rst``). ``make l12-route`` builds the layout, ``make l12-check``
+products, whose sums come from registers 1.1 mm away, needed it. A cell
+whose pin contact the router laid over the cell's own contact (rule ct.1_b
+of the kit's DRC, which the router does not check) is mirrored in place
+and its nets routed again (``runs/reset_crossings.rst``). ``make l12-route`` builds the layout, ``make l12-check``
 and the other ``l12-`` targets run the checks on it, and ``make
 l12-signoff`` runs the whole sign-off, the checks and the hand-off views.

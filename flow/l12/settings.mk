@@ -113,3 +113,6 @@ export ROUTE_LAST_ROUNDS = 2
 export ROUTE_LAST_SKEW_CELL = sky130_fd_sc_hd__clkbuf_2
 export ROUTE_LAST_SKEW_ROOM = 1.0
 export ROUTE_LAST_SKEW_DELAY = 0.2
+# Cells whose pin contact merged with the cell's own (ct.1_b in sign-off's
+# DRC), mirrored in place at the end of the last stage
+export ROUTE_LAST_FLIP_CELLS = u_control.last_word[0]$$_DFFE_PP1P_

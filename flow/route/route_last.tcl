@@ -328,6 +328,38 @@ if { [llength $skewed] > 0 } {
   global_route -end_incremental
 }
 
+# Cells whose pin the router reached through a contact that merges with
+# the cell's own
+# Sign-off's DRC found rule ct.1_b (an mcon longer than 0.17 um) on the
+# layout of commit e558205 where the router's contact to the li1 part of
+# u_control.last_word[0]'s SET_B pin overlapped the contact inside the
+# cell; the router's own check does not see the cell's contacts. The rows
+# there have no free site beside it, so each cell named in
+# ROUTE_LAST_FLIP_CELLS is mirrored in its place, which keeps its outline
+# and gives the router other accesses to its pins, and its nets are routed
+# again.
+if { [env_var_exists_and_non_empty ROUTE_LAST_FLIP_CELLS] } {
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  set mirror [dict create R0 MY MY R0 R180 MX MX R180]
+  foreach name $::env(ROUTE_LAST_FLIP_CELLS) {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      error "route_last: no cell $name to mirror"
+    }
+    set box [$inst getBBox]
+    set corner [list [$box xMin] [$box yMin]]
+    set orient [$inst getOrient]
+    $inst setOrient [dict get $mirror $orient]
+    $inst setLocation {*}$corner
+    puts "eco: $name mirrored from $orient to [$inst getOrient]"
+  }
+  eco_route_touched $snapshot $work
+  global_connect
+  eco_extract $rules $work/mirrored
+  last_report "cells mirrored for their pins' contacts, extracted"
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/after_limits.rpt
