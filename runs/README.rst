@@ -538,3 +538,43 @@ names its record.
      - 0 (router)
      - 6.93
      - ``reset_crossings.rst``
+   * - Derivative, last stage, port buffers at the SRAM gaps' mouths (slack, electrical, clocks only)
+     - 2340dea with the stage uncommitted
+     - sign-off subset; electrical and clocks passed, slack failed
+     - -0.055 (sign-off)
+     - not read
+     - +0.130 (sign-off)
+     - 12,914 tracks on 8,896 edges
+     - 0 (router)
+     - 6.93
+     - ``reset_crossings.rst``
+   * - Derivative, last stage
+     - b9cd6d6
+     - whole sign-off, stopped after ``ir``; SIGNOFF FAIL on slack alone
+     - -0.074 (sign-off)
+     - -0.270
+     - not read
+     - 12,914 tracks on 8,896 edges
+     - not run
+     - 6.93
+     - ``reset_crossings.rst``
+   * - Derivative, last stage with clock delay cells
+     - e558205
+     - whole sign-off; SIGNOFF FAIL on drc alone (2 markers of ct.1_b), 28 checks passed
+     - 0.000 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - 12,914 tracks on 8,896 edges
+     - 2 (sign-off DRC, ct.1_b)
+     - 6.93
+     - ``reset_crossings.rst``
+   * - Derivative, last stage with a cell mirrored for its pin contact
+     - b85aa92
+     - whole sign-off; SIGNOFF PASS, 29 checks, recorded
+     - 0.000 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - 12,914 tracks on 8,896 edges
+     - 0 (router, sign-off DRC)
+     - 6.93
+     - ``reset_crossings.rst``

@@ -138,14 +138,222 @@ because they decided the layout changes.
        ``u_tree.g_group[4].group_code[27]`` to ``quad_i[3][6]``), 24 pins
        over slew at ss (worst ``rebuffer33011/A`` 1.06 ns). The reset
        tree's top link no longer shows. The flow's routed repair had ended
-       at -0.313 ns in its functional mode (132 endpoints). Not closed;
-       listed as ``l12_reset_crossings_closure`` in ``signoff/pending``.
+       at -0.313 ns in its functional mode (132 endpoints). Its routed ECO
+       result is where the last stage below starts.
+   * - Derivative, last stage
+     - b9cd6d6
+     - 90d417dc618d67317f8188d60f674558
+     - whole sign-off **SIGNOFF FAIL** on slack alone: setup -0.074 ns at
+       ss func on 6 of 60,089 endpoints (-0.270 ns in all), lane 4's
+       partial products; electrical 19 of 19, clocks 16 of 16 and every
+       other check run by then passed. The run was stopped after
+       ``ir``, before ``routing``, ``lvs`` and ``drc``.
+   * - Derivative, last stage with clock delay cells
+     - e558205
+     - d0ecc2b702ee36f58d36230d206c909e
+     - whole sign-off **SIGNOFF FAIL** on drc alone, 28 checks passed: two
+       markers of ct.1_b (an mcon longer than 0.17 um) at (1,852.53,
+       896.15) um inside ``u_control.last_word[0]``, where the router's
+       contact to the li1 part of its ``SET_B`` pin overlapped the cell's
+       own. Slack 48 of 48 (setup 0.000 ns, the latch-borrowing SRAM
+       read; hold +0.114 ns), electrical 19 of 19, clocks 16 of 16, LVS
+       and every other check passed. A clean clone of the commit rebuilt
+       the same DEF.
+   * - Derivative, last stage with that cell mirrored in place
+     - b85aa92
+     - 8728ddecdcb45b16d03a60cb99a6293e
+     - **whole sign-off SIGNOFF PASS, 29 checks**, recorded
+       (``runs/signoff.csv``); DRC clean. A clean clone of the commit
+       rebuilt the same DEF.
 
 The third derivative layout (commit bcc169d) was stopped by mistake during
 its routed ECO, and the fourth was started from global route after the
 routed port-buffer mend learned to leave nets kept at placement (commit
 2340dea): the fourth's routed repair had stopped with RSZ-3003 on
 fe_sample[17], whose kept buffer hold repair had made a delay cell.
+
+Derivative: the last stage
+--------------------------
+
+Sign-off's parasitics on the second derivative layout showed the code
+tree's quads taking the group codes from the tree's free branch with their
+own clock about 0.5 ns early, and 24 pins over the slew limit: input ports
+whose only buffer the timing-driven placement had put up to 1.1 mm from the
+pin, the far SRAM isolating buffers of one trunk net, and two links of the
+sample reset's tree. ``flow/route/route_last.tcl`` takes these on the
+routed ECO's database (``5_2_eco.odb``) as a stage of its own, so that it
+can run again alone. Its forms, in the order tried; "subset" is ``signoff
+run signoff/bullace_acq_l12.toml --only slack,electrical,clocks`` with its
+own ``--out``, and "flow" is the stage's own report in the functional mode
+on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - DEF MD5
+     - Result
+   * - Copies of the trunk driver for the far SRAM isolating buffers, setup
+       repair rounds
+     - not kept
+     - flow -0.48 ns: the lanes under the lightened trunk net took their
+       clock about 0.3 ns early, and lanes 8 to 11's read enables missed.
+       Not signed off.
+   * - Delay cell after the code tree's gate; ``clkinv_16`` on the trunk
+       net; three rounds of sizing in place; port buffers legalised
+       straight in from the pin
+     - cef00aed3f018643cef320bee476d8cf
+     - subset: setup -0.083 ns (9 endpoints, ``u_control.ps_valid`` to
+       pre-summer entry 338 and lane 4's partial products, -0.404 ns in
+       all); 6 pins over the slew limit (worst 0.827 ns at a port
+       buffer's input, 1,020 to 1,240 um of wire from the scan pins);
+       clocks passed (port skew 0.494 ns)
+   * - Port buffers where the port's old route first left the SRAM rows,
+       with twice the spacing on the pin's wire, and the routed repair
+     - 0bc8f8823a638dae6b987a8c49654403
+     - flow limits: ``hwdata[30]`` at 0.86 ns on 1,049 um of wire; its
+       subset was stopped
+   * - Port buffers at the mouth of the gap between SRAMs nearest the pin
+       (630 to 856 um of wire)
+     - 067c0d10922d7df1a010120cd8c50846
+     - subset: electrical 19 of 19, clocks 16 of 16 (port skew
+       ``clk_sample`` 0.4956 ns, clock pins 133.8 ps), setup -0.055 ns (6
+       endpoints, lane 4's ``parts_i[15]`` behind a ``fa_1`` that had no
+       room to grow, and pre-summer entry 338), hold +0.130 ns
+   * - Sizing that let legalisation move the sized cells
+     - not kept
+     - flow -1.25 ns after the first round; stopped
+   * - Sizing that may grow a cell to the left where its right has no
+       room (commit b9cd6d6)
+     - 90d417dc618d67317f8188d60f674558
+     - flow -0.303 ns (the ``fe_acquired`` output, whose budget sign-off
+       meets), -2.706 ns in all; whole sign-off failed slack alone, -0.074
+       ns on lane 4's partial products (table above)
+   * - A ``clkbuf_2`` in front of the clock pin of each register that
+       still misses (commit e558205)
+     - d0ecc2b702ee36f58d36230d206c909e
+     - flow -0.303 ns, -0.768 ns in all, hold +0.119 ns; subset: slack 48
+       of 48, electrical 19 of 19, clocks 16 of 16 (port skew
+       ``clk_sample`` 0.498 ns at ss), hold +0.114 ns; whole sign-off
+       failed drc alone (table above)
+   * - ``u_control.last_word[0]`` mirrored in place, its 6 nets routed
+       again (commit b85aa92)
+     - 8728ddecdcb45b16d03a60cb99a6293e
+     - flow -0.303 ns, -0.767 ns in all, hold +0.119 ns; the kit's DRC
+       deck on a 30 um clip around the spot: two ct.1_b markers on the
+       layout before, none after; whole sign-off below
+
+The misses that the sixth form left lie on lane 4's squares. Lane 4's SRAM
+stands at the left of the middle row (x 182 to 865 um), its sum registers
+at x 1,500 to 1,580 um and its partial products' logic at x 2,600 um, in
+the band below the middle row; each path carries about 1.1 mm of wire over
+chains of repeaters, and one of them a buffer that the routed ECO had put
+at the far end of a detour, 490 um below the band (timing of the final
+database in the place-and-route tool with sign-off's ss parasitics). The
+flow's own view saw the same registers short (-0.134 ns at worst) and
+neither sizing nor the routed repair shortened the chains. So the stage
+ends by delaying the clock of each register that still misses in the
+functional mode by a ``clkbuf_2`` of its own (0.19 ns at ss), where the
+register's outputs keep 1.0 ns of setup slack and its delayed clock stays
+no later than the latest register clock of the block. 24 registers took
+one: partial products (eight of lane 4's and one of lane 5's), the lanes'
+registered read enables (11) and four read selects; the code tree's
+``half_i[0][10]``, whose clock is among the latest, did not. A better cure,
+which this pass does not make, is a placement that keeps lane 4's squares
+near its sums.
+
+That layout then failed sign-off's DRC on two markers of ct.1_b inside
+``u_control.last_word[0]``: the router had reached the li1 part of its
+``SET_B`` pin (on the sample reset tree's net) through a contact that
+overlapped the cell's own contact, which the router's check does not see.
+No site beside the cell was free, so the stage mirrors the cells that the
+settings name (``ROUTE_LAST_FLIP_CELLS``) in their place and routes their
+nets again; the kit's DRC deck on a 30 um clip around the spot found the
+two markers before the change and none after. Clean clones of commits
+b9cd6d6 and e558205 each rebuilt their layout from synthesis with the
+same DEF MD5 (22 minutes at the settings' five threads).
+
+Derivative: whole sign-off
+--------------------------
+
+``signoff run signoff/bullace_acq_l12.toml --record -j 8`` on the layout
+of commit b85aa92 (DEF MD5 8728ddecdcb45b16d03a60cb99a6293e), in 3,303 s
+beside the own checks and a clean-clone build:
+
+.. code-block:: text
+
+   SIGNOFF PASS bullace_acq_l12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_latency_cycles=712 bench_sample_rate_msps=499.2 synth_cells=1.265e+05 die_area_um2=6.929e+06
+            core_area_um2=6.6328e+06 cell_area_um2=1.8144e+06 wire_length_um=8.5929e+06 power_mw=370.31
+            period_ns=10.016 setup_slack_ns=0 hold_slack_ns=0.11431 timed_endpoints=1.2388e+05 exceptions=10
+            excepted_endpoints=4568 max_delays_ns=70.016 die_aspect_ratio=1.5007
+   PASS  slack: 48 of 48 items passed
+         setup/func/ss_100C_1v60: 0 ns (at least 0), g_lane[0].u_lane.u_bank.u_macro/dout1[0] to g_lane[0].u_lane.u_bank.g_hold[0].u_latch/D
+         output_setup/func/ss_100C_1v60: 0.1692 ns (at least 0), u_input.fe_acquired$_DFF_PP0_/Q to fe_acquired
+         recovery/func/ss_100C_1v60: 1.4443 ns (at least 0), u_sample_reset.stage2$_DFF_PN0_/Q to g_lane[8].u_lane.fp_found$_DFFE_PP0P_/RESET_B
+         hold/func/ff_n40C_1v95: 0.11431 ns (at least 0), g_lane[4].u_lane.parts_i[4]$_DFF_P_/Q to g_lane[4].u_lane.parts_i[15]$_DFF_P_/SCD
+   PASS  electrical: 19 of 19 items passed
+         slew/func/ss_100C_1v60: 0 pins over; worst g_lane[3].u_lane.u_bank.u_macro/addr1[8] 0.5861 ns (at most 0.75)
+   PASS  clocks: 16 of 16 items passed
+         port_skew/func/ss_100C_1v60/clk_sample: 0.49823 ns (at most 0.5), g_lane[11].u_lane.peak_mag[24]$_DFFE_PP_/CLK at 5.62, mean 5.122
+         slew/func/tt_025C_1v80: 133.06 ps (at most 150), u_regs.cfg_detect_min[19]$_DFFE_PP_/CLK
+   PASS  ir: drop/VGND 0.22478 %, drop/VPWR 0.25639 % (at most 3)
+   PASS  power: total 370.3 mW on the run test=workload, mode func, corner tt_025C_1v80
+   PASS  mutants: all 29 of 30 caught (1 proved equivalent, 1 set aside); control 19 of 20 caught (1 proved equivalent)
+   PASS  coverage: lines 99.204 % (997 of 1005), branches 97.917 % (376 of 384)
+   PASS  bench: 12 of 12 items passed (latency 712 on the workload, 1,208 at most)
+   PASS  drc: 236 KLayout rules, no marker; lvs: 339,710 instances, 180,023 nets and 245 ports compared
+   PASS  equiv, rtl, gatesim, routing, antenna, crossings, placement, macros, grid, structure, size, sdc,
+         constrained, exceptions, corners, parasitics, design, lock, goals
+
+The setup slack of 0 ns is the read into the SRAM latches while they
+borrow, and rests on the macro's typical-only model, as do power and drop:
+those figures are estimates. The port skew of ``clk_sample`` at ss,
+0.498 ns against 0.5, leaves 2 ps. The rtl check notes that 188 of its
+86,744 compare points rest on 20,000 random cycles rather than a proof
+(lane 0's partial products among them). Two mutants survive: the
+``rd_valid`` one of the window answer that the five-lane run below
+describes, and one that holds ``g_channel[0]``'s ``start`` at 1 in
+``start | abort`` in the logic of lane 2's enable, which was not analysed
+in this pass and is listed here as an open weakness of the bench or of the
+mutant set.
+
+Own checks of the derivative: ``make l12-own-checks THREADS=2`` on the
+same layout with this run's parasitics, in 5 minutes, exit 2 on one miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan, scan shift, four-state reset, gating, straps
+     - pass; 16 chains (1,028, 1,831 and 1,832 flops), 96.1% of 28,505
+       flops gated
+   * - ``make l12-skew`` (the tree's own estimate)
+     - pass, 0.904 ns at ss and 0.352 ns at ff, leads 0.657 to 2.390 ns
+       at ss
+   * - ``make skew-routed`` (sign-off's parasitics)
+     - **misses at ss**: 1.034 ns (insertion 5.084 to 6.118 ns) against
+       1.0 ns; passes at ff (0.437 ns); leads 0.502 to 2.278 ns at ss and
+       0.214 to 0.953 ns at ff; listed as ``l12_tree_skew``
+   * - ``make sram-paths`` (sign-off's parasitics, estimates)
+     - read behind the latches 0.027 ns at least at ss (lane 6), read
+       address 3.234 ns and write setup 1.103 ns at least (lane 4)
+   * - ``make l12-banned``
+     - pass, none of 12 banned cells among 126,515 synthesized and
+       339,710 final instances
+   * - layout slack (``check_slack.py --prefix l12_``)
+     - pass with two listed rows: setup -2.664 ns with scan free
+       (``l12_flow_setup_slack``) and hold -0.042 ns at ``scan_out[2]``
+       with both corners in one session (``l12_flow_hold_slack``), which
+       holds +0.28 ns with the fast corner alone and sign-off's ff
+       parasitics; detailed route clean
+   * - ``make l12-bench-long``
+     - pass, 1,017 cycles
+
+``make l12-handoff`` then wrote the views (GDS, LEF, netlist, Liberty at
+ss, tt and ff, SPEF of three corners, SDC) into ``build/l12/handoff`` in
+2 minutes; they are not committed.
 
 Frozen design: whole sign-off
 -----------------------------
@@ -207,8 +415,8 @@ limit 5%) besides 1,072 for the banned cells; the routed netlist proved
 equal to the RTL.
 
 ``runs/routed.png`` is ``make pictures`` of the frozen layout above (DEF
-MD5 f77f1fbf...). ``runs/routed_l12.png`` still shows the derivative's
-ninth layout, of the earlier RTL.
+MD5 f77f1fbf...). ``runs/routed_l12.png`` is the same picture script's
+image of the derivative's signed-off layout (DEF MD5 8728ddec...).
 
 ``signoff run signoff/bullace_acq_eco.toml --record -j 6`` on that ECO:
 

@@ -33,17 +33,17 @@ bullace_acq_eco,timed_endpoints,90308
 bullace_acq_eco,wire_length_um,4.56235e+06
 bullace_acq_l12,bench_latency_cycles,712
 bullace_acq_l12,bench_sample_rate_msps,499.2
-bullace_acq_l12,cell_area_um2,1.85273e+06
-bullace_acq_l12,core_area_um2,6.6223e+06
-bullace_acq_l12,die_area_um2,6.90939e+06
-bullace_acq_l12,die_aspect_ratio,1.5002
-bullace_acq_l12,excepted_endpoints,5950
-bullace_acq_l12,exceptions,12
-bullace_acq_l12,hold_slack_ns,0.144956
+bullace_acq_l12,cell_area_um2,1.81444e+06
+bullace_acq_l12,core_area_um2,6.63277e+06
+bullace_acq_l12,die_area_um2,6.92902e+06
+bullace_acq_l12,die_aspect_ratio,1.50065
+bullace_acq_l12,excepted_endpoints,4568
+bullace_acq_l12,exceptions,10
+bullace_acq_l12,hold_slack_ns,0.114309
 bullace_acq_l12,max_delays_ns,70.016
 bullace_acq_l12,period_ns,10.016
-bullace_acq_l12,power_mw,365.791
+bullace_acq_l12,power_mw,370.308
 bullace_acq_l12,setup_slack_ns,0
-bullace_acq_l12,synth_cells,126183
-bullace_acq_l12,timed_endpoints,121762
-bullace_acq_l12,wire_length_um,8.68349e+06
+bullace_acq_l12,synth_cells,126503
+bullace_acq_l12,timed_endpoints,123880
+bullace_acq_l12,wire_length_um,8.59286e+06

@@ -1,6 +1,17 @@
 Sign-off of the twelve-lane derivative
 ======================================
 
+Layout of the repaired reset crossings
+-------------------------------------
+
+``signoff run signoff/bullace_acq_l12.toml --record -j 8`` on the layout
+that ``make l12-layout`` built at commit b85aa92 (DEF MD5
+8728ddecdcb45b16d03a60cb99a6293e; a clean clone of the commit rebuilt the
+same DEF) ended in SIGNOFF PASS with 29 checks passed, in 3,303 s, and its
+figures went into ``runs/signoff.csv`` under ``bullace_acq_l12``. Its
+excerpt, its own checks and the layouts tried before it are in
+``runs/reset_crossings.rst``. The sections below are of the earlier RTL.
+
 Ninth layout
 ------------
 

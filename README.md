@@ -13,8 +13,9 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 ![Routed layout](runs/routed.png)
 
-**Status: the frozen design of the repaired reset crossings and its ECO to
-the late kit update are signed off; its twelve-lane derivative is not yet.**
+**Status: the frozen design of the repaired reset crossings, its ECO to
+the late kit update and its twelve-lane derivative are signed off**; the
+derivative's status and its own checks are under *Twelve-lane derivative*.
 The RTL is that of commit e696c2b, which repairs the reset crossings between
 the two clock domains (`runs/reset_crossings.rst`). `make route` at commit
 bcc169d built the frozen layout (DEF MD5 f77f1fbf305419cf0fd15f4da8cd7944),
@@ -115,67 +116,56 @@ of four, and each row of four lanes reports through a compare stage beside
 it (`doc/floorplan.rst`, *Twelve-lane derivative*;
 `runs/floorplan_twelve_lanes.rst`).
 
-**Status: the derivative of the repaired RTL is not signed off.** `make
-l12-layout` at commit 2340dea built its layout (DEF MD5
-46b653d5e68203fcfb69ad711256f5b8), and `signoff run
-signoff/bullace_acq_l12.toml --only slack,electrical` on it failed both:
-setup at ss in the functional mode by 0.160 ns (23 endpoints, the code
-tree's group code to its quad registers) and 24 pins over the 0.75 ns slew
-limit at ss (worst 1.06 ns, at a repair buffer). Its whole sign-off, own
-checks and hand-off were not run. An earlier layout of the same RTL
-(DEF 7478335e...) had missed setup by 0.414 ns and slew at the sample reset
-tree's top link, which the reset tree's routing now avoids
-(`runs/reset_crossings.rst`). Both misses are listed in `signoff/pending`
-as `l12_reset_crossings_closure`.
-
-Before the repair, on the earlier RTL, the derivative's status was SIGNOFF
-PASS with one own check open: `signoff run signoff/bullace_acq_l12.toml
---record` on its ninth layout, built by `make l12-layout` at commit
-67992ec (DEF MD5 0c98e4c6...), gave **SIGNOFF PASS with 29 checks
-passed** (`runs/signoff_l12.rst`), and a clean clone of that commit
-rebuilt the same DEF, byte for byte. The ninth layout keeps the eighth's
-placement and tree and changes the routed ECO: far SRAM isolating buffers
-get copies of their trunk driver, the sample domain's reset fan-out is
-built again as a tree, and the place-and-route tool's routed repair closes
-the functional mode (`runs/closure_l12.rst`). Of the own checks (`make
+**Status: the derivative of the repaired RTL is signed off, with one own
+check missing.** `make l12-layout` at commit b85aa92 built its layout (DEF
+MD5 8728ddecdcb45b16d03a60cb99a6293e), and a clean clone of that commit
+rebuilt the same DEF from synthesis on in about 22 minutes. `signoff run
+signoff/bullace_acq_l12.toml --record` on it gave **SIGNOFF PASS with 29
+checks passed** (`runs/reset_crossings.rst`, *Derivative: whole sign-off*).
+After the routed ECO of the earlier layouts, a last stage
+(`flow/route/route_last.tcl`) delays the code tree's gated branch, buffers
+the input ports over the slew limit at the mouths of the SRAM gaps, sizes
+cells in place, runs the place-and-route tool's routed repair, gives the
+registers that still miss setup a clock delay cell of their own (lane 4's
+partial products, whose sums come from 1.1 mm away) and mirrors one cell
+whose pin contact broke rule ct.1_b (`doc/floorplan.rst`; the forms tried
+are in `runs/reset_crossings.rst`). Of the own checks (`make
 l12-own-checks`), floorplan, scan shift through all 16 chains, four-state
-reset, gating, straps, banned cells, skew, insertion delay and SRAM lead
-on the routed layout with sign-off's parasitics, the SRAM margins at ss and
-ff, layout slack and the 4,096-symbol run pass. **One own check misses**:
-the skew check on the clock-tree database reads 1.307 ns at ss against the
-project's 1.0 ns. The tree builder balanced the tree to 0.195 ns, and the
-SRAM gates that the clock lead moves up the trunk, with their isolating
-buffers, add branches to the top trunk nets and leave the lanes about
-0.7 ns after C1. A tree built to a 0.4 ns bound passed this check
-(0.571 ns) but spread over 1.201 ns once routed, against the ninth
-layout's 0.833 ns, so the ninth layout stays and the miss is listed
-(`signoff/pending`, `l12_tree_skew`; `runs/closure_l12.rst`). From a clean
-clone of commit 7e7857e, the steps of `make signoff SIGNOFF_ARGS=--release`
-rebuilt all three layouts with their recorded DEF MD5 sums and passed all
-three release runs (`runs/release_check.rst`).
+reset, gating, straps, the skew check on the clock-tree database (0.904 ns
+at ss), banned cells, the SRAM margins at ss and ff, layout slack (with
+two rows listed in `signoff/pending`) and the 4,096-symbol run pass.
+**One own check misses**: the skew check on the routed layout with
+sign-off's parasitics reads 1.034 ns at ss against the project's 1.0 ns;
+the latest registers are the code tree's, behind the last stage's delay
+cell (`signoff/pending`, `l12_tree_skew`). `make l12-handoff` wrote its
+views into `build/l12/handoff`.
+
+Release 1.1 below is the ninth layout of the RTL before the repair
+(`runs/signoff_l12.rst`, `runs/closure_l12.rst`).
 
 Figures of the derivative below come from that whole sign-off of commit
-67992ec, on the RTL before the repair, unless the row names another run.
+b85aa92 and the own checks on its layout, unless the row names another
+run.
 
 | Target | Specification | Twelve-lane derivative |
 |---|---|---|
-| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read, an estimate); recovery +1.207 ns at ss |
-| Hold | slack at least 0, fast corner too | met, worst +0.145 ns (ff) |
+| Sample clock, setup at ss 1.60 V 100 C with 5% OCV, 0.3 ns uncertainty | 10.016 ns, slack at least 0 | met in both modes at every corner (worst 0.000 ns, the latch-borrowing SRAM read, an estimate); `fe_acquired` output +0.169 ns; recovery +1.444 ns at ss |
+| Hold | slack at least 0, fast corner too | met, worst +0.114 ns (ff) |
 | Fabric clock, scan shift mode | 20 ns; 40 ns | met |
-| Port budgets | as for the five-lane block | met; port skew 0.334 ns at ss, 0.173 ns at tt, 0.128 ns at ff (at most 0.5); clock pins 135.5 ps at tt (at most 150) |
-| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 712 on the workload and 1,208 at worst at 5n + 1 symbols and FP_WINDOW 255 (`+test=latency`), both in sign-off's bench of this run; 1,017 on the 4,096-symbol run (`make l12-bench-long` in the own checks of commit 67992ec) |
+| Port budgets | as for the five-lane block | met; `clk_sample` port skew 0.498 ns at ss (2 ps inside 0.5), 0.349 ns at tt, 0.239 ns at ff; clock pins 133.1 ps at tt (at most 150) |
+| Latency, last preamble sample to `res_valid` | at most 1,600 cycles | 712 on the workload and 1,208 at worst at 5n + 1 symbols and FP_WINDOW 255 (`+test=latency`), both in sign-off's bench of this run; 1,017 on the 4,096-symbol run (`make l12-bench-long`) |
 | Sample rate | at least 499.2 MS/s | 499.2 MS/s |
-| Outline | 1.5:1, at most 7 mm2, 55% starting utilization | 3,219.54 x 2,146.08 um (6.909 mm2), aspect 1.5002 (`make l12-check`) |
-| Cells | at most 232,000 | 126,183 synthesized on the updated kit; 124,840 counted by sign-off, buffers and ties aside |
-| Banned cells | none | none among 126,195 netlist instances or 331,123 final DEF instances (`make l12-banned`) |
+| Outline | 1.5:1, at most 7 mm2, 55% starting utilization | 3,224.60 x 2,148.80 um (6.929 mm2), aspect 1.5007 (`make l12-check`) |
+| Cells | at most 232,000 | 126,503 synthesized on the updated kit; 125,240 counted by sign-off, buffers and ties aside |
+| Banned cells | none | none among 126,515 netlist instances or 339,710 final DEF instances (`make l12-banned`) |
 | Routing layers, straps | met1 to met4; met5 straps 3.2 um, each net every 180 um | as specified (`make l12-straps`) |
-| Static IR drop | 3% with 8 mW a SRAM | 0.257% (VPWR), 0.225% (VGND), estimates |
-| Power on the workload (tt) | not limited | 365.8 mW (SRAMs on their typical-only model, an estimate) |
-| Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner (worst slew 0.553 ns at ss) |
+| Static IR drop | 3% with 8 mW a SRAM | 0.256% (VPWR), 0.225% (VGND), estimates |
+| Power on the workload (tt) | not limited | 370.3 mW (SRAMs on their typical-only model, an estimate) |
+| Slew, capacitance, fanout | within limits | 0 pins over in both modes at every corner (worst slew 0.586 ns at ss, an SRAM address pin) |
 | DRC, LVS, antennas | clean | clean |
-| Clock skew, insertion, SRAM lead (own) | skew at most 1.0 ns, every lead positive | routed with sign-off's parasitics: skew 0.833 ns at ss and 0.313 ns at ff, insertion 5.07 to 5.90 ns at ss, leads 0.962 to 2.768 ns at ss and 0.389 to 1.045 ns at ff (`make skew-routed`); **1.307 ns at ss on the tree's own estimate** (`make l12-skew`); every lane's read behind the latches (0.170 ns at least at ss), read address and write port positive at ss and ff (`make sram-paths`, an estimate) |
-| Bench time, eight runs | under 40 s | **107 s** in this run (12 items pass), on a machine shared with a clean-clone layout build; over the aim |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.7% of lines, 98.9% of branches |
+| Clock skew, insertion, SRAM lead (own) | skew at most 1.0 ns, every lead positive | routed with sign-off's parasitics: **skew 1.034 ns at ss** (insertion 5.084 to 6.118 ns) and 0.437 ns at ff, leads 0.502 to 2.278 ns at ss and 0.214 to 0.953 ns at ff (`make skew-routed`); 0.904 ns at ss on the tree's own estimate (`make l12-skew`); every lane's read behind the latches (0.027 ns at least at ss), read address and write port positive at ss and ff (`make sram-paths`, an estimate) |
+| Bench time, eight runs | under 40 s | sign-off's `rtl_simulation_s` reads 37.4 s; the bench check took 128 s of wall time in this run, on a machine shared with a clean-clone layout build |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.2% of lines, 97.9% of branches |
 
 ## Release 1.1
 
