@@ -13,9 +13,10 @@ readout. The block is one flat level, `bullace_acq`, on sky130hd at
 
 ![Routed layout](runs/routed.png)
 
-**Status: the frozen design of the repaired reset crossings, its ECO to
-the late kit update and its twelve-lane derivative are signed off**; the
-derivative's status and its own checks are under *Twelve-lane derivative*.
+**Status: the frozen design of the repaired reset crossings and its ECO to
+the late kit update are signed off; its twelve-lane derivative is not**;
+the derivative's status and its own checks are under *Twelve-lane
+derivative*.
 The RTL is that of commit e696c2b, which repairs the reset crossings between
 the two clock domains (`runs/reset_crossings.rst`). `make route` at commit
 bcc169d built the frozen layout (DEF MD5 f77f1fbf305419cf0fd15f4da8cd7944),
@@ -116,10 +117,11 @@ of four, and each row of four lanes reports through a compare stage beside
 it (`doc/floorplan.rst`, *Twelve-lane derivative*;
 `runs/floorplan_twelve_lanes.rst`).
 
-**Status: the derivative of the repaired RTL is signed off, with one own
-check missing.** `make l12-layout` at commit b85aa92 built its layout (DEF
-MD5 8728ddecdcb45b16d03a60cb99a6293e), and a clean clone of that commit
-rebuilt the same DEF from synthesis on in about 22 minutes. `signoff run
+**Status: the derivative of the repaired RTL is not signed off, because
+its own clock-skew check on the routed layout reads 1.034 ns at ss against
+1.0 ns (`signoff/pending`, `l12_tree_skew`).** `make l12-layout` at commit
+b85aa92 built its layout (DEF MD5 8728ddecdcb45b16d03a60cb99a6293e), and
+a clean clone of that commit rebuilt the same DEF from synthesis on in about 22 minutes. `signoff run
 signoff/bullace_acq_l12.toml --record` on it gave **SIGNOFF PASS with 29
 checks passed** (`runs/reset_crossings.rst`, *Derivative: whole sign-off*).
 After the routed ECO of the earlier layouts, a last stage
@@ -134,11 +136,9 @@ l12-own-checks`), floorplan, scan shift through all 16 chains, four-state
 reset, gating, straps, the skew check on the clock-tree database (0.904 ns
 at ss), banned cells, the SRAM margins at ss and ff, layout slack (with
 two rows listed in `signoff/pending`) and the 4,096-symbol run pass.
-**One own check misses**: the skew check on the routed layout with
-sign-off's parasitics reads 1.034 ns at ss against the project's 1.0 ns;
-the latest registers are the code tree's, behind the last stage's delay
-cell (`signoff/pending`, `l12_tree_skew`). `make l12-handoff` wrote its
-views into `build/l12/handoff`.
+The routed skew check, with sign-off's parasitics, misses; its latest
+registers are the code tree's, behind the last stage's delay cell. `make
+l12-handoff` wrote its views into `build/l12/handoff`.
 
 Release 1.1 below is the ninth layout of the RTL before the repair
 (`runs/signoff_l12.rst`, `runs/closure_l12.rst`).
